@@ -1,0 +1,30 @@
+// SRAM 256x128 model
+module fakeram_256x128 (
+  output logic [127:0]   rd_out,
+  input  logic [7:0]     addr_in,
+  input  logic           we_in,
+  input  logic [127:0]   wd_in,
+  input  logic           clk,
+  input  logic           ce_in
+);
+
+  logic [127:0] memory [256];
+
+  // Spoil the whole array on an unknown address or write enable, as the
+  // real macro gives no guarantee about which words it disturbs.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if ($isunknown({we_in, addr_in})) begin
+        for (int i = 0; i < 256; i++) begin
+          memory[i] <= 'x;
+        end
+        rd_out <= 'x;
+      end else if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
