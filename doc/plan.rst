@@ -1,0 +1,789 @@
+=========================
+Lumbini-FGU specification
+=========================
+
+The Lumbini-FGU block is the fine-granularity unit (FGU) switch for one 100G
+MTN port of the slicing packet switch chip, which carries four of these blocks.
+It takes up to eight FGU calendar slots from the receive shim, finds the FGU
+frames on each, and writes their payload into an interchange buffer that holds
+all slots aligned to one multiframe reference. On the transmit side it rebuilds
+FGU frames for eight egress paths, and every sub-slot leaves in the egress
+sub-slot that the connection map gives it. The block is built in ASAP7 and
+closes at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+The block has two functional clock domains. The core domain on ``clk_core``
+receives, aligns, buffers and reads the slots and runs the configuration. The
+transmit domain on ``clk_tx`` answers the transmit shim's requests. Ports, block
+formats, commands and registers are specified bit by bit in the Lumbini-FGU
+interface specification, which you should keep beside this document.
+
+The size parameter ``FGU_SLOTS`` is 8, which gives eight ingress contexts and
+eight egress paths. Builds with six or seven are accepted.
+
+
+Units
+-----
+
+Blocks flow from west to east through the units below. Each unit is one RTL
+module of the same name. The top level ``fgu`` only wires three subsystems
+(``ingress`` with the first four units, ``core_ctrl`` with the next three and
+``egress`` with the three after them), the two clock controllers and
+the two reset synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Unit
+     - Domain
+     - Function
+   * - ``rx_ingress``
+     - core
+     - Registers both receive lanes, looks every slot up in the ingress slot
+       table, applies the same-context rule and passes configuration blocks
+       to ``cfg``.
+   * - ``demap``
+     - core
+     - Finds the frames of each context and checks frame numbers and CRC.
+   * - ``aligner``
+     - core
+     - Keeps the multiframe reference, decides whether each context is
+       aligned, pairs blocks into buffer words and keeps the frame-complete
+       flags.
+   * - ``xbuf``
+     - core
+     - Holds the nine buffer banks with a write queue per lane and one read
+       port.
+   * - ``map_store``
+     - core
+     - Holds the two copies of the connection map and the active copy.
+   * - ``reader``
+     - core
+     - Chooses the frame that each path reads, reads the map and the buffer
+       and pushes words into the paths' crossing FIFOs. One engine serves all
+       paths.
+   * - ``cfg``
+     - core
+     - Runs commands in order, holds the slot tables, client enables and
+       status counters, and limits the commands outstanding.
+   * - ``xcross``
+     - both
+     - Carries words, configuration results and the count of replies sent
+       between the domains.
+   * - ``remap``
+     - transmit
+     - Answers requests, rebuilds frames with overhead and CRC, puts idle
+       words in place of payload that is not delivered, queues replies and
+       sums the client counts.
+   * - ``client_table``
+     - transmit
+     - Holds one count word per client in a macro, behind the arbiter that
+       paths and configuration share.
+   * - ``u_occ_core``, ``u_occ_tx``
+     - own
+     - Clock controllers, one for each fast domain.
+
+
+Frames and rates
+----------------
+
+An FGU frame on a slot is one overhead block followed by 192 data blocks and
+then any number of idle blocks. The data blocks form 24 sub-slots of eight
+blocks, so sub-slot *s* holds data blocks 8\ *s* to 8\ *s* + 7. The overhead
+block carries the frame number, which runs from 0 to 19, and a CRC-16 over the
+192 payloads of the previous frame. Twenty frames make a multiframe, and
+frame 0 starts it.
+
+A node that originates frames sends one idle block after each frame, so such a
+frame takes 194 blocks and the overhead costs 2 blocks in 194, about 1%. A slot
+carries 5 Gb/s of payload. Each sub-slot position recurs once in a multiframe,
+and a slot has 480 of them (20 frames of 24 sub-slots), so one sub-slot carries
+5 Gb/s x 192/194 / 480, about 10.3 Mb/s. The eight slots give 3,840 sub-slots.
+
+The table below derives the rates and sizes that the units are built for. The
+workload run of the testbench measures the ingress load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 28 42
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Ingress blocks of one slot
+     - one every 12.8 core cycles
+     - The 100G stream brings 1.5625 blocks per core cycle over 20 slots.
+   * - Egress positions of one slot
+     - one every 10 clk_tx cycles
+     - The shim asks for two positions per clk_tx cycle over 20 slots. At
+       1.28 ns a cycle that is 12.8 ns, the same as the ingress.
+   * - Ingress load
+     - 0.625 blocks per core cycle
+     - Eight slots, each with a block every 12.8 cycles.
+   * - Buffer writes and reads
+     - 0.3125 words per core cycle each
+     - A word holds two blocks, and eight paths read one word every two
+       positions.
+   * - Map reads
+     - 0.078 per core cycle
+     - Eight paths read one entry per sub-slot of eight positions.
+   * - Client table accesses
+     - at most 0.2 per clk_tx cycle
+     - Eight paths make one read-modify-write per sub-slot of 80 clk_tx
+       cycles.
+   * - Buffer size
+     - 2,304 words, exactly 9 x 256
+     - Eight contexts hold three frames of 96 words each.
+   * - Map size
+     - 1,920 of 2,048 words per copy
+     - 3,840 entries of 17 bits, two to a 39-bit word.
+
+
+Ingress and frame delineation
+-----------------------------
+
+``rx_ingress`` takes both lanes every core cycle with no backpressure. A block
+on slots 0 to 19 goes to the context that the slot's ingress slot table entry
+names, if the entry is enabled. A data block on slot 31 is a configuration
+command and goes to ``cfg``, lane 0 first when both lanes carry one. All other
+blocks are dropped.
+
+Each enabled entry must name a different context. If both lanes still carry
+blocks for one context in one cycle, the block on lane 1 is dropped and the
+lane-1 drop counter counts it. A context can receive blocks in consecutive
+cycles, so its state is updated in one cycle with forwarding.
+
+``demap`` runs the state machine below for each context. It counts the data
+blocks of the current frame in a block index and runs the CRC over their
+payloads from the initial value 0xFFFF. The block classes and the CRC are
+defined in the interface specification, section *Block formats*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - State and position
+     - Block
+     - Result
+   * - HUNT
+     - overhead
+     - PRESYNC. The expected frame number becomes *n* + 1 mod 20, the index
+       0 and the CRC 0xFFFF.
+   * - HUNT
+     - any other
+     - No change.
+   * - PRESYNC or SYNC, index below 192
+     - data
+     - The index counts up and the CRC takes the payload.
+   * - PRESYNC or SYNC, index below 192
+     - any other
+     - Frame error. The context returns to HUNT.
+   * - PRESYNC or SYNC, index 192
+     - idle
+     - Skipped.
+   * - PRESYNC or SYNC, index 192
+     - overhead with the expected number
+     - PRESYNC moves to SYNC and SYNC stays. The CRC field is compared with
+       the CRC just computed, and a mismatch only counts a CRC error. The
+       next frame then starts as in HUNT.
+   * - PRESYNC or SYNC, index 192
+     - data, invalid, or overhead with another number
+     - Frame error. The context returns to HUNT.
+
+Every frame error counts in the context's frame error counter. A context in
+HUNT or PRESYNC is not aligned and writes nothing to the buffer. Writing the
+ingress slot table entry that names a context returns that context to HUNT and
+clears its alignment state.
+
+
+Alignment
+---------
+
+Reference
+~~~~~~~~~
+
+The aligner holds all contexts to one multiframe reference. The reference
+follows one aligned context, the reference context, and holds its frame number
+``ref_n``, the number of data blocks ``ref_block`` (0 to 192) received in its
+current frame, and a running frame count ``ref_K``. Frame counts run modulo 60,
+so *K* mod 20 is the frame number and *K* mod 3 is the buffer group. Because 60
+is a multiple of both 20 and 3, the group sequence runs on unbroken across the
+multiframe boundary, and every frame count travels with its frame to the
+reader.
+
+Every block of the reference context moves the reference to that context's new
+position. If the reference context leaves SYNC or loses alignment, the
+lowest-numbered aligned context becomes the reference context in the same
+cycle, and its frame count, frame number and block index are copied into the
+reference. If no context is aligned, the reference becomes invalid.
+
+Each context keeps an aligned flag, a declared flag (declared out of
+alignment), the frame count ``K_c`` of the frame it is writing, and a done flag
+that is set when all 192 data blocks of that frame have arrived.
+
+Alignment decision
+~~~~~~~~~~~~~~~~~~
+
+The aligner decides at every overhead block that a context accepts in SYNC,
+including the one that moves it from PRESYNC to SYNC. With *n* as the frame
+number of that overhead block, the first row that applies gives the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - Result
+   * - The reference is not valid
+     - Aligned, and the context becomes the reference context with
+       ``K_c`` = *n*.
+   * - The context is the reference context
+     - Aligned, ``K_c`` = ``ref_K`` + 1.
+   * - *n* = ``ref_n`` and ``ref_block`` is 48 or less
+     - Aligned, ``K_c`` = ``ref_K``.
+   * - *n* = ``ref_n`` + 1 mod 20 and ``ref_block`` is 144 or more
+     - Aligned, ``K_c`` = ``ref_K`` + 1.
+   * - Otherwise
+     - Not aligned, and declared.
+
+A declared context is evaluated again only at an overhead block with frame
+number 0, and stays not aligned until then. HUNT clears the declared flag, so a
+context that enters SYNC afresh is evaluated at any frame number. The decision
+uses the reference as registered in the previous cycle, which keeps each
+context's decision within one core cycle.
+
+Window
+~~~~~~
+
+The window is thus a quarter frame, 48 blocks, either side of the reference,
+and contexts that stay aligned are within 96 blocks of each other. The reader
+starts frame *K* as soon as the last context has completed it. At that moment
+the most advanced context is at most 96 blocks into frame *K* + 1, and it
+reaches frame *K* + 3, which shares the group of *K*, about one and a half
+frames later. A path reads frame *K* in 193 positions, about one frame, so half
+a frame of slip margin remains. That margin absorbs a reader that starts late,
+and the stale rule of the reader covers a later start.
+
+A half-frame window would let two aligned slots sit almost a frame apart, and
+then the reader could overrun the slip frame after a small delay. Slots that
+are paced from one upstream reference have equal long-term rates, and their
+phases differ only by the idle blocks that each has between frames. A slot that
+drifts out is declared, its clients get idle words, and it is aligned again at
+its next frame 0.
+
+Buffer writes
+~~~~~~~~~~~~~
+
+An aligned context writes data block *i* (0 to 191) of frame ``K_c``. Blocks are
+paired into 128-bit words, and word *w* = *i*/2 holds block 2\ *w* in bits
+[63:0] and block 2\ *w* + 1 in bits [127:64]. The word goes to this bank and
+address:
+
+- group *g* = ``K_c`` mod 3
+- bank 3\ *g* + (*w* mod 3), one of banks 0 to 8
+- address 32\ *c* + *w*/3 in that bank, for context *c*
+
+Frame-complete flags
+~~~~~~~~~~~~~~~~~~~~
+
+For every context and group the aligner keeps a complete flag and a 6-bit tag.
+The overhead block that starts frame ``K_c`` of an aligned context clears the
+flag of group ``K_c`` mod 3. When data block 191 of that frame has been
+written, and the context stayed aligned for the whole frame, the flag is set
+and the tag becomes ``K_c``. A frame error or a loss of alignment leaves the
+flag clear.
+
+The flags are kept per context and group, with the frame count as tag, because
+a context's part of a group can hold an older frame. A slot that loses framing
+in frame 17 and is aligned again at the next frame 0 writes nothing for frames
+18 and 19, so its part of frame 19's group still holds frame 16. The reader
+delivers a word only when the flag of its group is set and the tag equals the
+frame being read. That slot's clients therefore get idle words for frame 19,
+and the start rule, which looks at positions only, does not wait for it.
+
+
+Interchange buffer
+------------------
+
+``xbuf`` holds nine single-port 256 x 128 macros (``fakeram_256x128``) in
+three groups of three banks. A group holds one frame of every context, so the
+three groups hold the frame being written, the frame being read and one frame
+of slip.
+
+Both lanes can deliver a word in one cycle, always for different contexts.
+Each lane has a write queue two words deep. Writes win over reads, and two
+writes to one bank go one after the other through the queues. A read that
+loses its bank is retried, and the buffer returns read data two core cycles
+after it accepts a read. Two words per lane are enough at the specified slot
+rate. A word that finds its queue full is dropped and counted in the buffer
+overflow counter.
+
+
+Reader
+------
+
+One reader engine serves all eight paths. For each path it holds the frame
+count ``K_p`` being read, the sub-slot, the word within the sub-slot (0 to 3),
+the map copy chosen for the frame and a running flag. The paths together use
+under half of the engine's cycles, so one engine with one buffer read port
+replaces eight, saves their area and leaves a single requester at each macro.
+
+A path is enabled when an enabled egress slot table entry names it. The engine
+pushes a path's words into its crossing FIFO while the FIFO has room.
+
+Starting, skipping and restarting
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frame *K* is ready when the reference is valid and every aligned context *c*
+either has (``K_c`` - *K*) mod 60 in 1 to 29, or has ``K_c`` = *K* and is done.
+Frame *K* is stale when some aligned context has (``K_c`` - *K*) mod 60 in 2 to
+29, which means it has begun frame *K* + 2 and will overwrite *K*'s group when
+it starts *K* + 3.
+
+When an enabled path is at a frame boundary (it has finished a frame, or it is
+not running) the reader applies these rules in order:
+
+1. A path that is not running takes the newest ready frame as ``K_p``. That is
+   the oldest ``K_c`` among the aligned contexts minus one, or that oldest
+   ``K_c`` itself if every context at it is done. A path is not running after
+   a reset of either domain, after it is enabled, and after a swap makes it
+   abandon a frame.
+2. If ``K_p`` is stale, the frame is skipped. ``K_p`` counts up by one, the
+   path's skipped-frame counter counts it, and the rules apply again.
+3. Otherwise, if ``K_p`` is ready, the path starts it and pushes its 96 words
+   (24 sub-slots of four words). After the last word ``K_p`` counts up by one.
+4. Otherwise the path waits, and its egress sends idle blocks meanwhile.
+
+The stale rule holds even for the latest start that it allows. The context
+that reaches frame *K* + 3 first still needs an overhead block, 192 blocks of
+*K* + 2 and another overhead block before it writes its first word there,
+while the path has read the last word of *K* within 193 positions of starting
+it.
+
+Words and delivery
+~~~~~~~~~~~~~~~~~~
+
+For each egress sub-slot *s* of frame *K*, the reader reads the map entry *E*
+once from the copy chosen for *K*, and then produces four words *j* = 0 to 3.
+A word is delivered when all of these hold:
+
+- *E* is valid
+- the complete flag of context *E*.ctx in group *K* mod 3 is set, with the tag
+  equal to *K*
+- the client *E*.client is enabled
+
+A delivered word is read from bank 3(*K* mod 3) + (*w* mod 3) at address
+32 *E*.ctx + *w*/3, with *w* = 4 *E*.subslot + *j*. A word that is not
+delivered needs no buffer read, and its payload is ignored on egress.
+
+Each FIFO entry carries the 128-bit payload, the client, the entry's valid bit,
+the deliver bit, a frame-start bit on the first word of the frame and the frame
+number *K* mod 20.
+
+Client enables are held in the core domain as 256 register bits, and the
+client table macro holds counts only. The reader decides delivery before it
+reads the buffer, where the map entry and the frame-complete flags already are,
+so a disabled client costs no buffer read and the transmit pipeline never reads
+the macro within its latency.
+
+Frames that are lost
+~~~~~~~~~~~~~~~~~~~~
+
+Ingress frame *K* is sent as egress frame *K* on every path, with frame number
+*K* mod 20. A path sends every frame in order except in the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Frames not sent on the path
+   * - The path starts by rule 1
+     - Every frame older than the newest ready frame.
+   * - A frame is stale at a boundary
+     - That frame, counted as skipped.
+   * - A swap completes while the path reads a frame before the swap frame
+     - The rest of that frame, which the egress abandons, and the frames
+       older than the newest ready frame.
+   * - The crossing FIFO runs empty at a data position
+     - The rest of that frame, which the egress abandons. This does not
+       happen at the rates above.
+
+When a context is declared, out of frame or loses alignment during a frame,
+the path still sends that frame, and the sub-slots taken from the context carry
+idle words.
+
+
+Crossing
+--------
+
+``xcross`` holds one asynchronous FIFO for each path, four entries deep, with
+Gray-coded pointers and flop storage that is written on ``clk_core`` and read
+on ``clk_tx``. An entry holds one word, which is two egress positions, so a
+full FIFO covers eight positions of its path, about 100 ns. That is ample for
+the pointer synchronisers and the reader's turns among the paths. The core
+side counts a push against the free entries from the next cycle and may see
+pops late, which only delays the next push. A second FIFO, also four entries
+deep, carries configuration results to the transmit side, and a 4-bit Gray
+count of the replies sent returns to the core.
+
+
+Egress frames and pacing
+------------------------
+
+``remap`` answers each request at the fixed latency given in the interface
+specification, section *Egress*. A request for an enabled FGU egress slot gets
+the next position of the slot's path.
+
+Between frames a path answers with idle blocks until the head of its FIFO is a
+frame start. It then sends the overhead block, with the frame number from the
+entry, and the next 192 requests get data blocks 0 to 191. Data block *x*
+takes the low half of the head entry when *x* is even and the high half when
+*x* is odd, after which the entry is popped. A word that is not delivered is
+sent as the idle word. While a path is between frames it drops head entries
+that are not a frame start. If the FIFO is empty at a data position, or its head
+is a frame start there, the path sends an idle block and abandons the frame.
+
+The CRC field of an egress overhead block covers the data payloads that the
+path sent since its previous overhead block, and is 0xFFFF for the first one.
+
+Pacing
+~~~~~~
+
+A path starts the next frame on the request right after data block 191 when
+that frame is ready, so frames can go back to back. An egress frame then takes
+193 positions against the 194 blocks of an originating node, and the egress
+keeps up with an ingress that is up to 100 ppm faster with about 0.5% to spare.
+When the egress is faster, a path waits for the next ready frame and sends idle
+blocks between frames.
+
+Idle insertion only
+~~~~~~~~~~~~~~~~~~~
+
+Rate adaptation is done with whole idle blocks between frames, and inside a
+frame the egress only inserts idle words in place of payload that is not
+delivered. It never deletes words inside a frame. A per-client deletion would
+need a read position per ingress slot, and a client with one sub-slot per
+multiframe appears once in 20 frames, so the three-frame buffer cannot hold its
+words long enough for a shift. A frame slip per slot would instead send a
+sub-slot's words to another frame's client. Because all FGU slots of a port
+are paced from one upstream reference and the egress keeps up with the pacing
+margin above, no deletion is needed. The Lumbini-FGU design review gives the
+failing case under R7.
+
+Client counts
+~~~~~~~~~~~~~
+
+``client_table`` holds one 32-bit word per client in a 256 x 32 macro
+(``fakeram7_256x32``) with a count of delivered words and a count of inserted
+idle words. Every data position whose entry is valid counts one for its client
+as delivered or as inserted. A path sums these counts over a sub-slot and
+writes them back at the sub-slot's end as one read-modify-write. Paths and
+configuration share one arbiter at the macro, which performs a read-modify-write
+with no other access between its read and its write. Two paths that carry one
+client therefore both count. The macro is not reset, so you clear a client's
+counts by command.
+
+Egress slot table
+~~~~~~~~~~~~~~~~~
+
+The egress slot table is held in core-domain registers beside the other tables
+that commands write, and the transmit side reads it as static configuration
+without synchronisers. All commands then run in one domain, and the reader
+takes the path enables from the same registers. You must change an entry only
+while the shim does not request its slot.
+
+
+Map and swap
+------------
+
+``map_store`` holds two copies of the connection map in two 2048 x 39 macros
+(``fakeram7_2048x39``), copy 0 and copy 1. The entry for egress sub-slot *s* of
+frame *f* on path *p* is entry (20\ *p* + *f*) x 24 + *s*, and two entries share
+a word. One copy is active and the other is the standby copy, which commands
+write. After a core reset copy 0 is active.
+
+You change connections by writing the standby copy and then arming a swap. The
+swap takes effect for all paths at one multiframe boundary in these steps:
+
+1. On arming, the reader chooses the swap frame ``swap_K``, the first frame 0 of
+   a multiframe that is later than the frame of every enabled, running path.
+   No path has started it yet. If no enabled path is running, the swap
+   completes at once.
+2. While the swap is pending, a path that starts frame *K* uses the standby
+   copy if (*K* - ``swap_K``) mod 60 is in 0 to 29, and the active copy
+   otherwise. Map writes are refused.
+3. The swap completes when every enabled path is either not running or has
+   started a frame at or after ``swap_K``, or when frame ``swap_K`` + 1 is
+   ready, whichever comes first. The standby copy becomes active and the
+   pending state clears.
+4. A path that is still reading a frame before ``swap_K`` at completion
+   abandons it. Its next word is a frame start, and it restarts by rule 1 of
+   the reader.
+
+Every path changes copy at the same frame, so a client that moves from one path
+to another is neither lost nor sent twice. A path that is enabled but never
+requested, or stalled with a full FIFO, holds the swap up only until frame
+``swap_K`` + 1 is ready, and a path that is not running starts on the new copy.
+After completion no path reads the standby copy, so map writes never meet a
+path's read of the same copy.
+
+
+Configuration
+-------------
+
+Commands arrive as data blocks on ingress slot 31 on either lane, and ``cfg``
+runs them in the order received. Each command carries an opcode and a tag. The
+result goes through the configuration FIFO to the transmit side, which
+completes the client-table commands and puts the reply in a reply queue eight
+deep. Requests for egress slot 31 take replies from that queue, and each
+accepted command gets exactly one reply, in order.
+
+A command is outstanding from its acceptance until its reply leaves on
+egress. The transmit side returns the number of replies sent as a Gray count,
+and ``cfg`` accepts at most eight outstanding commands, the depth of the reply
+queue. The queue therefore cannot overflow when the shim stops requesting
+slot 31. A command that arrives while eight are outstanding is discarded
+without being run and counted, and every reply carries the discard count.
+
+Table writes take effect within a few cycles after the command runs. The
+command set, the reply fields and the status codes are in the interface
+specification, section *Commands and replies*.
+
+
+Resets
+------
+
+Each domain has its own reset. ``rst_core_n`` and ``rst_tx_n`` are asserted
+asynchronously into a two-flop synchroniser in their own domain and released
+synchronously. All other flops take the synchronised reset synchronously,
+because scan flops have no asynchronous reset. Each domain's synchronised reset
+is also passed through two flops into the other domain, where it holds that
+side of every crossing FIFO empty. A FIFO is thus empty on both sides before
+either side uses it again, and the domain that stays out of reset keeps
+running.
+
+A core reset alone returns all core state to its reset values. That is the
+slot tables, client enables, contexts, reference, reader paths, swap state,
+command queue and counters. The macros keep their contents, so the map copies
+and client counts survive, and copy 0 becomes active. The transmit side sees
+empty FIFOs and a cleared egress slot table, so its paths abandon any frame in
+progress and FGU slots return no blocks until you write the table again. Slot
+31 returns idle blocks, because queued replies are lost.
+
+A transmit reset alone resets the paths' positions, CRC accumulators and
+partial counts, the reply queue and the request pipeline. The core side of the
+FIFOs is emptied, and every reader path restarts by rule 1 at the newest ready
+frame, which is the resynchronisation that a late reader needs. Ingress,
+alignment and buffer writes go on undisturbed.
+
+Either reset loses the commands not yet run and the replies not yet sent, and
+the outstanding count starts again at zero. The port-level view of each reset
+is in the interface specification, section *Resets*.
+
+
+Clocks and test
+---------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Clock
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``, ``occ_core`` in functional and capture modes
+     - 1.0 GHz
+     - 1.000 ns
+     - 30 ps
+     - 8 ps
+   * - ``clk_tx``, ``occ_tx`` in functional and capture modes
+     - 781.25 MHz
+     - 1.280 ns
+     - 38.4 ps
+     - 8 ps
+   * - ``scan_clk``, ``occ_core``, ``occ_tx`` in shift mode
+     - 100 MHz
+     - 10.0 ns
+     - 300 ps
+     - 8 ps
+
+``clk_core`` comes from the chip PLL and is shared with the receive shim.
+``clk_tx`` comes from the transmit PHY group and is asynchronous to it. Setup
+uncertainty is 3% of each period. Timing must close in all three modes at the
+slow corner, and hold must also close at the fast corner. At most 32% of the
+cells may be SLVT.
+
+Each domain's tree carries its clock controller and must have an insertion
+delay of at most 350 ps, controller included, so that the block matches the
+shims on the same PLL. Skew is at most 80 ps in each domain. The controller
+outputs, which the constraints name, are the leaf pins
+``u_occ_core/u_select/u_cell/Y`` and ``u_occ_tx/u_select/u_cell/Y``.
+
+Signals between the domains cross only through the crossing FIFOs and two-flop
+synchronisers. The FIFO pointers are Gray coded and the storage is read only
+after the write pointer has crossed. These paths are not cut. Each is held to a
+maximum delay of one core period, so that the bits of a pointer arrive within
+one period of each other.
+
+Port budgets are counted from the mean clock arrival at the registers. The
+receive shim is adjacent, and its input delay of 400 ps leaves 570 ps of the
+core period after the setup uncertainty for the path to the first register.
+The transmit shim's 576 ps of input delay on requests and of output delay on
+blocks each leave 665.6 ps of the clk_tx period in the same way. Test pins
+have half the scan_clk period as their delay.
+
+The egress pipeline has six register stages from the request register to the
+output register, one fewer than the bound of seven clk_tx cycles. The client
+table is not on this path, since counts are written back at the end of each
+sub-slot.
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+Each fast domain has an on-chip clock controller (``occ``) that drives all of
+its functional flops and macros. Its output ``clk_core_g`` or ``clk_tx_g``
+behaves as follows:
+
+- With ``test_mode`` low it is the fast clock.
+- With ``test_mode`` and ``scan_en`` high it is ``scan_clk`` for shift.
+- In capture (``test_mode`` high, ``scan_en`` low), the fall of ``scan_en`` is
+  synchronised into the fast clock through two flops. If the domain's
+  ``test_occ_en`` bit is set, a clock gate then passes exactly one full fast
+  pulse, or two consecutive pulses when ``test_occ_double`` is high, and the
+  output stays low until ``scan_en`` rises again.
+
+The output mux selects the fast branch only through ``test_mode`` and
+``scan_en``. These change while ``scan_clk`` is low and the gated fast clock is
+off, so the mux cannot glitch or cut a pulse short. The controller's own flops
+have synchronous resets, are cleared while the synchronised ``scan_en`` is
+high, and are not scanned. The tester pulses the two domains in separate
+windows, so paths between the domains are not captured at speed. The
+controller simulation covers every phase of the ``scan_en`` release and checks
+that each controller gives exactly the programmed number of pulses, none
+shorter than half a period.
+
+Scan
+~~~~
+
+Flops are replaced by scan flops after the floorplan and stitched by location
+after global placement. Each chain holds at most 400 flops, all in one domain.
+The block has 40 chains on ``scan_in`` and ``scan_out`` [39:0], which the RTL
+declares with the outputs tied low. The estimate is about 12,000 flops, of
+which about 9,000 are in the core domain and 3,000 in the transmit domain. The
+crossing FIFO storage written on ``clk_core`` accounts for about 4,900 of the
+core flops (eight FIFOs of four 144-bit entries and one of four 74-bit
+results). At least 23 core and 8 transmit chains are needed, and at the
+estimate 30 core and 10 transmit chains hold about 300 flops each. The split is
+fixed when the flops are counted after synthesis with scan. In test mode each
+reset synchroniser passes its reset pin straight through, so the tester
+controls reset during scan.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with its long side along the data flow from
+west to east, at 54% utilization of cells, taps and macros over the core. It is
+fixed at RTL freeze from the measured cell area. The macros are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128`` (buffer bank)
+     - 9
+     - 16.72 x 84.0
+     - 12,640
+   * - ``fakeram7_2048x39`` (map copy)
+     - 2
+     - 20.33 x 166.6
+     - 6,774
+   * - ``fakeram7_256x32`` (client table)
+     - 1
+     - 8.36 x 42.0
+     - 351
+   * - Total
+     - 12
+     -
+     - 19,765
+
+With about 11,000 um2 of cells after routing and about 400 um2 of taps, the
+core must be (11,000 + 400 + 19,765) / 0.54, about 57,700 um2, which as a 2:1
+rectangle is 339.7 x 169.9 um. The trial floorplan uses a die of 342 x 171 um,
+whose core is about 340 x 169 um. The cell area is an estimate until the first
+synthesis, and the macro sizes are those of the kit's abstracts.
+
+The height is tight. A two-high column of buffer banks is 168 um tall and a map
+macro 166.6 um, which leaves about 1 um and 2.4 um in a 169 um core, so both
+sit flush with a core edge. A 54% core of height *h* holds 1.08\ *h*\ :sup:`2`
+um2 of cells, taps and macros. It is lower than a bank column when cells and
+taps come to less than about 10,700 um2, and lower than a map macro below about
+10,200 um2. The first synthesis with scan records the cell area against these
+two figures, and a shortfall is reported with its figures, since the
+utilization is not relaxed.
+
+Placement
+~~~~~~~~~
+
+Units are placed along the data flow from west to east:
+
+1. The ingress registers, ``demap`` and ``aligner`` at the west edge.
+2. The nine buffer banks in two-high columns (four pairs and the ninth bank
+   alone), with their pin edges facing the channels that hold the write and
+   read muxes.
+3. The reader and the two map macros.
+4. The crossing FIFOs on the boundary between the domains.
+5. ``remap``, the client table and the egress registers at the east edge.
+
+All macros have their pins on M4 along one vertical edge. M4 runs horizontally,
+so the macros stand upright (R0 or MY) to reach their pins along the preferred
+direction. Each clock controller sits beside its clock pin at mid-height of
+that edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 66 20
+
+   * - Edge
+     - Ports
+     - Pins
+   * - West
+     - ``clk_core``, ``rst_core_n``, ``rx_valid``, ``rx_slot``, ``rx_block``
+     - 146
+   * - East
+     - ``clk_tx``, ``rst_tx_n``, ``tx_req_valid``, ``tx_req_slot``,
+       ``tx_blk_valid``, ``tx_blk``
+     - 148
+   * - South
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``test_occ_en``,
+       ``test_occ_double``, ``scan_in``, ``scan_out``
+     - 86
+
+The 148 east pins fit along a 169 um edge at about 1.1 um spacing.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Signals are routed on M1 to M7 only. The power grid uses M8 and M9, with via
+stacks down to the cell rails and to the macros' M4 power pins, at most 25 um
+apart. Static IR drop is held to 3% of the supply on each rail. The design is
+one flat level, so the whole 3% belongs to it. The analysis uses 3 mW for each
+256 x 128 and 2048 x 39 macro and 1 mW for the 256 x 32, which comes to 34 mW
+for the twelve macros, and takes cell power from the activity of the workload
+run.
