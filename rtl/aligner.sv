@@ -180,6 +180,7 @@ module aligner
           blocks[c] <= 8'd0;
           if (locked[c]) begin
             ctx_aligned[c] <= 1'b1;
+            ctx_declared[c] <= 1'b0;
             ctx_k[c] <= new_k[c];
             group[c] <= new_group[c];
           end else begin
