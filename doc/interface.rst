@@ -258,7 +258,8 @@ next frame then starts with its overhead block as usual.
 An egress overhead block carries the frame number of the ingress frame that it
 rebuilds. Its CRC field covers the data payloads that the path sent since its
 previous overhead block, including idle words and the blocks of an abandoned
-frame, and is 0xFFFF for the path's first overhead block.
+frame. A reset of either domain restarts every path's accumulator, so the first
+overhead block after reset carries 0xFFFF.
 
 
 Requirements on the shims

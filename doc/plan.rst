@@ -189,11 +189,18 @@ defined in the interface specification, section *Block formats*.
    * - PRESYNC or SYNC, index 192
      - data, invalid, or overhead with another number
      - Frame error. The context returns to HUNT.
+   * - PRESYNC or SYNC
+     - none for 1,024 core cycles
+     - Frame error. The context returns to HUNT.
 
 Every frame error counts in the context's frame error counter. A context in
 HUNT or PRESYNC is not aligned and writes nothing to the buffer. Writing the
 ingress slot table entry that names a context returns that context to HUNT and
 clears its alignment state.
+
+The silence limit exists because the reader waits for every aligned context.
+A slot whose blocks stop would otherwise hold up every egress path. At the slot
+rate of one block per 12.8 cycles, 1,024 cycles are 80 missing blocks.
 
 
 Alignment
@@ -247,7 +254,8 @@ number of that overhead block, the first row that applies gives the result.
      - Not aligned, and declared.
 
 A declared context is evaluated again only at an overhead block with frame
-number 0, and stays not aligned until then. HUNT clears the declared flag, so a
+number 0, and stays not aligned until then. An aligned decision there clears the
+declared flag. HUNT clears the declared flag, so a
 context that enters SYNC afresh is evaluated at any frame number. The decision
 uses the reference as registered in the previous cycle, which keeps each
 context's decision within one core cycle.
@@ -445,7 +453,8 @@ that are not a frame start. If the FIFO is empty at a data position, or its head
 is a frame start there, the path sends an idle block and abandons the frame.
 
 The CRC field of an egress overhead block covers the data payloads that the
-path sent since its previous overhead block, and is 0xFFFF for the first one.
+path sent since its previous overhead block. A reset of either domain restarts
+the accumulator, so the first overhead block after reset carries 0xFFFF.
 
 Pacing
 ~~~~~~

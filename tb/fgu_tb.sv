@@ -1,0 +1,2063 @@
+// FGU top-level testbench
+`timescale 1ns/1ps
+
+module fgu_tb;
+
+  // Block formats
+  localparam logic [63:0] IDLE_WORD  = 64'hA5A5_A5A5_A5A5_A5A5;
+  localparam logic [65:0] IDLE_BLOCK = {2'b10, 56'd0, 8'h1E};
+  localparam logic [65:0] BAD_BLOCK  = {2'b10, 56'd0, 8'h55};
+  localparam int DATA_BLOCKS = 192;
+  localparam int MAP_WORDS   = 1920;
+
+  // Opcodes
+  localparam logic [7:0] OP_NOP          = 8'h00;
+  localparam logic [7:0] OP_WRITE_ISLOT  = 8'h01;
+  localparam logic [7:0] OP_WRITE_ESLOT  = 8'h02;
+  localparam logic [7:0] OP_WRITE_MAP    = 8'h03;
+  localparam logic [7:0] OP_READ_MAP     = 8'h04;
+  localparam logic [7:0] OP_WRITE_CLIENT = 8'h05;
+  localparam logic [7:0] OP_READ_CLIENT  = 8'h06;
+  localparam logic [7:0] OP_ARM_SWAP     = 8'h07;
+  localparam logic [7:0] OP_READ_STATUS  = 8'h08;
+  localparam logic [7:0] OP_READ_PATH    = 8'h09;
+
+  // Expectation kinds of a command
+  localparam logic [3:0] KIND_FIXED        = 4'd0;
+  localparam logic [3:0] KIND_STATUS       = 4'd1;
+  localparam logic [3:0] KIND_PATH         = 4'd2;
+  localparam logic [3:0] KIND_READ_CLIENT  = 4'd3;
+  localparam logic [3:0] KIND_READ_MAP     = 4'd4;
+  localparam logic [3:0] KIND_WRITE_MAP    = 4'd5;
+  localparam logic [3:0] KIND_SWAP         = 4'd6;
+  localparam logic [3:0] KIND_ISLOT        = 4'd7;
+  localparam logic [3:0] KIND_ESLOT        = 4'd8;
+  localparam logic [3:0] KIND_WRITE_CLIENT = 4'd9;
+
+  // Context c arrives on slot RX_SLOT[c] and path p leaves on slot TX_SLOT[p]
+  localparam int RX_SLOT [8] = '{1, 3, 6, 8, 11, 13, 16, 18};
+  localparam int TX_SLOT [8] = '{0, 1, 4, 7, 10, 11, 14, 17};
+
+  // Egress calendar of two requests a cycle over a ten-cycle round (-1 is no request)
+  localparam int TX_CALENDAR [20] = '{0, 1, 31, 31, 4, -1, 31, 7, 26, 31,
+                                      10, 11, 31, -1, 14, 31, 2, 17, 31, 22};
+
+  // Ports
+  logic         clk_core = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic [1:0]   rx_valid = '0;
+  logic [9:0]   rx_slot = '0;
+  logic [131:0] rx_block = '0;
+  logic         clk_tx = 1'b0;
+  logic         rst_tx_n = 1'b0;
+  logic [1:0]   tx_req_valid = '0;
+  logic [9:0]   tx_req_slot = '0;
+  logic [1:0]   tx_blk_valid;
+  logic [131:0] tx_blk;
+  logic         scan_clk = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [1:0]   test_occ_en = '0;
+  logic         test_occ_double = 1'b0;
+  logic [39:0]  scan_in = '0;
+  logic [39:0]  scan_out;
+
+  fgu dut (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .rx_valid        (rx_valid),
+    .rx_slot         (rx_slot),
+    .rx_block        (rx_block),
+    .clk_tx          (clk_tx),
+    .rst_tx_n        (rst_tx_n),
+    .tx_req_valid    (tx_req_valid),
+    .tx_req_slot     (tx_req_slot),
+    .tx_blk_valid    (tx_blk_valid),
+    .tx_blk          (tx_blk),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .test_occ_en     (test_occ_en),
+    .test_occ_double (test_occ_double),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  string  test_name = "workload";
+  bit     trace_on = 1'b0;
+  real    period_ns = 1.0;
+  real    tx_period_ns = 1.28;
+  real    tx_phase_ns = 0.0;
+  real    watchdog_ns = 200000.0;
+  bit     clocks_on = 1'b0;
+  int     errors = 0;
+  int     max_errors = 40;
+  longint core_edges = 0;
+  longint tx_edges = 0;
+  bit     tx_reset_at_edge = 1'b1;
+  int     tx_edges_released = 0;
+
+  initial begin : core_clock
+    wait (clocks_on);
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin : tx_clock
+    wait (clocks_on);
+    #(tx_phase_ns);
+    forever begin
+      #(tx_period_ns / 2.0);
+      clk_tx = ~clk_tx;
+    end
+  end
+
+  initial begin : shift_clock
+    wait (clocks_on);
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  always @(posedge clk_core) core_edges <= core_edges + 1;
+
+  always @(posedge clk_tx) begin
+    tx_edges <= tx_edges + 1;
+    tx_reset_at_edge <= !rst_tx_n;
+    if (!rst_tx_n)
+      tx_edges_released <= 0;
+    else if (tx_edges_released < 3)
+      tx_edges_released <= tx_edges_released + 1;
+  end
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= max_errors)
+      $display("ERROR at %0t ps (core %0d, tx %0d): %s", $time, core_edges, tx_edges, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0s] core %0d: %s", test_name, core_edges, message);
+  endfunction
+
+  task automatic finish_run();
+    if (trace_on)
+      $display("TR END");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("%0d checks failed", errors);
+    end
+    $finish(0);
+  endtask
+
+  // Stop early once the failure is clear
+  always @(negedge clk_core)
+    if (errors >= max_errors)
+      finish_run();
+
+  initial begin : watchdog
+    wait (clocks_on);
+    #(watchdog_ns);
+    fail("watchdog: the run did not finish in time");
+    finish_run();
+  end
+
+  // Relate the two clock domains in the trace
+  always @(negedge clk_core)
+    if (trace_on && core_edges % 1000 == 0 && core_edges > 0)
+      $display("TR TIME %0d %0d", core_edges, tx_edges);
+
+  // ---------------------------------------------------------------------------
+  // Payloads, CRC and blocks
+
+  function automatic logic [15:0] crc16_word(input logic [15:0] crc, input logic [63:0] word);
+    logic [15:0] c;
+    c = crc;
+    for (int i = 63; i >= 0; i--)
+      c = {c[14:0], 1'b0} ^ ((c[15] ^ word[i]) ? 16'h1021 : 16'h0000);
+    return c;
+  endfunction
+
+  function automatic logic [31:0] mix32(input logic [31:0] x);
+    logic [31:0] h;
+    h = x;
+    h = h ^ (h >> 16);
+    h = h * 32'h7FEB_352D;
+    h = h ^ (h >> 15);
+    h = h * 32'h846C_A68B;
+    h = h ^ (h >> 16);
+    return h;
+  endfunction
+
+  // A data payload names its context, frame sequence count, frame number and block index
+  function automatic logic [63:0] payload(input int ctx, input int frame_seq, input int index);
+    logic [63:0] w;
+    logic [12:0] seq;
+    logic [7:0]  idx;
+    seq = frame_seq[12:0];
+    idx = index[7:0];
+    w[63:61] = ctx[2:0];
+    w[60:48] = seq;
+    w[47:40] = idx;
+    w[39:35] = 5'(frame_seq % 20);
+    w[34:32] = 3'b101;
+    w[31:0]  = mix32({ctx[2:0], seq, idx, 8'h5A});
+    return w;
+  endfunction
+
+  function automatic string describe_word(input logic [63:0] w);
+    int ctx, seq, idx;
+    ctx = int'(w[63:61]);
+    seq = int'(w[60:48]);
+    idx = int'(w[47:40]);
+    if (w === IDLE_WORD)
+      return "idle word";
+    if (w !== payload(ctx, seq, idx))
+      return $sformatf("corrupt word %h", w);
+    return $sformatf("context %0d frame %0d block %0d", ctx, seq, idx);
+  endfunction
+
+  function automatic logic [65:0] overhead_block(input int number, input logic [15:0] crc);
+    return {2'b10, 32'd0, crc, 3'd0, 5'(number), 8'h4B};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Connection maps and clients
+
+  logic [16:0] map_mem [2][3840];
+  int  map_active = 0;
+  int  copy_before = 0;
+  int  copy_after = 0;
+  int  swap_frame = -1;
+  bit  swap_pending = 1'b0;
+
+  function automatic logic [16:0] map_entry(input int id, input int path, input int frame, input int sub);
+    int ctx, in_sub, client;
+    bit valid;
+    case (id)
+      0: begin
+        ctx = (path * 3 + sub + frame) % 8;
+        in_sub = (7 * sub + 5 * path + 11 * frame) % 24;
+        valid = ((path * 7 + frame * 3 + sub) % 13) != 5;
+        client = ctx * 4 + in_sub % 4;
+      end
+      1: begin
+        ctx = (path * 5 + sub * 3 + frame + 1) % 8;
+        in_sub = (5 * sub + 3 * path + 7 * frame + 2) % 24;
+        valid = ((path * 5 + frame + sub * 3) % 9) != 4;
+        client = 32 + ctx * 4 + in_sub % 4;
+      end
+      default: begin
+        // late ingress sub-slots to early egress ones, early slots carry the late egress sub-slots
+        in_sub = 23 - sub;
+        ctx = (sub < 12) ? (path + sub) % 4 : 4 + (path + sub) % 4;
+        valid = 1'b1;
+        client = ctx * 4 + in_sub % 4;
+      end
+    endcase
+    return {valid, 3'(ctx), 5'(in_sub), 8'(client)};
+  endfunction
+
+  function automatic int copy_for(input int frame_seq);
+    if (swap_frame >= 0 && frame_seq >= swap_frame)
+      return copy_after;
+    return copy_before;
+  endfunction
+
+  function automatic bit client_planned_on(input int client);
+    return !(client == 5 || client == 18 || client == 27 || client == 45);
+  endfunction
+
+  bit     client_on [256];
+  longint client_unsure_until [256];
+  int     count_delivered [256];
+  int     count_idle [256];
+
+  // ---------------------------------------------------------------------------
+  // Upstream frame generators, one per context
+
+  bit  gen_on [8];
+  int  gen_wait [8];
+  int  gen_seq [8];
+  int  gen_pos [8];
+  int  gen_idles [8];
+  int  gen_pattern [8];
+  int  gen_extra_seq [8];
+  int  gen_extra_count [8];
+  int  gen_bad_crc_a [8];
+  int  gen_bad_crc_b [8];
+  int  gen_break_seq [8];
+  int  gen_break_pos [8];
+  logic [15:0] gen_crc [8];
+  logic [15:0] gen_prev_crc [8];
+  int  emitted_seq;
+  int  newest_done = -1;
+
+  function automatic int idles_after(input int c, input int seq);
+    case (gen_pattern[c])
+      1: return (seq % 2 == 0) ? 2 : 0;
+      2: return (seq % 3 == 0) ? 3 : 0;
+      3: return 2;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic void gen_start(input int c, input int seq, input int wait_blocks);
+    gen_on[c] = 1'b1;
+    gen_wait[c] = wait_blocks;
+    gen_seq[c] = seq;
+    gen_pos[c] = 0;
+    gen_idles[c] = 0;
+    gen_prev_crc[c] = 16'h0000;
+  endfunction
+
+  function automatic logic [65:0] gen_next(input int c);
+    logic [65:0] b;
+    logic [63:0] w;
+    logic [15:0] crc;
+    emitted_seq = gen_seq[c];
+    if (!gen_on[c])
+      return IDLE_BLOCK;
+    if (gen_wait[c] > 0) begin
+      gen_wait[c]--;
+      return IDLE_BLOCK;
+    end
+    if (gen_pos[c] > DATA_BLOCKS) begin
+      if (gen_idles[c] > 0) begin
+        gen_idles[c]--;
+        return IDLE_BLOCK;
+      end
+      gen_seq[c]++;
+      gen_pos[c] = 0;
+      emitted_seq = gen_seq[c];
+    end
+    if (gen_pos[c] == 0) begin
+      crc = gen_prev_crc[c];
+      if (gen_seq[c] == gen_bad_crc_a[c] || gen_seq[c] == gen_bad_crc_b[c])
+        crc = crc ^ 16'h0810;
+      gen_crc[c] = 16'hFFFF;
+      gen_pos[c] = 1;
+      return overhead_block(gen_seq[c] % 20, crc);
+    end
+    w = payload(c, gen_seq[c], gen_pos[c] - 1);
+    gen_crc[c] = crc16_word(gen_crc[c], w);
+    b = {2'b01, w};
+    if (gen_seq[c] == gen_break_seq[c] && gen_pos[c] == gen_break_pos[c])
+      b = BAD_BLOCK;
+    if (gen_pos[c] == DATA_BLOCKS) begin
+      gen_prev_crc[c] = gen_crc[c];
+      gen_idles[c] = idles_after(c, gen_seq[c]);
+      if (gen_extra_seq[c] == gen_seq[c])
+        gen_idles[c] += gen_extra_count[c];
+      if (gen_seq[c] > newest_done)
+        newest_done = gen_seq[c];
+    end
+    gen_pos[c]++;
+    return b;
+  endfunction
+
+  // Blocks until the next overhead block of a generator (large when far)
+  function automatic int blocks_to_overhead(input int c);
+    if (!gen_on[c])
+      return 1000;
+    if (gen_wait[c] > 0)
+      return gen_wait[c];
+    if (gen_pos[c] == 0)
+      return 0;
+    if (gen_pos[c] > DATA_BLOCKS)
+      return gen_idles[c];
+    return DATA_BLOCKS + 1 - gen_pos[c] + idles_after(c, gen_seq[c]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ingress model: slot table, demap, aligner and frame completion
+
+  bit  islot_en [20];
+  int  islot_ctx [20];
+  int  m_state [8];
+  int  m_expect [8];
+  int  m_index [8];
+  logic [15:0] m_crc [8];
+  int  m_seq [8];
+  int  m_aligned [8];
+  bit  m_declared [8];
+  bit  m_writing [8];
+  int  m_crc_errors [8];
+  int  m_frame_errors [8];
+  int  m_prev_number [8];
+  int  m_prev_index [8];
+  longint m_last_edge [8];
+  int  m_pending_seq = 0;
+  int  m_ref = -1;
+  int  k_origin = 0;
+  int  m_drops = 0;
+  int  m_overflows = 0;
+  bit [1:0] frame_state [8][8192];
+
+  function automatic int saturate(input int value);
+    return (value > 255) ? 255 : value;
+  endfunction
+
+  function automatic void pick_reference();
+    m_ref = -1;
+    for (int c = 0; c < 8; c++)
+      if (m_ref < 0 && m_state[c] == 2 && m_aligned[c] == 1)
+        m_ref = c;
+  endfunction
+
+  function automatic void model_hunt(input int c);
+    m_state[c] = 0;
+    m_aligned[c] = 0;
+    m_declared[c] = 1'b0;
+    m_writing[c] = 1'b0;
+    m_index[c] = 0;
+    if (m_ref == c)
+      pick_reference();
+  endfunction
+
+  function automatic void model_core_reset();
+    for (int c = 0; c < 8; c++) begin
+      m_state[c] = 0;
+      m_aligned[c] = 0;
+      m_declared[c] = 1'b0;
+      m_writing[c] = 1'b0;
+      m_index[c] = 0;
+      m_crc_errors[c] = 0;
+      m_frame_errors[c] = 0;
+    end
+    for (int s = 0; s < 20; s++)
+      islot_en[s] = 1'b0;
+    m_ref = -1;
+    m_drops = 0;
+    m_overflows = 0;
+  endfunction
+
+  function automatic bit in_window(input int n, input int ref_number, input int ref_block);
+    return (n == ref_number && ref_block <= 48) || (n == (ref_number + 1) % 20 && ref_block >= 144);
+  endfunction
+
+  // The design compares with a registered reference, so a reference block of the last
+  // few cycles may not be seen yet: decide with both views and call a split unsure.
+  function automatic int align_decision(input int c, input int n);
+    bit now_ok, old_ok;
+    int result;
+    if (m_ref < 0) begin
+      m_ref = c;
+      k_origin = m_pending_seq - n;
+      return 1;
+    end
+    if (m_ref == c)
+      return 1;
+    if (m_aligned[c] == 0 && m_declared[c] && n != 0)
+      return 0;
+    now_ok = in_window(n, (m_expect[m_ref] + 19) % 20, m_index[m_ref]);
+    old_ok = now_ok;
+    if (core_edges - m_last_edge[m_ref] <= 4)
+      old_ok = in_window(n, m_prev_number[m_ref], m_prev_index[m_ref]);
+    result = (now_ok == old_ok) ? int'(now_ok) : 2;
+    if (m_aligned[c] == 2 && n != 0 && result == 1)
+      result = 2;
+    return result;
+  endfunction
+
+  // A slot table write clears the context's alignment state, which may or may not take the
+  // complete flags of its last frames with it, so frames still to be read become unsure.
+  function automatic void clear_recent_frames(input int c);
+    for (int k = 0; k < 2; k++)
+      if (m_seq[c] - k >= 0 && frame_state[c][(m_seq[c] - k) % 8192] == 2'd1)
+        frame_state[c][(m_seq[c] - k) % 8192] = 2'd2;
+  endfunction
+
+  function automatic void model_frame_error(input int c);
+    m_frame_errors[c] = saturate(m_frame_errors[c] + 1);
+    model_hunt(c);
+  endfunction
+
+  function automatic void model_block(input int c, input logic [65:0] b, input int seq);
+    bit is_data, is_idle, is_overhead;
+    int n, decision;
+    is_data = (b[65:64] == 2'b01);
+    is_idle = (b[65:64] == 2'b10) && (b[7:0] == 8'h1E);
+    n = int'(b[12:8]);
+    is_overhead = (b[65:64] == 2'b10) && (b[7:0] == 8'h4B) && (n < 20);
+    m_prev_number[c] = (m_expect[c] + 19) % 20;
+    m_prev_index[c] = m_index[c];
+    m_last_edge[c] = core_edges;
+
+    if (m_state[c] == 0) begin
+      if (is_overhead) begin
+        m_state[c] = 1;
+        m_expect[c] = (n + 1) % 20;
+        m_index[c] = 0;
+        m_crc[c] = 16'hFFFF;
+        m_seq[c] = seq;
+      end
+      return;
+    end
+
+    if (m_index[c] < DATA_BLOCKS) begin
+      if (is_data) begin
+        m_crc[c] = crc16_word(m_crc[c], b[63:0]);
+        m_index[c]++;
+        if (m_index[c] == DATA_BLOCKS && m_writing[c])
+          frame_state[c][m_seq[c] % 8192] = (m_aligned[c] == 1) ? 2'd1 : 2'd2;
+      end else begin
+        model_frame_error(c);
+      end
+      return;
+    end
+
+    if (is_idle)
+      return;
+    if (is_overhead && n == m_expect[c]) begin
+      if (b[31:16] != m_crc[c])
+        m_crc_errors[c] = saturate(m_crc_errors[c] + 1);
+      m_state[c] = 2;
+      m_pending_seq = seq;
+      decision = align_decision(c, n);
+      m_aligned[c] = decision;
+      if (decision == 0)
+        m_declared[c] = 1'b1;
+      else if (decision == 1)
+        m_declared[c] = 1'b0;
+      m_writing[c] = (decision != 0);
+      m_index[c] = 0;
+      m_crc[c] = 16'hFFFF;
+      m_expect[c] = (n + 1) % 20;
+      m_seq[c] = seq;
+      frame_state[c][seq % 8192] = 2'd0;
+
+      // An aligned start of frame K clears the complete flag of K-3, which shares its
+      // group; words of K-3 already queued still leave, so that frame becomes unsure.
+      if (decision != 0 && seq >= 3 && frame_state[c][(seq - 3) % 8192] == 2'd1)
+        frame_state[c][(seq - 3) % 8192] = 2'd2;
+      return;
+    end
+    model_frame_error(c);
+  endfunction
+
+  // Newest ready frame and the frame a restarting reader starts, by the not-running and skip rules
+  function automatic void predict_restart(output int first, output int low, output int high, output int skips);
+    int newest, candidate, frame;
+    bit near, stale;
+    newest = 1 << 30;
+    near = 1'b0;
+    skips = 0;
+    if (m_ref < 0) begin
+      first = -1;
+      low = -1;
+      high = 1 << 30;
+      return;
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (m_state[c] != 2 || m_aligned[c] != 1)
+        continue;
+      candidate = (m_index[c] >= DATA_BLOCKS) ? m_seq[c] : m_seq[c] - 1;
+      if (candidate < newest)
+        newest = candidate;
+      if (m_index[c] <= 1 || m_index[c] >= DATA_BLOCKS - 2 || blocks_to_overhead(c) <= 2)
+        near = 1'b1;
+    end
+    frame = newest;
+    do begin
+      stale = 1'b0;
+      for (int c = 0; c < 8; c++)
+        if (m_state[c] == 2 && m_aligned[c] == 1 && m_seq[c] - frame >= 2)
+          stale = 1'b1;
+      if (stale) begin
+        frame++;
+        skips++;
+      end
+    end while (stale);
+    first = frame;
+    low = near ? frame - 1 : frame;
+    high = near ? frame + 1 : frame;
+    if (near)
+      skips = -1;
+  endfunction
+
+  // Per path state, as seen at egress
+  bit  path_watched [8];
+  bit  path_in_frame [8];
+  int  path_pos [8];
+  int  path_seq [8];
+  int  path_number [8];
+  int  path_last_seq [8];
+  logic [15:0] path_crc [8];
+  int  path_gap [8];
+  bit  path_completed [8];
+  bit  path_relaxed [8];
+  int  path_first_low [8];
+  int  path_first_high [8];
+  int  path_frames [8];
+  int  path_transitions [8];
+  int  path_back_to_back [8];
+  int  path_leftover_allowed [8];
+  bit  path_leftover [8];
+  bit  path_skip_once [8];
+  longint words_delivered = 0;
+  longint words_idle = 0;
+  longint replies_checked = 0;
+
+  // ---------------------------------------------------------------------------
+  // Configuration commands and replies
+
+  typedef struct packed {
+    logic [7:0]  op;
+    logic [47:0] operands;
+    logic [3:0]  kind;
+    logic [3:0]  status;
+    logic [35:0] data;
+    logic [35:0] mask;
+    logic        forced;
+  } command_t;
+
+  typedef struct packed {
+    logic [7:0]  op;
+    logic [7:0]  tag;
+    logic [3:0]  status;
+    logic [7:0]  discards;
+    logic [35:0] data;
+    logic [35:0] mask;
+    logic        optional;
+  } reply_t;
+
+  command_t command_queue [$];
+  command_t probe_queue [$];
+  reply_t   reply_queue [$];
+  longint   credit_times [$];
+  int       outstanding = 0;
+  int       discards = 0;
+  logic [7:0] next_tag = 8'd0;
+  bit       commands_on = 1'b0;
+  bit       double_command_once = 1'b0;
+  int       double_at_outstanding = -1;
+  bit       eslot_en [20];
+  int       eslot_path [20];
+  bit       eslot_en_before [20];
+  int       eslot_path_before [20];
+  int       path_skips [8];
+
+  function automatic bit path_enabled(input int p);
+    for (int s = 0; s < 20; s++)
+      if (eslot_en[s] && eslot_path[s] == p)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void status_expect(input int c, output logic [35:0] data, output logic [35:0] mask);
+    data = '0;
+    mask = '1;
+    data[1:0] = 2'(m_state[c]);
+    data[2] = (m_aligned[c] == 1);
+    data[3] = m_declared[c];
+    data[11:4] = 8'(m_crc_errors[c]);
+    data[19:12] = 8'(m_frame_errors[c]);
+    data[27:20] = 8'(m_drops);
+    data[28] = swap_pending;
+    data[29] = map_active[0];
+    if (m_aligned[c] == 2)
+      mask[3:2] = 2'b00;
+    if (blocks_to_overhead(c) <= 2 || (m_state[c] != 0 && m_index[c] >= DATA_BLOCKS - 1))
+      mask[3:0] = 4'b0000;
+    if (swap_pending && newest_done >= swap_frame)
+      mask[29:28] = 2'b00;
+  endfunction
+
+  bit path_running_known [8];
+
+  function automatic void path_expect(input int p, output logic [35:0] data, output logic [35:0] mask);
+    data = '0;
+    mask = '1;
+    data[7:0] = 8'(path_skips[p] < 0 ? 0 : path_skips[p]);
+    if (path_skips[p] < 0)
+      mask[7:0] = 8'h00;
+    mask[13:8] = 6'h00;
+    mask[14] = 1'b0;
+    if (path_watched[p] && path_in_frame[p] && path_pos[p] >= 1 && path_pos[p] <= 150) begin
+      data[13:8] = 6'(((path_seq[p] - k_origin) % 60 + 60) % 60);
+      data[14] = 1'b1;
+      mask[14:8] = 7'h7F;
+    end
+    data[15] = path_enabled(p);
+    data[23:16] = 8'(m_overflows);
+  endfunction
+
+  // Side effects are applied when the command is driven, because commands run in order
+  function automatic void apply_command(input command_t c, inout reply_t r);
+    int slot, word, copy, client, top, low_swap, high_swap;
+    case (c.kind)
+      KIND_ISLOT: begin
+        slot = int'(c.operands[4:0]);
+        if (slot < 20) begin
+          islot_en[slot] = c.operands[8];
+          islot_ctx[slot] = int'(c.operands[18:16]);
+          clear_recent_frames(islot_ctx[slot]);
+          model_hunt(islot_ctx[slot]);
+        end
+      end
+      KIND_ESLOT: begin
+        slot = int'(c.operands[4:0]);
+        if (slot < 20) begin
+          eslot_en[slot] = c.operands[8];
+          eslot_path[slot] = int'(c.operands[18:16]);
+        end
+      end
+      KIND_WRITE_MAP: begin
+        word = int'(c.operands[44:34]);
+        if (word >= MAP_WORDS)
+          r.status = 4'd1;
+        else if (swap_pending)
+          r.status = 4'd2;
+        else begin
+          map_mem[map_active ^ 1][2 * word] = c.operands[16:0];
+          map_mem[map_active ^ 1][2 * word + 1] = c.operands[33:17];
+        end
+      end
+      KIND_READ_MAP: begin
+        word = int'(c.operands[44:34]);
+        copy = c.operands[45] ? (map_active ^ 1) : map_active;
+        r.data = {2'b00, map_mem[copy][2 * word + 1], map_mem[copy][2 * word]};
+        r.mask = {2'b11, 34'h3_FFFF_FFFF};
+      end
+      KIND_WRITE_CLIENT: begin
+        client = int'(c.operands[7:0]);
+        client_on[client] = c.operands[8];
+        client_unsure_until[client] = tx_edges + 800;
+        if (c.operands[9]) begin
+          count_delivered[client] = 0;
+          count_idle[client] = 0;
+        end
+      end
+      KIND_READ_CLIENT: begin
+        client = int'(c.operands[7:0]);
+        r.data = {4'd0, 16'(count_idle[client]), 16'(count_delivered[client])};
+      end
+      KIND_SWAP: begin
+        if (swap_pending) begin
+          r.status = 4'd2;
+        end else begin
+          top = -1;
+          for (int p = 0; p < 8; p++)
+            if (path_enabled(p) && path_running_known[p] && path_last_seq[p] > top)
+              top = path_last_seq[p];
+          if (top < 0) begin
+            map_active = map_active ^ 1;
+            copy_before = map_active;
+            copy_after = map_active;
+            swap_frame = -1;
+          end else begin
+            // the reader may be one frame ahead of what egress has shown
+            low_swap = (top / 20 + 1) * 20;
+            high_swap = ((top + 1) / 20 + 1) * 20;
+            if (low_swap != high_swap)
+              note("swap armed next to a multiframe boundary, the swap frame is taken as the later one");
+            swap_frame = high_swap;
+            copy_before = map_active;
+            copy_after = map_active ^ 1;
+            swap_pending = 1'b1;
+            note($sformatf("swap armed, frames from %0d read copy %0d", swap_frame, copy_after));
+          end
+        end
+      end
+      KIND_STATUS: status_expect(int'(c.operands[2:0]), r.data, r.mask);
+      KIND_PATH: path_expect(int'(c.operands[2:0]), r.data, r.mask);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic logic [63:0] issue_command(input command_t c, input bit accepted);
+    reply_t r;
+    logic [7:0] tag;
+    tag = next_tag;
+    next_tag = next_tag + 8'd1;
+    if (!accepted)
+      return {c.op, tag, c.operands};
+    if (outstanding >= 8) begin
+      discards = saturate(discards + 1);
+      return {c.op, tag, c.operands};
+    end
+    r.op = c.op;
+    r.tag = tag;
+    r.status = c.status;
+    r.discards = 8'(discards);
+    r.data = c.data;
+    r.mask = c.mask;
+    r.optional = 1'b0;
+    apply_command(c, r);
+    reply_queue.push_back(r);
+    outstanding++;
+    return {c.op, tag, c.operands};
+  endfunction
+
+  // A reply frees its slot only once the design has seen it go, a few cycles later
+  function automatic int command_room();
+    while (credit_times.size() > 0 && core_edges - credit_times[0] > 12)
+      void'(credit_times.pop_front());
+    return 8 - outstanding - credit_times.size();
+  endfunction
+
+  function automatic void drop_replies();
+    for (int i = 0; i < reply_queue.size(); i++)
+      reply_queue[i].optional = 1'b1;
+    outstanding = 0;
+    credit_times.delete();
+  endfunction
+
+  function automatic void check_reply(input logic [65:0] b);
+    reply_t r;
+    int missing;
+    if (b[65:64] !== 2'b01) begin
+      fail($sformatf("slot 31 returned block %h, neither idle nor a reply", b));
+      return;
+    end
+    while (reply_queue.size() > 0 && reply_queue[0].optional && reply_queue[0].tag != b[55:48])
+      void'(reply_queue.pop_front());
+    if (reply_queue.size() == 0) begin
+      fail($sformatf("reply %h with no command outstanding", b[63:0]));
+      return;
+    end
+
+    // Report replies that never came and carry on from the one that did
+    missing = 0;
+    if (reply_queue[0].tag != b[55:48])
+      for (int k = 1; k < reply_queue.size() && missing == 0; k++)
+        if (reply_queue[k].tag == b[55:48] && reply_queue[k].op == b[63:56])
+          missing = k;
+    repeat (missing) begin
+      r = reply_queue.pop_front();
+      fail($sformatf("no reply for command opcode %h tag %h", r.op, r.tag));
+      if (!r.optional)
+        outstanding--;
+    end
+    r = reply_queue.pop_front();
+    replies_checked++;
+    if (!r.optional) begin
+      outstanding--;
+      credit_times.push_back(core_edges);
+    end
+    if (b[63:56] !== r.op || b[55:48] !== r.tag)
+      fail($sformatf("reply %h: expected opcode %h tag %h", b[63:0], r.op, r.tag));
+    else if (b[47:44] !== r.status)
+      fail($sformatf("reply %h (opcode %h): status %0d, expected %0d", b[63:0], r.op, b[47:44], r.status));
+    else if (b[43:36] !== r.discards)
+      fail($sformatf("reply %h (opcode %h): discard count %0d, expected %0d", b[63:0], r.op, b[43:36], r.discards));
+    else if ((b[35:0] & r.mask) !== (r.data & r.mask))
+      fail($sformatf("reply %h (opcode %h): data %h, expected %h under mask %h",
+                     b[63:0], r.op, b[35:0], r.data, r.mask));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ingress driver
+
+  int  slot_source [32];
+  int  calendar_credit = 0;
+  int  calendar_position = 0;
+  bit  rx_on = 1'b0;
+  longint core_accept_edge = 1 << 40;
+  bit  want_core_reset = 1'b1;
+  logic [31:0] junk_state = 32'h1D2C_3B4A;
+  int  collide_mode = 0;
+  int  consecutive_left = 0;
+  bit  context_in_last_cycle = 1'b0;
+  int  collide_ctx = 0;
+  int  collide_slot = 0;
+  bit  idle31_once = 1'b0;
+  bit  throughput_on = 1'b0;
+  longint throughput_blocks = 0;
+
+  function automatic logic [65:0] junk_block();
+    junk_state = mix32(junk_state + 32'h9E37_79B9);
+    return {junk_state[1:0], junk_state, mix32(junk_state)};
+  endfunction
+
+  function automatic void ingress_cycle();
+    bit used [2];
+    int slot [2];
+    logic [65:0] block [2];
+    int seq [2];
+    int lanes, ctx0, ctx;
+    bit accepted;
+    command_t c;
+
+    // Apply the reset level asked for by the scenario
+    if (rst_core_n == want_core_reset) begin
+      rst_core_n = !want_core_reset;
+      if (trace_on)
+        $display("TR RST core %0d %0d", want_core_reset, core_edges + 1);
+      if (!want_core_reset)
+        core_accept_edge = core_edges + 3;
+    end
+    accepted = rst_core_n && (core_edges + 1 >= core_accept_edge);
+
+    used[0] = 1'b0;
+    used[1] = 1'b0;
+    seq[0] = 0;
+    seq[1] = 0;
+    lanes = 0;
+
+    if (probe_queue.size() > 0) begin
+      // Probe commands take the cycle, the calendar waits
+      c = probe_queue.pop_front();
+      used[0] = 1'b1;
+      slot[0] = 31;
+      block[0] = {2'b01, issue_command(c, accepted)};
+    end else if (double_command_once && commands_on && accepted && command_queue.size() >= 2 &&
+                 (double_at_outstanding >= 0 ? outstanding == double_at_outstanding : command_room() >= 2)) begin
+      // Two commands in one cycle, lane 0 first
+      double_command_once = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        c = command_queue.pop_front();
+        used[l] = 1'b1;
+        slot[l] = 31;
+        block[l] = {2'b01, issue_command(c, accepted)};
+      end
+    end else if (rx_on) begin
+      calendar_credit += 25;
+      while (calendar_credit >= 16 && lanes < 2) begin
+        calendar_credit -= 16;
+        slot[lanes] = calendar_position;
+        calendar_position = (calendar_position + 1) % 20;
+        if (slot_source[slot[lanes]] >= 0) begin
+          block[lanes] = gen_next(slot_source[slot[lanes]]);
+          seq[lanes] = emitted_seq;
+          used[lanes] = 1'b1;
+        end else if (slot_source[slot[lanes]] == -1) begin
+          block[lanes] = junk_block();
+          used[lanes] = 1'b1;
+        end
+        lanes++;
+      end
+      if (lanes == 1) begin
+        if (consecutive_left > 0 && context_in_last_cycle && !(used[0] && slot[0] == collide_slot)) begin
+          used[1] = 1'b1;
+          slot[1] = collide_slot;
+          block[1] = gen_next(collide_ctx);
+          seq[1] = emitted_seq;
+          consecutive_left--;
+        end else if (collide_mode != 0 && used[0] && slot[0] == RX_SLOT[collide_ctx]) begin
+          used[1] = 1'b1;
+          slot[1] = (collide_mode == 1) ? RX_SLOT[collide_ctx] : collide_slot;
+          block[1] = BAD_BLOCK;
+          collide_mode = 0;
+        end else if (commands_on && accepted && command_queue.size() > 0 &&
+                     (command_queue[0].forced || command_room() > 0)) begin
+          c = command_queue.pop_front();
+          used[1] = 1'b1;
+          slot[1] = 31;
+          block[1] = {2'b01, issue_command(c, accepted)};
+        end else if (idle31_once) begin
+          idle31_once = 1'b0;
+          used[1] = 1'b1;
+          slot[1] = 31;
+          block[1] = IDLE_BLOCK;
+        end else if (core_edges % 8 == 3) begin
+          used[1] = 1'b1;
+          slot[1] = 20 + int'(junk_state[7:0]) % 11;
+          block[1] = junk_block();
+        end
+      end
+    end
+
+    context_in_last_cycle = (used[0] && slot[0] == RX_SLOT[collide_ctx]) || (used[1] && slot[1] == RX_SLOT[collide_ctx]);
+
+    // Drive both lanes
+    for (int l = 0; l < 2; l++) begin
+      rx_valid[l] = used[l];
+      rx_slot[5 * l +: 5] = used[l] ? 5'(slot[l]) : 5'd0;
+      rx_block[66 * l +: 66] = used[l] ? block[l] : 66'd0;
+      if (trace_on && used[l])
+        $display("TR RX %0d %0d %0d %017h", core_edges + 1, l, slot[l], block[l]);
+    end
+
+    // Follow what the design takes, lane 0 first
+    if (!accepted)
+      return;
+    ctx0 = -1;
+    for (int l = 0; l < 2; l++) begin
+      if (!used[l] || slot[l] >= 20 || !islot_en[slot[l]])
+        continue;
+      ctx = islot_ctx[slot[l]];
+      if (throughput_on)
+        throughput_blocks++;
+      if (l == 1 && ctx == ctx0) begin
+        m_drops = saturate(m_drops + 1);
+        continue;
+      end
+      if (l == 0)
+        ctx0 = ctx;
+      model_block(ctx, block[l], seq[l]);
+    end
+  endfunction
+
+  always @(negedge clk_core)
+    if (clocks_on)
+      ingress_cycle();
+
+  // ---------------------------------------------------------------------------
+  // Egress driver and checker
+
+  int  egress_mode = 0;
+  int  egress_phase = 0;
+  bit  egress_pause [32];
+  bit  egress_hold [8];
+  bit  egress_held [8];
+  bit  egress_no_replies = 1'b0;
+  bit  egress_duplicate_once = 1'b0;
+  bit  egress_fast = 1'b0;
+  bit  tx_checks_on = 1'b0;
+  bit  want_tx_reset = 1'b1;
+  longint tx_neg = 0;
+  longint core_window_until = -1;
+  bit  request_valid [8][2];
+  int  request_slot [8][2];
+  bit  request_in_reset [8][2];
+  bit  request_in_release [8][2];
+  bit  probe_request = 1'b0;
+  longint probe_neg = -1;
+  int  latency_seen = -1;
+
+  function automatic void path_reset(input int p);
+    path_in_frame[p] = 1'b0;
+    path_pos[p] = 0;
+    path_crc[p] = 16'hFFFF;
+    path_gap[p] = 0;
+    path_completed[p] = 1'b0;
+  endfunction
+
+  function automatic void path_overhead(input int p, input logic [65:0] b);
+    int number, seq;
+    if (b[63:32] !== 32'd0 || b[15:13] !== 3'd0 || b[12:8] >= 20) begin
+      fail($sformatf("path %0d: malformed overhead block %h", p, b));
+      return;
+    end
+    number = int'(b[12:8]);
+    if (b[31:16] !== path_crc[p])
+      fail($sformatf("path %0d: overhead CRC %h, expected %h", p, b[31:16], path_crc[p]));
+    if (newest_done < 0) begin
+      fail($sformatf("path %0d: overhead before any frame was complete", p));
+      return;
+    end
+    seq = newest_done - ((newest_done - number) % 20 + 20) % 20;
+
+    // Entries queued before a restart may still carry the rest of an old frame
+    if (path_first_low[p] >= 0 && seq < path_first_low[p] && path_leftover_allowed[p] > 0) begin
+      note($sformatf("path %0d sends the rest of an old frame with number %0d", p, number));
+      path_leftover[p] = 1'b1;
+      path_in_frame[p] = 1'b1;
+      path_pos[p] = 0;
+      path_crc[p] = 16'hFFFF;
+      return;
+    end
+    path_leftover[p] = 1'b0;
+
+    // Frame order
+    if (path_first_low[p] >= 0) begin
+      if (seq < path_first_low[p] || seq > path_first_high[p])
+        fail($sformatf("path %0d: first frame after restart is %0d, expected %0d..%0d",
+                       p, seq, path_first_low[p], path_first_high[p]));
+      path_first_low[p] = -1;
+    end else begin
+      if (path_last_seq[p] >= 0 && (seq < path_last_seq[p] ||
+          (!path_relaxed[p] && seq != path_last_seq[p] + 1 && !(path_skip_once[p] && seq > path_last_seq[p]))))
+        fail($sformatf("path %0d: frame %0d follows frame %0d", p, seq, path_last_seq[p]));
+      path_skip_once[p] = 1'b0;
+      if (newest_done - seq > 1)
+        fail($sformatf("path %0d: frame %0d starts while frame %0d is already complete", p, seq, newest_done));
+    end
+
+    if (path_completed[p] && !path_relaxed[p]) begin
+      path_transitions[p]++;
+      if (path_gap[p] == 0)
+        path_back_to_back[p]++;
+    end
+    path_relaxed[p] = 1'b0;
+    path_in_frame[p] = 1'b1;
+    path_pos[p] = 0;
+    path_seq[p] = seq;
+    path_number[p] = number;
+    path_last_seq[p] = seq;
+    path_crc[p] = 16'hFFFF;
+    path_gap[p] = 0;
+    path_completed[p] = 1'b0;
+    path_frames[p]++;
+    path_running_known[p] = 1'b1;
+  endfunction
+
+  function automatic void path_word(input int p, input logic [63:0] w);
+    int x, sub, j, copy, ctx, in_sub, client, outcome;
+    logic [16:0] e;
+    logic [63:0] want;
+    bit [1:0] frame;
+    x = path_pos[p] + 1;
+    path_pos[p] = x;
+    path_crc[p] = crc16_word(path_crc[p], w);
+    if (path_leftover[p]) begin
+      if (x == path_leftover_allowed[p] + 1)
+        fail($sformatf("path %0d: more than %0d positions of a frame from before the restart",
+                       p, path_leftover_allowed[p]));
+      if (x == DATA_BLOCKS)
+        path_in_frame[p] = 1'b0;
+      return;
+    end
+    sub = (x - 1) / 8;
+    j = (x - 1) % 8;
+    copy = copy_for(path_seq[p]);
+    e = map_mem[copy][(p * 20 + path_number[p]) * 24 + sub];
+    ctx = int'(e[15:13]);
+    in_sub = int'(e[12:8]);
+    client = int'(e[7:0]);
+
+    // 0 idle word, 1 payload, 2 either
+    if (!e[16]) begin
+      outcome = 0;
+    end else begin
+      frame = frame_state[ctx][path_seq[p] % 8192];
+      if (tx_edges < client_unsure_until[client] || frame == 2'd2)
+        outcome = 2;
+      else
+        outcome = (client_on[client] && frame == 2'd1) ? 1 : 0;
+    end
+
+    if (w === IDLE_WORD) begin
+      if (outcome == 1)
+        fail($sformatf("path %0d frame %0d position %0d: idle word, expected context %0d sub-slot %0d",
+                       p, path_seq[p], x, ctx, in_sub));
+      if (e[16])
+        count_idle[client]++;
+      words_idle++;
+    end else begin
+      want = payload(ctx, path_seq[p], in_sub * 8 + j);
+      if (!e[16])
+        fail($sformatf("path %0d frame %0d position %0d: %s for an unused entry",
+                       p, path_seq[p], x, describe_word(w)));
+      else if (w !== want)
+        fail($sformatf("path %0d frame %0d position %0d: %s, expected context %0d frame %0d block %0d",
+                       p, path_seq[p], x, describe_word(w), ctx, path_seq[p], in_sub * 8 + j));
+      else if (outcome == 0)
+        fail($sformatf("path %0d frame %0d position %0d: payload sent, expected an idle word (client %0d %s)",
+                       p, path_seq[p], x, client, client_on[client] ? "frame incomplete" : "disabled"));
+      if (e[16])
+        count_delivered[client]++;
+      words_delivered++;
+    end
+
+    if (x == DATA_BLOCKS) begin
+      path_in_frame[p] = 1'b0;
+      path_completed[p] = 1'b1;
+      path_gap[p] = 0;
+    end
+  endfunction
+
+  function automatic void path_response(input int p, input logic [65:0] b);
+    if (!path_in_frame[p]) begin
+      if (b === IDLE_BLOCK)
+        path_gap[p]++;
+      else if (b[65:64] === 2'b10 && b[7:0] === 8'h4B)
+        path_overhead(p, b);
+      else
+        fail($sformatf("path %0d: block %h between frames", p, b));
+      return;
+    end
+    if (b[65:64] === 2'b01) begin
+      path_word(p, b[63:0]);
+    end else if (b === IDLE_BLOCK) begin
+      if (!path_relaxed[p] && !path_leftover[p])
+        fail($sformatf("path %0d: frame %0d abandoned at position %0d", p, path_seq[p], path_pos[p] + 1));
+      path_in_frame[p] = 1'b0;
+      path_completed[p] = 1'b0;
+      path_gap[p] = 1;
+    end else begin
+      fail($sformatf("path %0d frame %0d position %0d: block %h", p, path_seq[p], path_pos[p] + 1, b));
+    end
+  endfunction
+
+  function automatic void check_responses(input int i);
+    logic v;
+    logic [65:0] b;
+    int slot, p, first_path;
+    bit window;
+    window = (tx_edges <= core_window_until);
+    first_path = -1;
+    for (int l = 0; l < 2; l++) begin
+      v = tx_blk_valid[l];
+      b = tx_blk[66 * l +: 66];
+      if (tx_reset_at_edge) begin
+        if (v !== 1'b0)
+          fail($sformatf("lane %0d: tx_blk_valid %b during transmit reset", l, v));
+        continue;
+      end
+      if (!request_valid[i][l]) begin
+        if (v !== 1'b0)
+          fail($sformatf("lane %0d: tx_blk_valid %b without a request", l, v));
+        continue;
+      end
+      slot = request_slot[i][l];
+      if (v === 1'b1 && trace_on)
+        $display("TR TX %0d %0d %0d %017h", tx_edges + 1, l, slot, b);
+      if (request_in_reset[i][l]) begin
+        if (v !== 1'b0 && !(v === 1'b1 && b === IDLE_BLOCK))
+          fail($sformatf("lane %0d: request made in reset answered with %b %h", l, v, b));
+        continue;
+      end
+      if (request_in_release[i][l]) begin
+        if (v !== 1'b0)
+          fail($sformatf("lane %0d: request in the first two edges after reset answered with %b %h", l, v, b));
+        continue;
+      end
+
+      if (slot == 31) begin
+        if (v !== 1'b1)
+          fail($sformatf("lane %0d: slot 31 request not answered", l));
+        else if (b === IDLE_BLOCK)
+          ;
+        else if (l == 1 && request_valid[i][0] && request_slot[i][0] == 31)
+          fail($sformatf("lane 1: reply %h while lane 0 also asked for slot 31", b));
+        else
+          check_reply(b);
+        continue;
+      end
+
+      if (slot < 20 && (eslot_en[slot] || (window && eslot_en_before[slot]))) begin
+        p = eslot_en[slot] ? eslot_path[slot] : eslot_path_before[slot];
+        if (window && v === 1'b0) begin
+          if (b !== 66'd0)
+            fail($sformatf("lane %0d: tx_blk %h with tx_blk_valid low", l, b));
+        end else if (v !== 1'b1) begin
+          fail($sformatf("lane %0d: FGU slot %0d request not answered", l, slot));
+        end else if (l == 1 && p == first_path) begin
+          if (b !== IDLE_BLOCK)
+            fail($sformatf("lane 1: %h for path %0d while lane 0 asked for it too", b, p));
+        end else begin
+          path_response(p, b);
+        end
+        if (l == 0)
+          first_path = p;
+        continue;
+      end
+
+      if (v !== 1'b0 || b !== 66'd0)
+        if (!(window && v === 1'b1))
+          fail($sformatf("lane %0d: slot %0d is no FGU slot but returned %b %h", l, slot, v, b));
+    end
+  endfunction
+
+  function automatic bit is_fgu_slot(input int slot);
+    return slot >= 0 && slot < 20 && eslot_en[slot];
+  endfunction
+
+  function automatic void egress_cycle();
+    int i, p, slot;
+    bit v [2];
+    int s [2];
+
+    // Responses to the requests of six cycles ago
+    if (tx_checks_on && tx_neg >= 6)
+      check_responses(int'((tx_neg - 6) % 8));
+    if (probe_neg >= 0 && latency_seen < 0 && tx_blk_valid[0] === 1'b1)
+      latency_seen = int'(tx_neg - probe_neg);
+
+    // Apply the reset level asked for by the scenario
+    if (rst_tx_n == want_tx_reset) begin
+      rst_tx_n = !want_tx_reset;
+      if (trace_on)
+        $display("TR RST tx %0d %0d", want_tx_reset, tx_edges + 1);
+    end
+
+    // New requests
+    v[0] = 1'b0;
+    v[1] = 1'b0;
+    s[0] = 0;
+    s[1] = 0;
+    if (probe_request) begin
+      probe_request = 1'b0;
+      probe_neg = tx_neg;
+      v[0] = 1'b1;
+      s[0] = 31;
+    end else if (egress_mode == 1) begin
+      v[0] = 1'b1;
+      s[0] = 31;
+    end else if (egress_mode == 2) begin
+      for (int l = 0; l < 2; l++) begin
+        slot = TX_CALENDAR[2 * egress_phase + l];
+        if (egress_fast && 2 * egress_phase + l == 15)
+          slot = TX_SLOT[2];
+        if (slot < 0 || egress_pause[slot] || (slot == 31 && egress_no_replies))
+          continue;
+        if (is_fgu_slot(slot)) begin
+          p = eslot_path[slot];
+          if (egress_hold[p] && (!path_in_frame[p] || path_pos[p] % 8 == 0)) begin
+            egress_held[p] = 1'b1;
+            continue;
+          end
+        end
+        v[l] = 1'b1;
+        s[l] = slot;
+      end
+      egress_phase = (egress_phase + 1) % 10;
+      if (egress_duplicate_once && v[0] && is_fgu_slot(s[0]) && !(v[1] && (s[1] == 31 || is_fgu_slot(s[1])))) begin
+        egress_duplicate_once = 1'b0;
+        v[1] = 1'b1;
+        s[1] = s[0];
+      end
+    end
+
+    i = int'(tx_neg % 8);
+    for (int l = 0; l < 2; l++) begin
+      request_valid[i][l] = v[l];
+      request_slot[i][l] = s[l];
+      request_in_reset[i][l] = !rst_tx_n;
+      // The reset synchroniser holds the transmit side for two edges after rst_tx_n rises
+      request_in_release[i][l] = rst_tx_n && tx_edges_released < 2;
+      tx_req_valid[l] = v[l];
+      tx_req_slot[5 * l +: 5] = v[l] ? 5'(s[l]) : 5'd0;
+      if (trace_on && v[l])
+        $display("TR RQ %0d %0d %0d", tx_edges + 1, l, s[l]);
+    end
+    tx_neg++;
+  endfunction
+
+  always @(negedge clk_tx)
+    if (clocks_on)
+      egress_cycle();
+
+  // ---------------------------------------------------------------------------
+  // Scenario building blocks
+
+  task automatic wait_core(input int n);
+    repeat (n) @(negedge clk_core);
+  endtask
+
+  task automatic wait_tx(input int n);
+    repeat (n) @(negedge clk_tx);
+  endtask
+
+  task automatic command(input logic [7:0] op, input logic [47:0] operands, input logic [3:0] kind,
+                         input logic [3:0] status, input logic [35:0] data);
+    command_t c;
+    c.op = op;
+    c.operands = operands;
+    c.kind = kind;
+    c.status = status;
+    c.data = data;
+    c.mask = '1;
+    c.forced = 1'b0;
+    command_queue.push_back(c);
+  endtask
+
+  task automatic write_islot(input int slot, input bit enable, input int ctx);
+    command(OP_WRITE_ISLOT, (48'(ctx) << 16) | (48'(enable) << 8) | 48'(slot), KIND_ISLOT,
+            slot < 20 ? 4'd0 : 4'd1, 36'd0);
+  endtask
+
+  task automatic write_eslot(input int slot, input bit enable, input int path);
+    command(OP_WRITE_ESLOT, (48'(path) << 16) | (48'(enable) << 8) | 48'(slot), KIND_ESLOT,
+            slot < 20 ? 4'd0 : 4'd1, 36'd0);
+  endtask
+
+  task automatic write_map(input int word, input logic [16:0] odd, input logic [16:0] even);
+    command(OP_WRITE_MAP, (48'(word) << 34) | (48'(odd) << 17) | 48'(even), KIND_WRITE_MAP, 4'd0, 36'd0);
+  endtask
+
+  task automatic read_map(input int word, input bit standby);
+    command(OP_READ_MAP, (48'(standby) << 45) | (48'(word) << 34), KIND_READ_MAP, 4'd0, 36'd0);
+  endtask
+
+  task automatic write_client(input int client, input bit enable, input bit clear);
+    command(OP_WRITE_CLIENT, (48'(clear) << 9) | (48'(enable) << 8) | 48'(client), KIND_WRITE_CLIENT, 4'd0, 36'd0);
+  endtask
+
+  task automatic read_client(input int client);
+    command(OP_READ_CLIENT, 48'(client), KIND_READ_CLIENT, 4'd0, 36'd0);
+  endtask
+
+  task automatic arm_swap();
+    command(OP_ARM_SWAP, 48'd0, KIND_SWAP, 4'd0, 36'd0);
+  endtask
+
+  task automatic read_status(input int ctx);
+    command(OP_READ_STATUS, 48'(ctx), KIND_STATUS, 4'd0, 36'd0);
+  endtask
+
+  task automatic read_path(input int path);
+    command(OP_READ_PATH, 48'(path), KIND_PATH, 4'd0, 36'd0);
+  endtask
+
+  task automatic write_map_copy(input int id);
+    logic [16:0] even, odd;
+    for (int w = 0; w < MAP_WORDS; w++) begin
+      even = map_entry(id, (2 * w) / 480, ((2 * w) / 24) % 20, (2 * w) % 24);
+      odd = map_entry(id, (2 * w + 1) / 480, ((2 * w + 1) / 24) % 20, (2 * w + 1) % 24);
+      write_map(w, odd, even);
+    end
+  endtask
+
+  task automatic wait_replies(input int limit_cycles);
+    int cycles;
+    bit busy;
+    cycles = 0;
+    do begin
+      @(negedge clk_core);
+      cycles++;
+      busy = command_queue.size() > 0;
+      foreach (reply_queue[i])
+        if (!reply_queue[i].optional)
+          busy = 1'b1;
+    end while (busy && cycles < limit_cycles);
+    if (busy)
+      fail($sformatf("%0d commands and %0d replies still pending after %0d cycles",
+                     command_queue.size(), reply_queue.size(), limit_cycles));
+  endtask
+
+  task automatic wait_gen(input int c, input int seq, input int pos);
+    while (gen_seq[c] < seq || (gen_seq[c] == seq && gen_pos[c] < pos))
+      @(negedge clk_core);
+  endtask
+
+  task automatic wait_egress(input int seq);
+    bit behind;
+    do begin
+      @(negedge clk_tx);
+      behind = 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (path_watched[p] && path_last_seq[p] < seq)
+          behind = 1'b1;
+    end while (behind);
+  endtask
+
+  task automatic core_reset(input int cycles);
+    note("core reset asserted");
+    want_core_reset = 1'b1;
+    @(negedge clk_core);
+    model_core_reset();
+    discards = 0;
+    // Paths stay disabled until the swap that follows the reset, so frames keep their copy
+    map_active = 0;
+    swap_pending = 1'b0;
+    for (int s = 0; s < 20; s++) begin
+      eslot_en_before[s] = eslot_en[s];
+      eslot_path_before[s] = eslot_path[s];
+      eslot_en[s] = 1'b0;
+    end
+    for (int k = 0; k < 256; k++) begin
+      client_on[k] = 1'b0;
+      client_unsure_until[k] = tx_edges + 20;
+    end
+    for (int p = 0; p < 8; p++) begin
+      path_relaxed[p] = 1'b1;
+      path_skips[p] = 0;
+      path_running_known[p] = 1'b0;
+    end
+    core_window_until = tx_edges + 16;
+    command_queue.delete();
+    drop_replies();
+    wait_core(cycles);
+    // Either reset restarts every path's CRC accumulator
+    for (int p = 0; p < 8; p++)
+      path_crc[p] = 16'hFFFF;
+  endtask
+
+  task automatic tx_reset_assert();
+    note("transmit reset asserted");
+    want_tx_reset = 1'b1;
+    @(negedge clk_tx);
+    @(negedge clk_tx);
+    for (int p = 0; p < 8; p++) begin
+      path_reset(p);
+      path_relaxed[p] = 1'b1;
+    end
+    drop_replies();
+  endtask
+
+  task automatic tx_reset_release();
+    int first, low, high, skips;
+    predict_restart(first, low, high, skips);
+    want_tx_reset = 1'b0;
+    @(negedge clk_tx);
+    note($sformatf("transmit reset released, readers restart at frame %0d (%0d skipped)", first, skips));
+    for (int p = 0; p < 8; p++) begin
+      path_first_low[p] = low;
+      path_first_high[p] = high;
+      if (path_enabled(p))
+        path_skips[p] = (skips < 0 || path_skips[p] < 0) ? -1 : path_skips[p] + skips;
+    end
+  endtask
+
+  // Rewrite each ingress slot entry while its context is in mid-frame, away from overhead blocks
+  task automatic write_islots_safely();
+    bit written [8];
+    int left;
+    for (int c = 0; c < 8; c++)
+      written[c] = 1'b0;
+    left = 8;
+    while (left > 0) begin
+      for (int c = 0; c < 8; c++)
+        if (!written[c] && gen_pos[c] >= 10 && gen_pos[c] <= 120) begin
+          write_islot(RX_SLOT[c], 1'b1, c);
+          written[c] = 1'b1;
+          left--;
+        end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // Gate-level runs start every variable without an initialiser at random, so clear them here
+  task automatic clear_bench_state();
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 8192; k++)
+        frame_state[c][k] = 2'd0;
+      m_expect[c] = 0;
+      m_seq[c] = 0;
+      m_crc[c] = 16'hFFFF;
+      m_prev_number[c] = 0;
+      m_prev_index[c] = 0;
+      m_last_edge[c] = 0;
+      gen_wait[c] = 0;
+      gen_seq[c] = 0;
+      gen_pos[c] = 0;
+      gen_idles[c] = 0;
+      gen_extra_count[c] = 0;
+      gen_break_pos[c] = 0;
+      gen_crc[c] = 16'hFFFF;
+      gen_prev_crc[c] = 16'h0000;
+      path_seq[c] = 0;
+      path_number[c] = 0;
+      path_first_high[c] = 0;
+      path_frames[c] = 0;
+      path_transitions[c] = 0;
+      path_back_to_back[c] = 0;
+      path_running_known[c] = 1'b0;
+      path_skips[c] = 0;
+      egress_held[c] = 1'b0;
+      path_leftover_allowed[c] = 0;
+      path_leftover[c] = 1'b0;
+      path_skip_once[c] = 1'b0;
+    end
+    for (int s = 0; s < 20; s++) begin
+      islot_ctx[s] = 0;
+      eslot_en[s] = 1'b0;
+      eslot_path[s] = 0;
+      eslot_en_before[s] = 1'b0;
+      eslot_path_before[s] = 0;
+    end
+    for (int k = 0; k < 256; k++) begin
+      count_delivered[k] = 0;
+      count_idle[k] = 0;
+    end
+    for (int i = 0; i < 8; i++)
+      for (int l = 0; l < 2; l++) begin
+        request_valid[i][l] = 1'b0;
+        request_slot[i][l] = 0;
+        request_in_reset[i][l] = 1'b0;
+        request_in_release[i][l] = 1'b0;
+      end
+  endtask
+
+  task automatic write_islot_when_safe(input int c, input bit enable);
+    while (!(gen_pos[c] >= 10 && gen_pos[c] <= 120))
+      @(negedge clk_core);
+    write_islot(RX_SLOT[c], enable, c);
+  endtask
+
+  task automatic bring_up();
+    clear_bench_state();
+    want_core_reset = 1'b1;
+    want_tx_reset = 1'b1;
+    if (trace_on) begin
+      $display("TR RST core 1 0");
+      $display("TR RST tx 1 0");
+    end
+    clocks_on = 1'b1;
+    for (int s = 0; s < 32; s++) begin
+      slot_source[s] = -1;
+      egress_pause[s] = 1'b0;
+    end
+    for (int c = 0; c < 8; c++) begin
+      slot_source[RX_SLOT[c]] = c;
+      gen_on[c] = 1'b0;
+      gen_pattern[c] = 0;
+      gen_extra_seq[c] = -1;
+      gen_bad_crc_a[c] = -1;
+      gen_bad_crc_b[c] = -1;
+      gen_break_seq[c] = -1;
+      path_watched[c] = 1'b1;
+      path_last_seq[c] = -1;
+      path_first_low[c] = -1;
+      path_relaxed[c] = 1'b0;
+      egress_hold[c] = 1'b0;
+      path_reset(c);
+    end
+    model_core_reset();
+    for (int k = 0; k < 256; k++) begin
+      client_on[k] = 1'b0;
+      client_unsure_until[k] = 0;
+    end
+    rx_on = 1'b1;
+    wait_tx(4);
+    tx_checks_on = 1'b1;
+    wait_core(30);
+    want_tx_reset = 1'b0;
+    wait_tx(2);
+    want_core_reset = 1'b0;
+    wait_core(12);
+    commands_on = 1'b1;
+
+    // Measure the request-to-block latency on one lone request
+    probe_request = 1'b1;
+    wait_tx(16);
+    if (latency_seen != 6)
+      fail($sformatf("request to returned block took %0d cycles, expected 6", latency_seen));
+  endtask
+
+  task automatic configure_port(input int map_id, input int clients);
+    note("configuring slot tables, clients and map");
+    egress_mode = 1;
+    for (int c = 0; c < 8; c++)
+      write_islot(RX_SLOT[c], 1'b1, c);
+    for (int k = 0; k < clients; k++)
+      write_client(k, client_planned_on(k), 1'b1);
+    write_map_copy(map_id);
+    arm_swap();
+    read_status(0);
+    for (int p = 0; p < 8; p++)
+      write_eslot(TX_SLOT[p], 1'b1, p);
+    wait_replies(40000);
+    if (map_active != 1)
+      fail("map copy 1 is not active after the first swap");
+    egress_mode = 2;
+    note("configuration done");
+  endtask
+
+  // Context 0 starts one frame early so that it becomes the reference
+  task automatic start_traffic(input int first_seq, input int offset [8]);
+    @(negedge clk_core);
+    gen_start(0, first_seq - 1, 2);
+    for (int c = 1; c < 8; c++)
+      gen_start(c, first_seq, 2 + 194 + offset[c]);
+    note($sformatf("traffic starts at frame %0d", first_seq));
+  endtask
+
+  task automatic hold_paths();
+    for (int p = 0; p < 8; p++) begin
+      egress_held[p] = 1'b0;
+      egress_hold[p] = path_watched[p];
+    end
+    for (int p = 0; p < 8; p++)
+      while (path_watched[p] && !egress_held[p])
+        @(negedge clk_tx);
+    wait_tx(100);
+  endtask
+
+  task automatic check_all_status();
+    for (int c = 0; c < 8; c++)
+      read_status(c);
+    for (int p = 0; p < 8; p++)
+      read_path(p);
+    wait_replies(4000);
+  endtask
+
+  function automatic void report_pacing(output int transitions, output int back_to_back);
+    transitions = 0;
+    back_to_back = 0;
+    for (int p = 0; p < 8; p++) begin
+      transitions += path_transitions[p];
+      back_to_back += path_back_to_back[p];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  int offsets_near [8] = '{0, 3, 6, 9, 12, 15, 18, 21};
+  int offsets_edge [8] = '{0, 46, 46, 46, -46, -46, -46, -46};
+  int offsets_wide [8] = '{0, 44, 44, 44, -44, -44, -44, -44};
+  int offsets_align [8] = '{0, 5, 8, -20, 3, 10, 6, 12};
+
+  task automatic run_workload();
+    int errors_before, figure, transitions, back_to_back;
+    longint start_edge, cycles;
+    configure_port(0, 32);
+    start_traffic(10, offsets_near);
+    wait_egress(12);
+
+    note("sustained window opens");
+    errors_before = errors;
+    throughput_blocks = 0;
+    start_edge = core_edges;
+    throughput_on = 1'b1;
+    wait_egress(16);
+    throughput_on = 1'b0;
+    cycles = core_edges - start_edge;
+    wait_egress(17);
+    figure = (errors == 0) ? int'(throughput_blocks * 1000 / cycles) : 0;
+    note($sformatf("%0d FGU blocks in %0d cycles", throughput_blocks, cycles));
+    $display("FIGURE fgu_blocks_per_kcycle %0d", figure);
+    $display("FIGURE egress_latency_cycles %0d", latency_seen);
+    if (figure < 625)
+      fail($sformatf("throughput %0d blocks per 1000 cycles, goal 625", figure));
+
+    note("holding egress at sub-slot ends to read client counts");
+    hold_paths();
+    for (int k = 0; k < 32; k++)
+      read_client(k);
+    write_client(7, 1'b1, 1'b1);
+    read_client(7);
+    wait_replies(4000);
+    check_all_status();
+    report_pacing(transitions, back_to_back);
+    note($sformatf("%0d frame transitions, %0d back to back", transitions, back_to_back));
+  endtask
+
+  task automatic run_ppm(input bit slow);
+    int transitions, back_to_back;
+    configure_port(0, 32);
+    start_traffic(10, offsets_near);
+    wait_egress(20);
+    check_all_status();
+    report_pacing(transitions, back_to_back);
+    note($sformatf("%0d frame transitions, %0d back to back", transitions, back_to_back));
+    if (transitions < 40)
+      fail($sformatf("only %0d frame transitions seen", transitions));
+    if (slow && back_to_back * 4 < transitions)
+      fail("egress slower than ingress but frames are seldom back to back");
+    if (!slow && back_to_back * 4 > transitions)
+      fail("egress faster than ingress but frames are mostly back to back");
+  endtask
+
+  task automatic run_swap();
+    int first, low, high, skips;
+    configure_port(0, 64);
+    note("writing the standby copy");
+    write_map_copy(1);
+    wait_replies(40000);
+
+    // Path 7 is enabled but never requested
+    egress_pause[TX_SLOT[7]] = 1'b1;
+    path_watched[7] = 1'b0;
+    start_traffic(16, offsets_near);
+    wait_egress(17);
+
+    note("stalling path 1 for about 100 positions");
+    egress_pause[TX_SLOT[1]] = 1'b1;
+    wait_tx(1000);
+    egress_pause[TX_SLOT[1]] = 1'b0;
+
+    wait_egress(18);
+    while (path_last_seq[0] < 20)
+      @(negedge clk_tx);
+    if (path_last_seq[1] != 19 || path_pos[1] > 150)
+      fail($sformatf("path 1 is at frame %0d position %0d when path 0 starts frame 20",
+                     path_last_seq[1], path_pos[1]));
+    note("arming the swap between path 0 and path 1 frame starts");
+    arm_swap();
+    write_map(5, 17'h1_2345, 17'h0_6789);
+    read_status(0);
+    read_map(100, 1'b0);
+    read_map(100, 1'b1);
+    wait_replies(4000);
+    if (swap_frame != 40)
+      fail($sformatf("bench expected the swap at frame 40, got %0d", swap_frame));
+
+    wait_egress(41);
+    while (newest_done < swap_frame + 2)
+      @(negedge clk_core);
+    wait_core(200);
+    swap_pending = 1'b0;
+    map_active = copy_after;
+    note("swap complete, map writes open again");
+    read_status(0);
+    write_map(5, 17'h1_2345, 17'h0_6789);
+    read_map(5, 1'b1);
+    read_map(5, 1'b0);
+    wait_replies(4000);
+
+    // Path 7 restarted at completion. Its queued entries (four words and the head word)
+    // may still hold an old frame, and its late start may skip one frame by the stale rule.
+    note("requesting path 7 again");
+    predict_restart(first, low, high, skips);
+    path_watched[7] = 1'b1;
+    path_leftover_allowed[7] = 10;
+    path_first_low[7] = swap_frame + 1;
+    path_first_high[7] = first;
+    path_skip_once[7] = 1'b1;
+    path_skips[7] = -1;
+    egress_pause[TX_SLOT[7]] = 1'b0;
+    wait_egress(first + 2);
+    check_all_status();
+  endtask
+
+  task automatic run_reset_core();
+    command_t c;
+    configure_port(0, 32);
+    start_traffic(10, offsets_near);
+    wait_egress(12);
+    note("holding egress to read client counts before the core reset");
+    hold_paths();
+    for (int k = 0; k < 32; k++)
+      read_client(k);
+    wait_replies(4000);
+    wait_gen(0, 13, 100);
+    core_reset(40);
+
+    // Send commands on the first three edges after release, the first two meet the synchronised reset
+    c.op = OP_NOP;
+    c.operands = 48'd0;
+    c.kind = KIND_FIXED;
+    c.status = 4'd0;
+    c.data = 36'd0;
+    c.mask = '1;
+    c.forced = 1'b1;
+    probe_queue.push_back(c);
+    probe_queue.push_back(c);
+    c.op = OP_READ_STATUS;
+    c.kind = KIND_STATUS;
+    probe_queue.push_back(c);
+    want_core_reset = 1'b0;
+    wait_core(4);
+    note("core reset released");
+    wait_replies(4000);
+
+    note("reconfiguring after the core reset");
+    write_islots_safely();
+    for (int k = 0; k < 32; k++)
+      write_client(k, client_planned_on(k), 1'b0);
+    for (int k = 0; k < 32; k++)
+      read_client(k);
+    read_map(0, 1'b1);
+    read_map(777, 1'b1);
+    read_map(1919, 1'b1);
+    arm_swap();
+    read_status(0);
+    wait_replies(4000);
+    for (int p = 0; p < 8; p++)
+      egress_pause[TX_SLOT[p]] = 1'b1;
+    wait_tx(20);
+    for (int p = 0; p < 8; p++)
+      write_eslot(TX_SLOT[p], 1'b1, p);
+    wait_replies(4000);
+    wait_tx(20);
+    for (int p = 0; p < 8; p++) begin
+      egress_pause[TX_SLOT[p]] = 1'b0;
+      egress_hold[p] = 1'b0;
+    end
+
+    wait_egress(gen_seq[0] + 3);
+    check_all_status();
+  endtask
+
+  task automatic run_reset_tx();
+    configure_port(0, 32);
+    start_traffic(10, offsets_near);
+    wait_egress(12);
+    wait_replies(4000);
+    wait_gen(0, 13, 40);
+    tx_reset_assert();
+    wait_gen(0, 13, 150);
+    tx_reset_release();
+    wait_egress(16);
+    check_all_status();
+  endtask
+
+  task automatic run_align();
+    gen_pattern[1] = 1;
+    gen_pattern[2] = 2;
+    gen_pattern[3] = 3;
+    gen_bad_crc_a[4] = 15;
+    gen_bad_crc_b[4] = 16;
+    gen_break_seq[6] = 15;
+    gen_break_pos[6] = 50;
+    gen_extra_seq[5] = 16;
+    gen_extra_count[5] = 60;
+    for (int c = 0; c < 8; c++)
+      if (c != 5) begin
+        gen_extra_seq[c] = 18;
+        gen_extra_count[c] = 60;
+      end
+    configure_port(0, 32);
+    start_traffic(13, offsets_align);
+    wait_egress(14);
+    note("slot of context 7 disabled for two frames");
+    wait_gen(7, 14, 0);
+    write_islot_when_safe(7, 1'b0);
+    wait_gen(7, 15, 0);
+    read_status(7);
+    wait_gen(7, 16, 0);
+    write_islot_when_safe(7, 1'b1);
+    wait_gen(5, 18, 100);
+    note("context 5 is outside the window");
+    read_status(5);
+    read_status(6);
+    wait_replies(4000);
+    wait_egress(22);
+    check_all_status();
+  endtask
+
+  task automatic run_wrap();
+    configure_port(2, 32);
+    start_traffic(16, offsets_wide);
+    wait_egress(18);
+    note("transmit reset timed for the largest reader lag");
+    wait_gen(4, 20, 100);
+    tx_reset_assert();
+    wait_gen(4, 20, 180);
+    tx_reset_release();
+    wait_egress(42);
+    check_all_status();
+  endtask
+
+  task automatic run_skew();
+    configure_port(2, 32);
+    start_traffic(10, offsets_edge);
+    wait_egress(12);
+
+    note("late restart just before the earliest slot starts frame 15");
+    wait_gen(4, 14, 120);
+    tx_reset_assert();
+    wait_gen(4, 14, 184);
+    tx_reset_release();
+    wait_egress(16);
+
+    note("restart after the earliest slot started frame 19");
+    wait_gen(4, 18, 150);
+    tx_reset_assert();
+    wait_gen(4, 19, 38);
+    tx_reset_release();
+    wait_egress(21);
+    check_all_status();
+  endtask
+
+  task automatic run_collide();
+    command_t c;
+    slot_source[0] = -2;
+    egress_mode = 1;
+    write_islot(0, 1'b1, 3);
+    configure_port(0, 32);
+    start_traffic(10, offsets_near);
+    wait_egress(12);
+
+    note("lane 1 on the context of lane 0");
+    collide_ctx = 3;
+    collide_mode = 1;
+    while (collide_mode != 0)
+      @(negedge clk_core);
+    collide_slot = 0;
+    collide_mode = 2;
+    while (collide_mode != 0)
+      @(negedge clk_core);
+    idle31_once = 1'b1;
+    egress_duplicate_once = 1'b1;
+
+    note("context 3 in consecutive cycles through slot 0");
+    consecutive_left = 3;
+    while (consecutive_left != 0)
+      @(negedge clk_core);
+
+    note("path 2 requested every five cycles for a frame");
+    egress_fast = 1'b1;
+    wait_egress(path_last_seq[2] + 2);
+    egress_fast = 1'b0;
+
+    note("two commands in one cycle and bad commands");
+    read_status(3);
+    command(OP_NOP, 48'd0, KIND_FIXED, 4'd0, 36'd0);
+    double_command_once = 1'b1;
+    wait_replies(4000);
+    if (double_command_once)
+      fail("bench could not send two commands in one cycle");
+    write_islot(25, 1'b1, 2);
+    write_eslot(20, 1'b1, 2);
+    write_map(1920, 17'd0, 17'd0);
+    command(8'h0A, 48'd0, KIND_FIXED, 4'd3, 36'd0);
+    command(8'hFF, 48'h1234, KIND_FIXED, 4'd3, 36'd0);
+    read_map(100, 1'b0);
+    wait_replies(4000);
+
+    note("client 9 disabled for two frames");
+    write_client(9, 1'b0, 1'b0);
+    wait_egress(path_last_seq[0] + 2);
+    write_client(9, 1'b1, 1'b0);
+    wait_replies(4000);
+
+    note("command burst with slot 31 not requested");
+    wait_core(60);
+    egress_no_replies = 1'b1;
+    wait_tx(20);
+    c.op = OP_NOP;
+    c.operands = 48'd0;
+    c.kind = KIND_FIXED;
+    c.status = 4'd0;
+    c.data = 36'd0;
+    c.mask = '1;
+    c.forced = 1'b1;
+    for (int k = 0; k < 12; k++)
+      command_queue.push_back(c);
+    double_at_outstanding = 7;
+    double_command_once = 1'b1;
+    while (command_queue.size() > 0)
+      @(negedge clk_core);
+    if (double_command_once)
+      fail("bench could not send two commands with seven outstanding");
+    double_at_outstanding = -1;
+    if (discards != 4)
+      fail($sformatf("bench counted %0d discards, expected 4", discards));
+    wait_core(300);
+    egress_no_replies = 1'b0;
+    wait_replies(4000);
+    command(OP_NOP, 48'd0, KIND_FIXED, 4'd0, 36'd0);
+    check_all_status();
+    wait_egress(path_last_seq[0] + 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+
+  initial begin : main
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    trace_on = $test$plusargs("trace");
+    if ($value$plusargs("max_errors=%d", max_errors))
+      ;
+    tx_period_ns = 1.28 * period_ns;
+    if (test_name == "ppm_slow" || test_name == "wrap") begin
+      tx_period_ns = 1.284 * period_ns;
+      tx_phase_ns = 0.37;
+    end else if (test_name == "ppm_fast") begin
+      tx_period_ns = 1.276 * period_ns;
+      tx_phase_ns = 0.37;
+    end
+    watchdog_ns = 400000.0 * period_ns;
+    $display("[%0s] clk_core %0.3f ns, clk_tx %0.4f ns", test_name, period_ns, tx_period_ns);
+
+    bring_up();
+    case (test_name)
+      "workload":   run_workload();
+      "ppm_slow":   run_ppm(1'b1);
+      "ppm_fast":   run_ppm(1'b0);
+      "swap":       run_swap();
+      "reset_core": run_reset_core();
+      "reset_tx":   run_reset_tx();
+      "align":      run_align();
+      "wrap":       run_wrap();
+      "skew":       run_skew();
+      "collide":    run_collide();
+      default:      fail($sformatf("unknown test %0s", test_name));
+    endcase
+    for (int p = 0; p < 8; p++)
+      if (path_watched[p] && path_frames[p] == 0)
+        fail($sformatf("path %0d sent no frame", p));
+    note($sformatf("checked %0d payload words, %0d idle words and %0d replies",
+                   words_delivered, words_idle, replies_checked));
+    note($sformatf("done after %0d core cycles", core_edges));
+    finish_run();
+  end
+
+endmodule
