@@ -13,7 +13,7 @@ if [ -z "${SIM:-}" ]; then
 fi
 
 here=$(cd "$(dirname "$0")" && pwd)
-work=${XPROP_WORK:-/var/cache/fgu/work/xprop}
+work=${XPROP_WORK:-$(pwd)/build/xprop}
 seed=1
 fault=""
 while [ $# -gt 0 ]; do
