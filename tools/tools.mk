@@ -1,0 +1,10 @@
+# Tool commands and options
+
+# synthesis
+SYNTH_CMD      := gatesyn $(FGU_ROOT)/tools/synth.tcl
+SYNTH_EFFORT   ?= medium
+SYNTH_SUMMARY  := grep -h "FLOW-040"
+
+# place and route, through the stock flow
+PNR_EXE        := /usr/local/bin/laypnr
+ORFS_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE)
