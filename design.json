@@ -90,7 +90,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/fgu_func.sdc"
+      "constraints/fgu.sdc"
     ]
   },
   "goal": {

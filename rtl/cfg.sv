@@ -101,6 +101,10 @@ module cfg
   logic                 exec_eslot;
   logic                 exec_map;
   logic                 exec_client;
+  logic                 write_islot;
+  logic                 write_eslot;
+  logic                 write_client;
+  logic [ARG_TABLE+2:0] write_operand;
   logic                 exec_arm;
   logic [1:0]           result_action;
   logic [7:0]           result_op;
@@ -324,6 +328,24 @@ module cfg
   assign res_data = {held_operand[7:0], result_action, result_op, result_tag, 2'b00, result_status,
                      result_discards, 2'b00, result_data};
 
+  // Register the table writes before decoding them. The decode of 256
+  // client enables from the queue head does not fit in the command's cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_islot <= 1'b0;
+      write_eslot <= 1'b0;
+      write_client <= 1'b0;
+    end else begin
+      write_islot <= exec && exec_islot;
+      write_eslot <= exec && exec_eslot;
+      write_client <= exec && exec_client;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_operand <= head_operand[ARG_TABLE+2:0];
+  end
+
   // write the tables
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -337,19 +359,19 @@ module cfg
       path_enabled <= '0;
     end else begin
       for (int i = 0; i < CAL_SLOTS; i++) begin
-        if (exec && exec_islot && head_slot == 5'(i)) begin
-          islot_en[i] <= head_operand[ARG_ENABLE];
-          islot_ctx[i] <= head_operand[ARG_TABLE+2:ARG_TABLE];
+        if (write_islot && write_operand[4:0] == 5'(i)) begin
+          islot_en[i] <= write_operand[ARG_ENABLE];
+          islot_ctx[i] <= write_operand[ARG_TABLE+2:ARG_TABLE];
         end
-        if (exec && exec_eslot && head_slot == 5'(i)) begin
-          eslot_en[i] <= head_operand[ARG_ENABLE];
-          eslot_path[i] <= head_operand[ARG_TABLE+2:ARG_TABLE];
+        if (write_eslot && write_operand[4:0] == 5'(i)) begin
+          eslot_en[i] <= write_operand[ARG_ENABLE];
+          eslot_path[i] <= write_operand[ARG_TABLE+2:ARG_TABLE];
         end
       end
 
       for (int i = 0; i < CLIENTS; i++) begin
-        if (exec && exec_client && head_operand[7:0] == 8'(i)) begin
-          client_enable[i] <= head_operand[ARG_ENABLE];
+        if (write_client && write_operand[7:0] == 8'(i)) begin
+          client_enable[i] <= write_operand[ARG_ENABLE];
         end
       end
 

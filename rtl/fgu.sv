@@ -1,9 +1,7 @@
 // FGU switch top
 module fgu
   import fgu_pkg::*;
-#(
-  parameter int FGU_SLOTS = 8
-) (
+(
   input  logic          clk_core,
   input  logic          rst_core_n,
   input  logic [1:0]    rx_valid,
@@ -91,17 +89,15 @@ module fgu
 
   // reset synchronizers
   reset_sync u_rst_core (
-    .clk       (clk_core_g),
-    .rst_n     (rst_core_n),
-    .test_mode (test_mode),
-    .rst       (rst_core)
+    .clk   (clk_core_g),
+    .rst_n (rst_core_n),
+    .rst   (rst_core)
   );
 
   reset_sync u_rst_tx (
-    .clk       (clk_tx_g),
-    .rst_n     (rst_tx_n),
-    .test_mode (test_mode),
-    .rst       (rst_tx)
+    .clk   (clk_tx_g),
+    .rst_n (rst_tx_n),
+    .rst   (rst_tx)
   );
 
   // core datapath

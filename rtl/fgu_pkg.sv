@@ -2,22 +2,21 @@
 package fgu_pkg;
 
   // sizes
-  localparam int CONTEXTS      = 8;
-  localparam int PATHS         = 8;
+  // The RTL is written for eight FGU slots, the planned size.
+  localparam int FGU_SLOTS     = 8;
+  localparam int CONTEXTS      = FGU_SLOTS;
+  localparam int PATHS         = FGU_SLOTS;
   localparam int CAL_SLOTS     = 20;
   localparam int CFG_SLOT      = 31;
   localparam int FRAMES        = 20;
-  localparam int SUBSLOTS      = 24;
   localparam int BLOCKS        = 192;
   localparam int WORDS         = 96;
   localparam int KMOD          = 60;
   localparam int WINDOW        = 48;
   localparam int MAP_WORDS     = 1920;
   localparam int CLIENTS       = 256;
-  localparam int FIFO_DEPTH    = 4;
   localparam int MAX_OUTSTANDING = 8;
   localparam int REPLY_DEPTH   = 8;
-  localparam int TX_LATENCY    = 6;
   localparam int SCAN_CHAINS   = 40;
 
   // field widths

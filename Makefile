@@ -1,0 +1,66 @@
+# Lumbini-FGU build
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+SIGNOFF_CONFIG := signoff/fgu.toml
+JOBS ?= 8
+
+include tools/sim.mk
+-include tools/tools.mk
+-include flow/flow.mk
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+MODEL_FILES := $(wildcard tb/models/*.sv)
+
+.PHONY: help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+
+help:
+	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module fgu tests/lint/waivers.vlt $(RTL_FILES) $(MODEL_FILES)
+
+# Reference model self-test
+model-test:
+	python3 model/test_fgu_model.py
+
+# Clock controller simulation, and its injected fault that must fail
+occ-sim:
+	SIM="$(SIM)" tests/occ/run.sh
+
+occ-sim-fault:
+	@if SIM="$(SIM)" tests/occ/run.sh +fault=extra_pulse; then echo "occ: the injected fault passed"; exit 1; fi
+	@echo "occ: the injected fault failed as it must"
+
+# Four-state run after reset, and its injected faults that must fail
+xprop:
+	SIM="$(SIM)" tests/xprop/run.sh
+
+xprop-fault:
+	@for fault in x_reset x_command; do \
+	    if SIM="$(SIM)" tests/xprop/run.sh +fault=$$fault; then echo "xprop: the injected fault $$fault passed"; exit 1; fi; \
+	    echo "xprop: the injected fault $$fault failed as it must"; \
+	done
+
+# Sign-off groups used while working; each gets its own folder
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# Continuous integration
+ci: bench model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan equiv early
+
+# Whole sign-off
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf $(BUILD)/fgu $(BUILD)/signoff

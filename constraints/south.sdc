@@ -1,0 +1,34 @@
+# South edge: test pins
+
+set test_inputs [get_ports {scan_in[*] scan_en test_mode test_occ_en[*] test_occ_double}]
+set test_outputs [get_ports {scan_out[*]}]
+
+# shift: half the scan_clk period on each side
+# The chains of both domains share these pins, so each budget is given
+# against both controllers' clocks.
+if {$timing_mode eq "shift"} {
+  foreach clock {occ_core occ_tx} {
+    set_input_delay {*}[at_mean_arrival $clock] -add_delay -max 5000 $test_inputs
+    set_input_delay {*}[at_mean_arrival $clock] -add_delay -min 0 $test_inputs
+    set_output_delay {*}[at_mean_arrival $clock] -add_delay -max 5000 $test_outputs
+    set_output_delay {*}[at_mean_arrival $clock] -add_delay -min 0 $test_outputs
+  }
+}
+
+# functional and capture: static test pins
+# The tester holds these pins still while the fast clocks run, so they are
+# bounded like the resets instead of timed against a clock. test_mode, and
+# scan_en in capture, are set by case analysis and need no bound.
+if {$timing_mode ne "shift"} {
+  set static_names {scan_in[*] test_occ_en[*] test_occ_double}
+  if {$timing_mode eq "func"} {
+    lappend static_names scan_en
+  }
+  set static_inputs [get_ports $static_names]
+  set_input_delay {*}[at_mean_arrival occ_core] 0 $static_inputs
+  set_output_delay {*}[at_mean_arrival occ_core] 0 $test_outputs
+  set_max_delay 1000 -ignore_clock_latency -from $static_inputs
+  set_max_delay 1000 -ignore_clock_latency -to $test_outputs
+  set_false_path -hold -from $static_inputs
+  set_false_path -hold -to $test_outputs
+}

@@ -1,0 +1,110 @@
+# Layout flow
+
+FGU_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_WORK     ?= $(FGU_ROOT)/build/flow
+FLOW_THREADS  ?= 8
+FLOW_VARIANT  ?= base
+
+include $(FGU_ROOT)/tools/tools.mk
+
+FLOW_CONFIG   := $(FGU_ROOT)/flow/config.mk
+FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/fgu/$(FLOW_VARIANT)
+FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/fgu/$(FLOW_VARIANT)
+FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/fgu/$(FLOW_VARIANT)
+FLOW_SYNTH    := $(FLOW_WORK)/synth/$(FLOW_VARIANT)
+FLOW_STAMPS   := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_NETLIST  := $(FLOW_SYNTH)/fgu.v
+PLACED_DEF    := $(FLOW_RESULTS)/3_place.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_place.v
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+FLOW_RTL_FILES ?= $(FGU_ROOT)/rtl/fgu_pkg.sv \
+                  $(filter-out %/fgu_pkg.sv,$(sort $(wildcard $(FGU_ROOT)/rtl/*.sv)))
+FLOW_SDC_FILES := $(sort $(wildcard $(FGU_ROOT)/constraints/*.sdc))
+
+# settings shared with the layout configuration
+flow_setting = $(strip $(shell sed -n 's/^export $(1) *+*= *//p' $(2)))
+FLOW_VT       := $(call flow_setting,ASAP7_USE_VT,$(FLOW_CONFIG))
+FLOW_MEMORIES := $(strip $(shell sed -n 's/^MEMORIES *= *//p' $(FLOW_CONFIG)))
+FLOW_DONT_USE := $(call flow_setting,DONT_USE_CELLS,$(FLOW_PLATFORM)/config.mk) \
+                 $(call flow_setting,FGU_DONT_USE,$(FLOW_CONFIG))
+
+# slow corner for synthesis, cells first because the first file sets the units
+FLOW_SYNTH_LIBS := $(filter-out %FAKE.lib,$(foreach vt,$(FLOW_VT), \
+                     $(sort $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*)))) \
+                   $(foreach memory,$(FLOW_MEMORIES),$(FLOW_PLATFORM)/lib/NLDM/$(memory).lib)
+
+FLOW_SETTINGS := $(FLOW_VT) | $(FLOW_DONT_USE) | $(SYNTH_EFFORT)
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+        NUM_CORES=$(FLOW_THREADS) FGU_ROOT=$(FGU_ROOT) FGU_NETLIST=$(FLOW_NETLIST) \
+        FGU_SDC_FILE=$(FGU_ROOT)/constraints/fgu.sdc FGU_RTL_FILES="$(FLOW_RTL_FILES)" \
+        DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-cases FORCE
+
+# Write a stamp that changes only when the listed contents change
+# $(1) stage, $(2) files, $(3) other prerequisites
+define flow_stamp
+$(FLOW_STAMPS)/$(1).sum: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(FLOW_SETTINGS)'; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+FLOW_FLOORPLAN_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,clock_cells.tcl pins.tcl scan_swap.tcl macros.tcl anchors.tcl pdn.tcl layer_rc.tcl)
+FLOW_PLACE_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,scan_stitch.tcl post_cts.tcl check_layout.tcl collect_checks.sh)
+
+$(eval $(call flow_stamp,synth,$(FLOW_RTL_FILES) $(FLOW_SDC_FILES) $(FGU_ROOT)/tools/synth.tcl $(FGU_ROOT)/tools/tools.mk))
+$(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_CONFIG) $(FLOW_FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call flow_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_PLACE_SCRIPTS),$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call flow_stamp,check,$(PLACED_DEF) $(FGU_ROOT)/scripts/check_floorplan.py $(FLOW_CONFIG) $(FGU_ROOT)/signoff/pending,$(PLACED_DEF)))
+
+# synthesis
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sum
+	@mkdir -p $(FLOW_SYNTH)
+	cd $(FGU_ROOT) && env DESIGN_NAME=fgu SYNTH_RESULTS_DIR=$(FLOW_SYNTH) \
+	  SYNTH_THREADS=$(FLOW_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_LIB_FILES="$(FLOW_SYNTH_LIBS)" \
+	  SYNTH_RTL_FILES="$(FLOW_RTL_FILES)" SYNTH_SDC_FILE=constraints/fgu.sdc \
+	  $(SYNTH_CMD) > $(FLOW_SYNTH)/synth.log 2>&1 || { tail -20 $(FLOW_SYNTH)/synth.log; exit 1; }
+	@$(SYNTH_SUMMARY) $(FLOW_SYNTH)/synth.log
+	cd $(FGU_ROOT) && $(ORFS) do-yosys do-1_synth
+
+# floorplan, SRAMs, scan swap, taps and power grid
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
+	cd $(FGU_ROOT) && $(ORFS) do-floorplan
+
+# placement with scan stitching, then the layout checks
+place: $(FLOW_REPORTS)/layout_checks.rpt
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sum
+	cd $(FGU_ROOT) && $(ORFS) do-place
+
+$(FLOW_REPORTS)/layout_checks.rpt: $(FLOW_RESULTS)/3_place.odb
+	cd $(FGU_ROOT) && for mode in flow func shift capture; do \
+	  $(ORFS) run RUN_SCRIPT=$(FGU_ROOT)/flow/check_layout.tcl \
+	    RUN_LOG_NAME_STEM=check_$$mode FGU_CHECK_MODE=$$mode > /dev/null || exit 1; \
+	done
+	@status=0; $(FGU_ROOT)/flow/collect_checks.sh $(FLOW_LOGS) > $@.new || status=$$?; \
+	  cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# The checks write the placed DEF and netlist
+$(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_REPORTS)/layout_checks.rpt
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_REPORTS)/check_floorplan.rpt
+
+$(FLOW_REPORTS)/check_floorplan.rpt: $(FLOW_STAMPS)/check.sum
+	@status=0; python3 $(FGU_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) \
+	  --config $(FLOW_CONFIG) --lef-dir $(FLOW_PLATFORM)/lef --pending $(FGU_ROOT)/signoff/pending > $@.new || status=$$?; \
+	  cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# the check must fail on each bad case
+check-floorplan-cases:
+	$(FGU_ROOT)/tests/cases/floorplan/run_cases.sh
