@@ -76,7 +76,9 @@
       "+test=align",
       "+test=wrap",
       "+test=skew",
-      "+test=collide"
+      "+test=collide",
+      "+test=handover",
+      "+test=capture"
     ]
   },
   "spec": "doc/plan.rst",

@@ -33,6 +33,7 @@ module fgu_tb;
   localparam logic [3:0] KIND_ISLOT        = 4'd7;
   localparam logic [3:0] KIND_ESLOT        = 4'd8;
   localparam logic [3:0] KIND_WRITE_CLIENT = 4'd9;
+  localparam logic [3:0] KIND_STATUS_FIXED = 4'd10;
 
   // Context c arrives on slot RX_SLOT[c] and path p leaves on slot TX_SLOT[p]
   localparam int RX_SLOT [8] = '{1, 3, 6, 8, 11, 13, 16, 18};
@@ -92,6 +93,7 @@ module fgu_tb;
   real    tx_phase_ns = 0.0;
   real    watchdog_ns = 200000.0;
   bit     clocks_on = 1'b0;
+  bit     ports_manual = 1'b0;
   int     errors = 0;
   int     max_errors = 40;
   longint core_edges = 0;
@@ -99,11 +101,17 @@ module fgu_tb;
   bit     tx_reset_at_edge = 1'b1;
   int     tx_edges_released = 0;
 
+  // Free-running or scenario-driven clocks
+  bit     core_clock_free = 1'b1;
+  bit     tx_clock_free = 1'b1;
+  bit     scan_clock_free = 1'b1;
+
   initial begin : core_clock
     wait (clocks_on);
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (core_clock_free)
+        clk_core = ~clk_core;
     end
   end
 
@@ -112,7 +120,8 @@ module fgu_tb;
     #(tx_phase_ns);
     forever begin
       #(tx_period_ns / 2.0);
-      clk_tx = ~clk_tx;
+      if (tx_clock_free)
+        clk_tx = ~clk_tx;
     end
   end
 
@@ -120,7 +129,8 @@ module fgu_tb;
     wait (clocks_on);
     forever begin
       #5.0;
-      scan_clk = ~scan_clk;
+      if (scan_clock_free)
+        scan_clk = ~scan_clk;
     end
   end
 
@@ -196,7 +206,8 @@ module fgu_tb;
     return h;
   endfunction
 
-  // A data payload names its context, frame sequence count, frame number and block index
+  // A data payload names its context, frame sequence count, frame number and block index.
+  // The block index scrambles the sequence field, so its top bits change even in short runs.
   function automatic logic [63:0] payload(input int ctx, input int frame_seq, input int index);
     logic [63:0] w;
     logic [12:0] seq;
@@ -204,7 +215,7 @@ module fgu_tb;
     seq = frame_seq[12:0];
     idx = index[7:0];
     w[63:61] = ctx[2:0];
-    w[60:48] = seq;
+    w[60:48] = seq ^ {idx[4:0], 8'h00};
     w[47:40] = idx;
     w[39:35] = 5'(frame_seq % 20);
     w[34:32] = 3'b101;
@@ -215,8 +226,8 @@ module fgu_tb;
   function automatic string describe_word(input logic [63:0] w);
     int ctx, seq, idx;
     ctx = int'(w[63:61]);
-    seq = int'(w[60:48]);
     idx = int'(w[47:40]);
+    seq = int'(w[60:48] ^ {w[44:40], 8'h00});
     if (w === IDLE_WORD)
       return "idle word";
     if (w !== payload(ctx, seq, idx))
@@ -262,6 +273,10 @@ module fgu_tb;
         client = ctx * 4 + in_sub % 4;
       end
     endcase
+    // Sub-slots 0 to 7 share clients between paths. The others spread over clients
+    // 32 to 255, and any two frames in a row name every one of them.
+    if (sub >= 8)
+      client = 32 + (frame * 128 + path * 16 + sub - 8 + id * 77) % 224;
     return {valid, 3'(ctx), 5'(in_sub), 8'(client)};
   endfunction
 
@@ -272,7 +287,10 @@ module fgu_tb;
   endfunction
 
   function automatic bit client_planned_on(input int client);
-    return !(client == 5 || client == 18 || client == 27 || client == 45);
+    case (client)
+      5, 18, 27, 45, 77, 130, 166, 201, 254: return 1'b0;
+      default: return 1'b1;
+    endcase
   endfunction
 
   bit     client_on [256];
@@ -295,6 +313,9 @@ module fgu_tb;
   int  gen_bad_crc_b [8];
   int  gen_break_seq [8];
   int  gen_break_pos [8];
+  int  gen_late_seq [8];
+  int  gen_late_count [8];
+  int  gen_late_lane [8];
   logic [15:0] gen_crc [8];
   logic [15:0] gen_prev_crc [8];
   int  emitted_seq;
@@ -316,6 +337,42 @@ module fgu_tb;
     gen_pos[c] = 0;
     gen_idles[c] = 0;
     gen_prev_crc[c] = 16'h0000;
+  endfunction
+
+  // Ingress calendar state
+  int  calendar_credit = 0;
+  int  calendar_position = 0;
+  int  calendar_lane = 0;
+
+  // Lane of a slot's n-th next block
+  function automatic int calendar_lane_ahead(input int slot, input int n);
+    int credit, position, lane, seen;
+    credit = calendar_credit;
+    position = calendar_position;
+    lane = calendar_lane + 1;
+    seen = 0;
+    forever begin
+      while (credit >= 16 && lane < 2) begin
+        credit -= 16;
+        if (position == slot) begin
+          seen++;
+          if (seen == n)
+            return lane;
+        end
+        position = (position + 1) % 20;
+        lane++;
+      end
+      credit += 25;
+      lane = 0;
+    end
+  endfunction
+
+  // Late idle blocks that put the next overhead block on the chosen lane
+  function automatic int late_idles(input int c, input int idles);
+    for (int extra = gen_late_count[c]; extra < gen_late_count[c] + 10; extra++)
+      if (calendar_lane_ahead(RX_SLOT[c], idles + extra + 1) == gen_late_lane[c])
+        return extra;
+    return gen_late_count[c];
   endfunction
 
   function automatic logic [65:0] gen_next(input int c);
@@ -356,6 +413,8 @@ module fgu_tb;
       gen_idles[c] = idles_after(c, gen_seq[c]);
       if (gen_extra_seq[c] == gen_seq[c])
         gen_idles[c] += gen_extra_count[c];
+      if (gen_late_seq[c] == gen_seq[c])
+        gen_idles[c] += late_idles(c, gen_idles[c]);
       if (gen_seq[c] > newest_done)
         newest_done = gen_seq[c];
     end
@@ -768,6 +827,14 @@ module fgu_tb;
         end
       end
       KIND_STATUS: status_expect(int'(c.operands[2:0]), r.data, r.mask);
+      KIND_STATUS_FIXED: begin
+        status_expect(int'(c.operands[2:0]), r.data, r.mask);
+        if ((r.data[19:0] & r.mask[19:0]) !== (c.data[19:0] & r.mask[19:0]))
+          fail($sformatf("bench model: context %0d status %h, the scenario expects %h",
+                         int'(c.operands[2:0]), r.data[19:0], c.data[19:0]));
+        r.data[19:0] = c.data[19:0];
+        r.mask[19:0] = '1;
+      end
       KIND_PATH: path_expect(int'(c.operands[2:0]), r.data, r.mask);
       default: ;
     endcase
@@ -858,8 +925,6 @@ module fgu_tb;
   // Ingress driver
 
   int  slot_source [32];
-  int  calendar_credit = 0;
-  int  calendar_position = 0;
   bit  rx_on = 1'b0;
   longint core_accept_edge = 1 << 40;
   bit  want_core_reset = 1'b1;
@@ -925,6 +990,7 @@ module fgu_tb;
         calendar_credit -= 16;
         slot[lanes] = calendar_position;
         calendar_position = (calendar_position + 1) % 20;
+        calendar_lane = lanes;
         if (slot_source[slot[lanes]] >= 0) begin
           block[lanes] = gen_next(slot_source[slot[lanes]]);
           seq[lanes] = emitted_seq;
@@ -998,7 +1064,7 @@ module fgu_tb;
   endfunction
 
   always @(negedge clk_core)
-    if (clocks_on)
+    if (clocks_on && !ports_manual)
       ingress_cycle();
 
   // ---------------------------------------------------------------------------
@@ -1325,7 +1391,7 @@ module fgu_tb;
   endfunction
 
   always @(negedge clk_tx)
-    if (clocks_on)
+    if (clocks_on && !ports_manual)
       egress_cycle();
 
   // ---------------------------------------------------------------------------
@@ -1384,6 +1450,13 @@ module fgu_tb;
 
   task automatic read_status(input int ctx);
     command(OP_READ_STATUS, 48'(ctx), KIND_STATUS, 4'd0, 36'd0);
+  endtask
+
+  // READ_STATUS with fixed context fields
+  task automatic read_status_fixed(input int ctx, input int state, input bit aligned, input bit declared,
+                                   input int crc_errors, input int frame_errors);
+    command(OP_READ_STATUS, 48'(ctx), KIND_STATUS_FIXED, 4'd0,
+            {16'd0, 8'(frame_errors), 8'(crc_errors), declared, aligned, 2'(state)});
   endtask
 
   task automatic read_path(input int path);
@@ -1587,6 +1660,9 @@ module fgu_tb;
       gen_bad_crc_a[c] = -1;
       gen_bad_crc_b[c] = -1;
       gen_break_seq[c] = -1;
+      gen_late_seq[c] = -1;
+      gen_late_count[c] = 0;
+      gen_late_lane[c] = 0;
       path_watched[c] = 1'b1;
       path_last_seq[c] = -1;
       path_first_low[c] = -1;
@@ -1616,12 +1692,12 @@ module fgu_tb;
       fail($sformatf("request to returned block took %0d cycles, expected 6", latency_seen));
   endtask
 
-  task automatic configure_port(input int map_id, input int clients);
+  task automatic configure_port(input int map_id);
     note("configuring slot tables, clients and map");
     egress_mode = 1;
     for (int c = 0; c < 8; c++)
       write_islot(RX_SLOT[c], 1'b1, c);
-    for (int k = 0; k < clients; k++)
+    for (int k = 0; k < 256; k++)
       write_client(k, client_planned_on(k), 1'b1);
     write_map_copy(map_id);
     arm_swap();
@@ -1663,6 +1739,32 @@ module fgu_tb;
     wait_replies(4000);
   endtask
 
+  // Status after clean traffic
+  task automatic check_clean_status();
+    note("every context in SYNC and aligned, with no CRC or frame errors");
+    for (int c = 0; c < 8; c++)
+      read_status_fixed(c, 2, 1'b1, 1'b0, 0, 0);
+    wait_replies(4000);
+  endtask
+
+  // Commands other than WRITE_CLIENT whose operand bits [8:0] would name a client and its
+  // enable: enabled clients with bit 8 clear, disabled ones with bit 8 set. These commands
+  // do not define those bits, so no client enable may change.
+  task automatic send_client_lookalikes();
+    logic [47:0] low;
+    note("commands whose ignored operand bits name every client");
+    for (int k = 0; k < 256; k++) begin
+      low = (48'(!client_planned_on(k)) << 8) | 48'(k);
+      case (k % 5)
+        0: command(OP_NOP, low | 48'h0000_00F0_0600, KIND_FIXED, 4'd0, 36'd0);
+        1: command(OP_READ_STATUS, low, KIND_STATUS, 4'd0, 36'd0);
+        2: command(OP_READ_PATH, low, KIND_PATH, 4'd0, 36'd0);
+        3: command(OP_READ_MAP, (48'(k * 7) << 34) | low, KIND_READ_MAP, 4'd0, 36'd0);
+        default: command(8'h0A + 8'(k % 40), low, KIND_FIXED, 4'd3, 36'd0);
+      endcase
+    end
+  endtask
+
   function automatic void report_pacing(output int transitions, output int back_to_back);
     transitions = 0;
     back_to_back = 0;
@@ -1679,13 +1781,15 @@ module fgu_tb;
   int offsets_edge [8] = '{0, 46, 46, 46, -46, -46, -46, -46};
   int offsets_wide [8] = '{0, 44, 44, 44, -44, -44, -44, -44};
   int offsets_align [8] = '{0, 5, 8, -20, 3, 10, 6, 12};
+  int offsets_handover [8] = '{0, 3, 6, 9, 12, 15, 30, 6};
 
   task automatic run_workload();
     int errors_before, figure, transitions, back_to_back;
     longint start_edge, cycles;
-    configure_port(0, 32);
+    configure_port(0);
     start_traffic(10, offsets_near);
     wait_egress(12);
+    send_client_lookalikes();
 
     note("sustained window opens");
     errors_before = errors;
@@ -1705,22 +1809,24 @@ module fgu_tb;
 
     note("holding egress at sub-slot ends to read client counts");
     hold_paths();
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < 256; k++)
       read_client(k);
     write_client(7, 1'b1, 1'b1);
     read_client(7);
     wait_replies(4000);
     check_all_status();
+    check_clean_status();
     report_pacing(transitions, back_to_back);
     note($sformatf("%0d frame transitions, %0d back to back", transitions, back_to_back));
   endtask
 
   task automatic run_ppm(input bit slow);
     int transitions, back_to_back;
-    configure_port(0, 32);
+    configure_port(0);
     start_traffic(10, offsets_near);
     wait_egress(20);
     check_all_status();
+    check_clean_status();
     report_pacing(transitions, back_to_back);
     note($sformatf("%0d frame transitions, %0d back to back", transitions, back_to_back));
     if (transitions < 40)
@@ -1733,7 +1839,7 @@ module fgu_tb;
 
   task automatic run_swap();
     int first, low, high, skips;
-    configure_port(0, 64);
+    configure_port(0);
     note("writing the standby copy");
     write_map_copy(1);
     wait_replies(40000);
@@ -1791,16 +1897,17 @@ module fgu_tb;
     egress_pause[TX_SLOT[7]] = 1'b0;
     wait_egress(first + 2);
     check_all_status();
+    check_clean_status();
   endtask
 
   task automatic run_reset_core();
     command_t c;
-    configure_port(0, 32);
+    configure_port(0);
     start_traffic(10, offsets_near);
     wait_egress(12);
     note("holding egress to read client counts before the core reset");
     hold_paths();
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < 256; k++)
       read_client(k);
     wait_replies(4000);
     wait_gen(0, 13, 100);
@@ -1826,9 +1933,9 @@ module fgu_tb;
 
     note("reconfiguring after the core reset");
     write_islots_safely();
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < 256; k++)
       write_client(k, client_planned_on(k), 1'b0);
-    for (int k = 0; k < 32; k++)
+    for (int k = 0; k < 256; k++)
       read_client(k);
     read_map(0, 1'b1);
     read_map(777, 1'b1);
@@ -1850,10 +1957,11 @@ module fgu_tb;
 
     wait_egress(gen_seq[0] + 3);
     check_all_status();
+    check_clean_status();
   endtask
 
   task automatic run_reset_tx();
-    configure_port(0, 32);
+    configure_port(0);
     start_traffic(10, offsets_near);
     wait_egress(12);
     wait_replies(4000);
@@ -1863,6 +1971,7 @@ module fgu_tb;
     tx_reset_release();
     wait_egress(16);
     check_all_status();
+    check_clean_status();
   endtask
 
   task automatic run_align();
@@ -1880,7 +1989,15 @@ module fgu_tb;
         gen_extra_seq[c] = 18;
         gen_extra_count[c] = 60;
       end
-    configure_port(0, 32);
+    // Overhead blocks with the reference's frame number, about 150 blocks into the
+    // reference's frame, once on each lane
+    gen_late_seq[2] = 19;
+    gen_late_count[2] = 150;
+    gen_late_lane[2] = 0;
+    gen_late_seq[1] = 20;
+    gen_late_count[1] = 150;
+    gen_late_lane[1] = 1;
+    configure_port(0);
     start_traffic(13, offsets_align);
     wait_egress(14);
     note("slot of context 7 disabled for two frames");
@@ -1895,12 +2012,30 @@ module fgu_tb;
     read_status(5);
     read_status(6);
     wait_replies(4000);
+    wait_gen(2, 20, 4);
+    note("context 2 started frame 20 about 150 blocks behind the reference");
+    read_status_fixed(2, 2, 1'b0, 1'b1, 0, 0);
+    wait_gen(1, 21, 4);
+    note("context 1 started frame 21 about 150 blocks behind the reference");
+    read_status_fixed(1, 2, 1'b0, 1'b1, 0, 0);
+    wait_replies(4000);
     wait_egress(22);
     check_all_status();
+
+    note("error counts and alignment at the end");
+    read_status_fixed(0, 2, 1'b1, 1'b0, 0, 0);
+    read_status_fixed(1, 2, 1'b0, 1'b1, 0, 0);
+    read_status_fixed(2, 2, 1'b0, 1'b1, 0, 0);
+    read_status_fixed(3, 2, 1'b1, 1'b0, 0, 0);
+    read_status_fixed(4, 2, 1'b1, 1'b0, 2, 0);
+    read_status_fixed(5, 2, 1'b1, 1'b0, 0, 0);
+    read_status_fixed(6, 2, 1'b1, 1'b0, 0, 1);
+    read_status_fixed(7, 2, 1'b1, 1'b0, 0, 0);
+    wait_replies(4000);
   endtask
 
   task automatic run_wrap();
-    configure_port(2, 32);
+    configure_port(2);
     start_traffic(16, offsets_wide);
     wait_egress(18);
     note("transmit reset timed for the largest reader lag");
@@ -1910,10 +2045,11 @@ module fgu_tb;
     tx_reset_release();
     wait_egress(42);
     check_all_status();
+    check_clean_status();
   endtask
 
   task automatic run_skew();
-    configure_port(2, 32);
+    configure_port(2);
     start_traffic(10, offsets_edge);
     wait_egress(12);
 
@@ -1931,6 +2067,272 @@ module fgu_tb;
     tx_reset_release();
     wait_egress(21);
     check_all_status();
+    check_clean_status();
+  endtask
+
+  // Contexts 0 to 5 leave in mid-frame, so the reference moves to context 6. Context 7 runs
+  // 24 blocks ahead of context 6 and meets the new reference at its next overhead block,
+  // before context 6 has sent one.
+  task automatic run_handover();
+    configure_port(0);
+    start_traffic(10, offsets_handover);
+    wait_egress(12);
+
+    wait_gen(0, gen_seq[0] + 1, 60);
+    note("slots of contexts 0 to 5 disabled, the reference moves to context 6");
+    for (int c = 0; c < 6; c++)
+      write_islot(RX_SLOT[c], 1'b0, c);
+    wait_replies(4000);
+    for (int c = 0; c < 6; c++)
+      read_status_fixed(c, 0, 1'b0, 1'b0, 0, 0);
+    wait_replies(4000);
+    if (m_ref != 6)
+      fail($sformatf("bench model: reference context %0d, expected 6", m_ref));
+    wait_gen(7, gen_seq[7] + 1, 4);
+    note("context 7 started a frame against the new reference");
+    read_status_fixed(7, 2, 1'b1, 1'b0, 0, 0);
+    read_status_fixed(6, 2, 1'b1, 1'b0, 0, 0);
+    wait_replies(4000);
+    wait_egress(gen_seq[6] + 1);
+
+    note("contexts 0 to 5 enabled again, they align against context 6");
+    for (int c = 0; c < 6; c++)
+      write_islot_when_safe(c, 1'b1);
+    wait_replies(4000);
+    wait_egress(gen_seq[6] + 3);
+    check_all_status();
+    check_clean_status();
+
+    note("context 6 leaves, the reference moves back to context 0");
+    write_islot_when_safe(6, 1'b0);
+    wait_replies(4000);
+    if (m_ref != 0)
+      fail($sformatf("bench model: reference context %0d, expected 0", m_ref));
+    read_status_fixed(6, 0, 1'b0, 1'b0, 0, 0);
+    wait_gen(7, gen_seq[7] + 1, 4);
+    read_status_fixed(7, 2, 1'b1, 1'b0, 0, 0);
+    wait_replies(4000);
+    write_islot_when_safe(6, 1'b1);
+    wait_replies(4000);
+    wait_egress(gen_seq[6] + 3);
+    check_all_status();
+    check_clean_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clock controllers in capture
+  //
+  // The scenario drives both fast clocks and the ports itself. In functional mode it gives
+  // both domains their rising edges at the same instant, so that a crossing takes a fixed
+  // number of edges. scan_clk stays low throughout, so no shift edge reaches the flops and
+  // the state of the pipelines lives through the capture window.
+
+  task automatic stop_fast_clocks();
+    @(negedge clk_core);
+    core_clock_free = 1'b0;
+    if (clk_tx)
+      @(negedge clk_tx);
+    tx_clock_free = 1'b0;
+    #1.0;
+  endtask
+
+  task automatic run_fast_clocks(input real ns);
+    core_clock_free = 1'b1;
+    tx_clock_free = 1'b1;
+    #(ns);
+    stop_fast_clocks();
+  endtask
+
+  // Rising edge on both fast clocks
+  task automatic lockstep_edge();
+    #0.5;
+    clk_core = 1'b1;
+    clk_tx = 1'b1;
+    #0.5;
+    clk_core = 1'b0;
+    clk_tx = 1'b0;
+  endtask
+
+  function automatic void drive_idle_ports();
+    rx_valid = '0;
+    rx_slot = '0;
+    rx_block = '0;
+    tx_req_valid = '0;
+    tx_req_slot = '0;
+  endfunction
+
+  // Shift hold, capture window, functional mode. The mode pins change only while scan_clk
+  // and both fast clocks are low.
+  task automatic capture_window(input logic [1:0] enable, input bit double);
+    test_occ_en = enable;
+    test_occ_double = double;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    run_fast_clocks(12.0);
+    scan_en = 1'b0;
+    run_fast_clocks(30.0);
+    scan_en = 1'b1;
+    run_fast_clocks(6.0);
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+  endtask
+
+  function automatic int capture_pulses(input bit enabled, input bit double);
+    return enabled ? (double ? 2 : 1) : 0;
+  endfunction
+
+  // A slot-31 request is sampled and two more edges pass; the capture pulses of the
+  // transmit controller then move it on. The output register takes the answer at the fifth
+  // edge after the sampling edge, so that the shim samples it at the sixth.
+  task automatic check_tx_capture(input logic [1:0] enable, input bit double);
+    int expected, seen;
+    expected = 3 - capture_pulses(enable[1], double);
+    tx_req_valid = 2'b01;
+    tx_req_slot = 10'd31;
+    lockstep_edge();
+    tx_req_valid = '0;
+    tx_req_slot = '0;
+    repeat (2) begin
+      lockstep_edge();
+      if (tx_blk_valid !== 2'b00)
+        fail($sformatf("tx_blk_valid %b before the request is due", tx_blk_valid));
+    end
+    capture_window(enable, double);
+    seen = -1;
+    for (int k = 1; k <= 8; k++) begin
+      lockstep_edge();
+      if (tx_blk_valid[1] !== 1'b0)
+        fail($sformatf("lane 1: tx_blk_valid %b with no request", tx_blk_valid[1]));
+      if (tx_blk_valid[0] === 1'b1) begin
+        if (seen >= 0)
+          fail("slot 31 request answered twice");
+        else
+          seen = k;
+        if (tx_blk[65:0] !== IDLE_BLOCK)
+          fail($sformatf("slot 31 answered with %h, expected an idle block", tx_blk[65:0]));
+      end else if (tx_blk_valid[0] !== 1'b0) begin
+        fail($sformatf("lane 0: tx_blk_valid %b", tx_blk_valid[0]));
+      end
+    end
+    note($sformatf("transmit capture, test_occ_en %b, double %b: answer %0d edges after the window, expected %0d",
+                   enable, double, seen, expected));
+    if (seen != expected)
+      fail($sformatf("transmit controller: answer %0d edges after the capture window, expected %0d (%0d pulses)",
+                     seen, expected, capture_pulses(enable[1], double)));
+  endtask
+
+  // A command on lane 0 with slot 31 requested on every edge: the edge, counted from the one
+  // that samples the command, at which its reply leaves. With capture the window follows
+  // the sampling edge, while the command is still in the core domain.
+  task automatic core_reply_edge(input bit capture, input logic [1:0] enable, input bit double,
+                                 output int edge_count);
+    logic [7:0] tag;
+    logic [65:0] b;
+    tag = next_tag;
+    next_tag = next_tag + 8'd1;
+    tx_req_valid = 2'b01;
+    tx_req_slot = 10'd31;
+    repeat (8) lockstep_edge();
+    rx_valid = 2'b01;
+    rx_slot = 10'd31;
+    rx_block = {66'd0, 2'b01, OP_NOP, tag, 48'h0000_0012_3456};
+    lockstep_edge();
+    rx_valid = '0;
+    rx_slot = '0;
+    rx_block = '0;
+    if (capture)
+      capture_window(enable, double);
+    edge_count = -1;
+    for (int k = 2; k <= 80 && edge_count < 0; k++) begin
+      lockstep_edge();
+      b = tx_blk[65:0];
+      if (tx_blk_valid[0] !== 1'b1)
+        fail($sformatf("slot 31 request not answered (tx_blk_valid %b)", tx_blk_valid[0]));
+      else if (b !== IDLE_BLOCK) begin
+        edge_count = k;
+        if (b[65:64] !== 2'b01 || b[63:56] !== OP_NOP || b[55:48] !== tag || b[47:44] !== 4'd0 ||
+            b[43:36] !== 8'(discards) || b[35:0] !== 36'd0)
+          fail($sformatf("reply %h, expected NOP tag %h with status 0", b, tag));
+      end
+    end
+    if (edge_count < 0)
+      fail("no reply to a command within 80 edges");
+    tx_req_valid = '0;
+    tx_req_slot = '0;
+    repeat (10) lockstep_edge();
+  endtask
+
+  task automatic run_capture();
+    int without_capture, seen, expected;
+    logic [1:0] enables [4] = '{2'b00, 2'b10, 2'b10, 2'b01};
+    bit doubles [4] = '{1'b0, 1'b0, 1'b1, 1'b1};
+    logic [1:0] core_enables [4] = '{2'b00, 2'b01, 2'b01, 2'b10};
+    bit core_doubles [4] = '{1'b1, 1'b0, 1'b1, 1'b1};
+    for (int p = 0; p < 8; p++)
+      path_watched[p] = 1'b0;
+
+    note("fast clocks and ports driven by the scenario");
+    ports_manual = 1'b1;
+    stop_fast_clocks();
+    drive_idle_ports();
+    repeat (10) lockstep_edge();
+
+    note("transmit controller");
+    for (int i = 0; i < 4; i++)
+      check_tx_capture(enables[i], doubles[i]);
+
+    note("core controller, seen through a command and its reply");
+    core_reply_edge(1'b0, 2'b00, 1'b0, without_capture);
+    note($sformatf("reply %0d edges after the command without capture", without_capture));
+    for (int i = 0; i < 4; i++) begin
+      core_reply_edge(1'b1, core_enables[i], core_doubles[i], seen);
+      expected = without_capture - capture_pulses(core_enables[i][0], core_doubles[i]);
+      note($sformatf("core capture, test_occ_en %b, double %b: reply after %0d edges, expected %0d",
+                     core_enables[i], core_doubles[i], seen, expected));
+      if (seen != expected)
+        fail($sformatf("core controller: reply after %0d edges, expected %0d (%0d pulses)",
+                       seen, expected, capture_pulses(core_enables[i][0], core_doubles[i])));
+    end
+
+    note("back to functional mode with free clocks");
+    for (int i = 0; i < 8; i++)
+      for (int l = 0; l < 2; l++)
+        request_valid[i][l] = 1'b0;
+    test_occ_en = '0;
+    test_occ_double = 1'b0;
+    core_clock_free = 1'b1;
+    tx_clock_free = 1'b1;
+    ports_manual = 1'b0;
+    egress_mode = 1;
+    for (int c = 0; c < 8; c++)
+      read_status(c);
+    command(OP_NOP, 48'd0, KIND_FIXED, 4'd0, 36'd0);
+    wait_replies(4000);
+    check_eslot_table();
+  endtask
+
+  // Every egress slot table entry in turn names a path alone, while other commands carry the
+  // slot in bits [4:0] and another path in bits [18:16]. READ_PATH shows which paths an
+  // enabled entry names, so no traffic is needed.
+  task automatic check_eslot_table();
+    int path;
+    note("egress slot table entries written one at a time");
+    for (int slot = 0; slot < 20; slot++) begin
+      path = 1 + (3 * slot) % 7;
+      write_eslot(slot, 1'b1, path);
+      wait_replies(4000);
+      command(OP_NOP, (48'((path + 1) % 8) << 16) | 48'(slot), KIND_FIXED, 4'd0, 36'd0);
+      command(OP_READ_STATUS, (48'((path + 2) % 8) << 16) | 48'h100 | 48'(slot), KIND_STATUS, 4'd0, 36'd0);
+      write_islot(slot, 1'b0, (path + 3) % 8);
+      command(OP_WRITE_CLIENT, (48'((path + 5) % 8) << 16) | 48'(slot), KIND_WRITE_CLIENT, 4'd0, 36'd0);
+      wait_replies(4000);
+      for (int p = 0; p < 8; p++)
+        command(OP_READ_PATH, (48'((path + 4) % 8) << 16) | 48'(p), KIND_PATH, 4'd0, 36'd0);
+      write_eslot(slot, 1'b0, path);
+      wait_replies(4000);
+      read_path(path);
+      wait_replies(4000);
+    end
   endtask
 
   task automatic run_collide();
@@ -1938,7 +2340,7 @@ module fgu_tb;
     slot_source[0] = -2;
     egress_mode = 1;
     write_islot(0, 1'b1, 3);
-    configure_port(0, 32);
+    configure_port(0);
     start_traffic(10, offsets_near);
     wait_egress(12);
 
@@ -2013,6 +2415,7 @@ module fgu_tb;
     command(OP_NOP, 48'd0, KIND_FIXED, 4'd0, 36'd0);
     check_all_status();
     wait_egress(path_last_seq[0] + 1);
+    check_clean_status();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2035,6 +2438,9 @@ module fgu_tb;
       tx_phase_ns = 0.37;
     end
     watchdog_ns = 400000.0 * period_ns;
+    // scan_clk held low in the capture run
+    if (test_name == "capture")
+      scan_clock_free = 1'b0;
     $display("[%0s] clk_core %0.3f ns, clk_tx %0.4f ns", test_name, period_ns, tx_period_ns);
 
     bring_up();
@@ -2049,6 +2455,8 @@ module fgu_tb;
       "wrap":       run_wrap();
       "skew":       run_skew();
       "collide":    run_collide();
+      "handover":   run_handover();
+      "capture":    run_capture();
       default:      fail($sformatf("unknown test %0s", test_name));
     endcase
     for (int p = 0; p < 8; p++)
