@@ -276,8 +276,9 @@ configuration:
   HUNT and no longer holds up the reader.
 - All FGU slots of the port are paced by one upstream node from one multiframe
   reference, so their long-term frame rates are equal.
-- Requests for one FGU egress slot are at least 4 ``clk_tx`` cycles apart. The
-  calendar gives 10.
+- Requests for one FGU egress slot are at least 5 ``clk_tx`` cycles apart. The
+  calendar gives 10. At a frame start all eight paths refill their crossing
+  FIFOs together, and a path asked for every 4 cycles can then run dry.
 - The shim does not request an egress slot while you change its egress slot
   table entry.
 - No commands are sent while either domain is in reset.

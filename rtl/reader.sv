@@ -116,6 +116,11 @@ module reader
     return request & (~request + 1'b1);
   endfunction
 
+  // paths after a one-hot grant
+  function automatic logic [PATHS-1:0] paths_after(input logic [PATHS-1:0] one_hot);
+    return ~(one_hot | (one_hot - 1'b1));
+  endfunction
+
   // path state
   logic [PATHS-1:0]                  running;
   logic [PATHS-1:0]                  reading;
@@ -126,22 +131,23 @@ module reader
   logic [PATHS-1:0][7:0]             skipped;
   logic [PATHS-1:0][2:0]             in_flight;
   logic [PATHS-1:0]                  pushed;
-  logic [PATHS-1:0][2:0]             free_seen;
   logic [PATHS-1:0][MAP_ENTRY_W-1:0] entry_held;
   logic [PATHS-1:0]                  check_valid;
   logic [PATHS-1:0]                  check_ready;
   logic [PATHS-1:0]                  check_stale;
 
   // path decisions
-  logic [PATHS-1:0] allowed;
-  logic [PATHS-1:0] boundary;
-  logic [PATHS-1:0] skip;
-  logic [PATHS-1:0] start;
-  logic [PATHS-1:0] load;
-  logic [PATHS-1:0] stop;
-  logic [PATHS-1:0] finish;
-  logic [PATHS-1:0] window;
-  logic [PATHS-1:0] check_hit;
+  logic [PATHS-1:0]      allowed;
+  logic [PATHS-1:0]      boundary;
+  logic [PATHS-1:0]      skip;
+  logic [PATHS-1:0]      start;
+  logic [PATHS-1:0]      load;
+  logic [PATHS-1:0]      stop;
+  logic [PATHS-1:0]      finish;
+  logic [PATHS-1:0]      last_word;
+  logic [PATHS-1:0]      window;
+  logic [PATHS-1:0]      check_hit;
+  logic [PATHS-1:0][7:0] skipped_more;
 
   // swap
   logic [1:0] swap_multiframe;
@@ -182,32 +188,32 @@ module reader
   logic                      check_stale_now;
 
   // issue
-  logic [PATHS-1:0] request;
-  logic [PATHS-1:0] grant;
-  logic [PATHS-1:0] higher;
-  logic [PATHS-1:0] masked;
-  logic [2:0]       last_grant;
-  logic [2:0]       grant_path;
-  logic [5:0]       grant_k;
-  logic [6:0]       grant_word;
-  logic             grant_copy;
-  logic             issue;
-  logic [2:0]       words_queued;
+  logic [PATHS-1:0]      request;
+  logic [PATHS-1:0]      request_next;
+  logic [PATHS-1:0]      reading_kept;
+  logic [PATHS-1:0][2:0] in_flight_kept;
+  logic [PATHS-1:0]      room;
+  logic [PATHS-1:0]      room_granted;
+  logic [PATHS-1:0]      grant;
+  logic [PATHS-1:0]      higher;
+  logic [PATHS-1:0]      masked;
+  logic                  issue;
+  logic [2:0]            words_queued;
+  logic [PATHS-1:0]      granted;
+  logic                  granted_last;
 
   // word pipeline
   logic                        s1_valid;
   logic [2:0]                  s1_path;
+  logic [5:0]                  s1_moved_k;
+  logic [6:0]                  s1_moved_word;
   logic [5:0]                  s1_k;
   logic [6:0]                  s1_word;
   logic                        s1_copy;
-  logic [2:0]                  s1_frame_high;
-  logic [1:0]                  s1_group;
   logic                        s2_valid;
   logic [2:0]                  s2_path;
   logic [5:0]                  s2_k;
-  logic [2:0]                  s2_frame_high;
   logic [4:0]                  s2_frame;
-  logic [1:0]                  s2_group;
   logic [6:0]                  s2_word;
   logic                        s2_copy;
   logic [10:0]                 s2_map_addr;
@@ -240,15 +246,20 @@ module reader
   logic [4:0]                  s5_quotient;
   logic [1:0]                  s5_remainder;
   logic                        s5_deliver;
+  logic [3:0]                  s5_bank;
+  logic [7:0]                  s5_addr;
+  logic [META_W-1:0]           s5_meta;
 
   // read queue and response
+  logic [QUEUE_DEPTH-1:0]             queue_valid;
+  logic [QUEUE_DEPTH-1:0]             queue_write;
+  logic [QUEUE_DEPTH-1:0]             queue_read;
   logic [QUEUE_DEPTH-1:0][2:0]        queue_path;
   logic [QUEUE_DEPTH-1:0][3:0]        queue_bank;
   logic [QUEUE_DEPTH-1:0][7:0]        queue_addr;
   logic [QUEUE_DEPTH-1:0][META_W-1:0] queue_meta;
-  logic [2:0]                         queue_write;
-  logic [2:0]                         queue_read;
-  logic                               queue_empty;
+  logic                               head_valid;
+  logic [2:0]                         head_path;
   logic [META_W-1:0]                  head_meta;
   logic                               pop;
   logic                               b1_valid;
@@ -268,8 +279,10 @@ module reader
       start[p] = boundary[p] && !check_stale[p] && check_ready[p];
       load[p] = allowed[p] && !running[p] && newest_valid;
       stop[p] = !allowed[p] || (swap_finish && reading[p] && !past_swap[p]);
-      finish[p] = grant[p] && word[p] == LAST_WORD;
+      last_word[p] = word[p] == LAST_WORD;
+      finish[p] = grant[p] && last_word[p];
       check_hit[p] = check2_valid && check2_slot == 4'(p) && check2_k == frame_k[p];
+      skipped_more[p] = (skipped[p] == 8'hFF) ? skipped[p] : skipped[p] + 8'd1;
     end
   end
 
@@ -292,11 +305,7 @@ module reader
           running[p] <= 1'b1;
         end
 
-        if (stop[p] || finish[p]) begin
-          reading[p] <= 1'b0;
-        end else if (start[p]) begin
-          reading[p] <= 1'b1;
-        end
+        reading[p] <= reading_kept[p] && !finish[p];
 
         if (load[p]) begin
           frame_k[p] <= newest_k;
@@ -310,11 +319,11 @@ module reader
           past_swap[p] <= 1'b1;
         end
 
-        if (skip[p] && skipped[p] != 8'hFF) begin
-          skipped[p] <= skipped[p] + 8'd1;
+        if (skip[p]) begin
+          skipped[p] <= skipped_more[p];
         end
 
-        in_flight[p] <= in_flight[p] + 3'(grant[p]) - 3'(pushed[p]);
+        in_flight[p] <= in_flight_kept[p] + 3'(grant[p]);
 
         // drop a result as soon as the frame under test moves
         if (load[p] || skip[p] || finish[p]) begin
@@ -475,18 +484,32 @@ module reader
     end
   end
 
-  // pick the next path, round robin
-  // The free count is registered here, so a word stays in flight one cycle
-  // past its push until that count includes it.
-  always_ff @(posedge clk) begin
-    free_seen <= fifo_free;
-  end
-
+  // look ahead to the next cycle's requests
+  // Both outcomes of this cycle's grant are worked out beforehand, so the
+  // grant only chooses between them and the arbiter starts from flops. The
+  // request sees the free count a cycle late, so a word stays in flight one
+  // cycle past its push until that count includes it.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      request[p] = reading[p] && free_seen[p] > in_flight[p];
+      reading_kept[p] = !stop[p] && (reading[p] || start[p]);
+      in_flight_kept[p] = in_flight[p] - 3'(pushed[p]);
+      room[p] = fifo_free[p] > in_flight_kept[p];
+      room_granted[p] = fifo_free[p] > in_flight_kept[p] + 3'd1;
+      request_next[p] = reading_kept[p] && (grant[p] ? !last_word[p] && room_granted[p] : room[p]);
     end
-    higher = {{(PATHS-1){1'b1}}, 1'b0} << last_grant;
+  end
+
+  // count the words issued and not yet popped
+  // Each sits in one full stage or queue entry, so the count needs no pop.
+  always_comb begin
+    words_queued = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid) + 3'(s5_valid);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      words_queued = words_queued + 3'(queue_valid[i]);
+    end
+  end
+
+  // pick the next path, round robin
+  always_comb begin
     masked = request & higher;
     if (words_queued == 3'(QUEUE_DEPTH)) begin
       grant = '0;
@@ -498,53 +521,57 @@ module reader
     issue = |grant;
   end
 
-  always_comb begin
-    grant_path = '0;
-    grant_k = '0;
-    grant_word = '0;
-    grant_copy = 1'b0;
-    for (int p = 0; p < PATHS; p++) begin
-      grant_path = grant_path | ({3{grant[p]}} & 3'(p));
-      grant_k = grant_k | ({6{grant[p]}} & frame_k[p]);
-      grant_word = grant_word | ({7{grant[p]}} & word[p]);
-      grant_copy = grant_copy | (grant[p] && copy[p]);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request <= '0;
+      higher <= {{(PATHS-1){1'b1}}, 1'b0};
+      granted <= '0;
+    end else begin
+      request <= request_next;
+      if (issue) begin
+        higher <= paths_after(grant);
+      end
+      granted <= grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      last_grant <= '0;
-      words_queued <= '0;
-    end else begin
-      if (issue) begin
-        last_grant <= grant_path;
-      end
-      words_queued <= words_queued + 3'(issue) - 3'(pop);
-    end
+    granted_last <= |finish;
   end
 
-  // stage 1: frame number and buffer group
+  // stage 1: granted word and frame
+  // The path state has already moved past the granted word, so take one off
+  // the word, and step the frame count back after the frame's last word.
   always_comb begin
-    s1_frame_high = frame_high_of(s1_k[5:2]);
-    s1_group = group_of(s1_k);
+    s1_valid = |granted;
+    s1_path = '0;
+    s1_moved_k = '0;
+    s1_moved_word = '0;
+    s1_copy = 1'b0;
+    for (int p = 0; p < PATHS; p++) begin
+      s1_path = s1_path | ({3{granted[p]}} & 3'(p));
+      s1_moved_k = s1_moved_k | ({6{granted[p]}} & frame_k[p]);
+      s1_moved_word = s1_moved_word | ({7{granted[p]}} & word[p]);
+      s1_copy = s1_copy | (granted[p] && copy[p]);
+    end
+    s1_k = granted_last ? k_prev(s1_moved_k) : s1_moved_k;
+    s1_word = s1_moved_word - 7'd1;
   end
 
   // stage 2: map word address, 240 words a path and 12 a frame
   always_comb begin
-    s2_frame = {s2_frame_high, s2_k[1:0]};
+    s2_frame = frame_of(s2_k);
     s2_map_addr = 11'(s2_path) * 11'd240 + 11'(s2_frame) * 11'd12 + 11'(s2_word[6:3]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
       s5_valid <= 1'b0;
       map_valid <= 1'b0;
     end else begin
-      s1_valid <= issue;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
@@ -554,15 +581,8 @@ module reader
   end
 
   always_ff @(posedge clk) begin
-    s1_path <= grant_path;
-    s1_k <= grant_k;
-    s1_word <= grant_word;
-    s1_copy <= grant_copy;
-
     s2_path <= s1_path;
     s2_k <= s1_k;
-    s2_frame_high <= s1_frame_high;
-    s2_group <= s1_group;
     s2_word <= s1_word;
     s2_copy <= s1_copy;
 
@@ -570,7 +590,7 @@ module reader
     map_addr <= s2_map_addr;
     s3_path <= s2_path;
     s3_k <= s2_k;
-    s3_group <= s2_group;
+    s3_group <= group_of(s2_k);
     s3_word <= s2_word[2:0];
     s3_first <= s2_word == 7'd0;
 
@@ -583,10 +603,18 @@ module reader
 
   // stage 4: map entry and source frame check
   // The entry is read from the map on the first word of a sub-slot and held
-  // for the other three.
+  // for the other three. The held copy is written from stage 5, which leaves
+  // the map's output a single load, so a word right behind the first takes
+  // the entry from stage 5.
   always_comb begin
     s4_map_entry = s4_word[2] ? map_data[2*MAP_ENTRY_W-1:MAP_ENTRY_W] : map_data[MAP_ENTRY_W-1:0];
-    s4_entry = (s4_word[1:0] == 2'd0) ? s4_map_entry : entry_held[s4_path];
+    if (s4_word[1:0] == 2'd0) begin
+      s4_entry = s4_map_entry;
+    end else if (s5_valid && s5_word == 2'd0 && s5_path == s4_path) begin
+      s4_entry = s5_entry;
+    end else begin
+      s4_entry = entry_held[s4_path];
+    end
     for (int c = 0; c < CONTEXTS; c++) begin
       case (s4_group)
         2'd1: s4_source_ok[c] = frame_complete[c][1] && frame_tag[c][1] == s4_k;
@@ -597,8 +625,8 @@ module reader
   end
 
   always_ff @(posedge clk) begin
-    if (s4_valid && s4_word[1:0] == 2'd0) begin
-      entry_held[s4_path] <= s4_map_entry;
+    if (s5_valid && s5_word == 2'd0) begin
+      entry_held[s5_path] <= s5_entry;
     end
     s5_path <= s4_path;
     s5_k <= s4_k;
@@ -618,40 +646,57 @@ module reader
     s5_quotient = 5'((13'(s5_in_word) * 13'd43) >> 7);
     s5_remainder = s5_in_word[1:0] + s5_quotient[1:0];
     s5_deliver = s5_entry[ENTRY_VALID] && s5_source_ok[s5_ctx] && client_enable[s5_entry[7:0]];
+    s5_bank = 4'(s5_group) * 4'd3 + 4'(s5_remainder);
+    s5_addr = {s5_ctx, s5_quotient};
+    s5_meta = {s5_frame, s5_first, s5_deliver, s5_entry[ENTRY_VALID], s5_entry[7:0]};
   end
 
   // queue buffer reads
+  // The pointers are one-hot, so the oldest read reaches the buffer through a
+  // single AND-OR from flops.
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write <= '0;
-      queue_read <= '0;
+      queue_valid <= '0;
+      queue_write <= QUEUE_DEPTH'(1);
+      queue_read <= QUEUE_DEPTH'(1);
     end else begin
+      queue_valid <= (queue_valid & ~({QUEUE_DEPTH{pop}} & queue_read)) | ({QUEUE_DEPTH{s5_valid}} & queue_write);
       if (s5_valid) begin
-        queue_write <= queue_write + 3'd1;
+        queue_write <= {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]};
       end
       if (pop) begin
-        queue_read <= queue_read + 3'd1;
+        queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      queue_path[queue_write[1:0]] <= s5_path;
-      queue_bank[queue_write[1:0]] <= 4'(s5_group) * 4'd3 + 4'(s5_remainder);
-      queue_addr[queue_write[1:0]] <= {s5_ctx, s5_quotient};
-      queue_meta[queue_write[1:0]] <= {s5_frame, s5_first, s5_deliver, s5_entry[ENTRY_VALID], s5_entry[7:0]};
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (s5_valid && queue_write[i]) begin
+        queue_path[i] <= s5_path;
+        queue_bank[i] <= s5_bank;
+        queue_addr[i] <= s5_addr;
+        queue_meta[i] <= s5_meta;
+      end
     end
   end
 
   // read the buffer
   always_comb begin
-    queue_empty = queue_write == queue_read;
-    head_meta = queue_meta[queue_read[1:0]];
-    rd_valid = !queue_empty && head_meta[META_DELIVER];
-    rd_bank = queue_bank[queue_read[1:0]];
-    rd_addr = queue_addr[queue_read[1:0]];
-    pop = !queue_empty && (!head_meta[META_DELIVER] || rd_ready);
+    head_valid = 1'b0;
+    head_path = '0;
+    head_meta = '0;
+    rd_bank = '0;
+    rd_addr = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      head_valid = head_valid | (queue_read[i] && queue_valid[i]);
+      head_path = head_path | ({3{queue_read[i]}} & queue_path[i]);
+      head_meta = head_meta | ({META_W{queue_read[i]}} & queue_meta[i]);
+      rd_bank = rd_bank | ({4{queue_read[i]}} & queue_bank[i]);
+      rd_addr = rd_addr | ({8{queue_read[i]}} & queue_addr[i]);
+    end
+    rd_valid = head_valid && head_meta[META_DELIVER];
+    pop = head_valid && (!head_meta[META_DELIVER] || rd_ready);
   end
 
   // push with the read response
@@ -668,7 +713,7 @@ module reader
   end
 
   always_ff @(posedge clk) begin
-    b1_path <= queue_path[queue_read[1:0]];
+    b1_path <= head_path;
     b1_meta <= head_meta;
     push_meta <= b1_meta;
   end
