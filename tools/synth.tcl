@@ -22,7 +22,9 @@ read_rtl -top $top {*}$::env(SYNTH_RTL_FILES)
 # Read the flow's constraints from the repository root
 read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $::env(SYNTH_SDC_FILE)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Write the inner stages beside the netlist as hints for the equivalence
+# check; they leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $results/stages
 
 report_results > $results/synth_results.txt
 report_cell_usage > $results/synth_cells.txt
