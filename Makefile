@@ -8,13 +8,14 @@ SIGNOFF_CONFIG := signoff/fgu.toml
 JOBS ?= 8
 
 include tools/sim.mk
--include tools/tools.mk
--include flow/flow.mk
+include flow/flow.mk
+include tools/equiv.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
-.PHONY: help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+picture_phony := picture
+.PHONY: function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -52,11 +53,21 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(BUILD)/signoff/mutants
 
+# The function checks that CI runs at every landing
+function-checks:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(JOBS) --out $(BUILD)/signoff/function
+
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
+# Placement picture for the README, drawn by the open layout viewer
+picture: $(PLACED_DEF)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/doc/images/fgu_placed.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@test -s doc/images/fgu_placed.png
+
 # Continuous integration
-ci: bench model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan equiv early
+ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan equiv early
 
 # Whole sign-off
 signoff:
