@@ -796,3 +796,57 @@ one flat level, so the whole 3% belongs to it. The analysis uses 3 mW for each
 256 x 128 and 2048 x 39 macro and 1 mW for the 256 x 32, which comes to 34 mW
 for the twelve macros, and takes cell power from the activity of the workload
 run.
+
+
+Verification
+------------
+
+The self-checking testbench drives the ports only and derives its
+expectations from this specification. It runs twelve times, once for each
+scenario below, and each run ends with BENCH PASS or fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Scenario
+   * - ``workload``
+     - Eight slots at the full FGU rate, every payload checked, both lanes
+       busy on ingress and egress, one client on two paths, client counts
+       read back. Prints the throughput and latency figures and gives the
+       activity for power.
+   * - ``ppm_slow``, ``ppm_fast``
+     - The transmit clock 0.3% slower or faster than nominal. Frames go back
+       to back or get idle blocks between them, and the read lag stays bounded.
+   * - ``swap``
+     - A map swap with configuration traffic, a map write refused inside the
+       swap window, a swap armed between two paths' frame starts and an
+       enabled path that is never requested.
+   * - ``reset_core``, ``reset_tx``
+     - Each reset alone in mid-traffic, with a command and a request in the
+       first cycles after it ends.
+   * - ``align``
+     - Slots with different idle spacing, a slot pushed out of the window and
+       realigned at frame 0, a slot out of frame, CRC errors and late overhead
+       blocks with the reference's own frame number.
+   * - ``wrap``
+     - Two multiframe wraps with the reader at its largest lag and a map from
+       late ingress to early egress sub-slots.
+   * - ``skew``
+     - Slots at opposite edges of the window with a late reader after a
+       transmit reset.
+   * - ``collide``
+     - Two lanes on one context, slot 31 on both lanes, a command burst with
+       slot 31 not requested and a path requested every five cycles.
+   * - ``handover``
+     - The reference moves between contexts while others stay aligned.
+   * - ``capture``
+     - Both clock controllers in test mode, with one, two or no capture pulses
+       counted through pipeline timing at the ports.
+
+The project's own checks cover what the sign-off command does not: the clock
+controller simulation across every phase of scan-enable release, a four-state
+run in which no control output is unknown after reset, the equivalence of the
+placed netlist with the RTL, and the floorplan and scan check of the placed
+design. Each of them is seen to fail on an injected fault.
