@@ -7,4 +7,6 @@ SYNTH_SUMMARY  := grep -h "FLOW-040"
 
 # place and route, through the stock flow
 PNR_EXE        := /usr/local/bin/laypnr
-ORFS_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE)
+# Bound the skew, or the tree builder spends it on timing
+PNR_CTS_ARGS   := -max_skew 50
+ORFS_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
