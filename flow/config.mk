@@ -14,16 +14,23 @@ export SYNTH_NETLIST_FILES = $(FGU_NETLIST)
 
 # Keep out flops without a scan twin, so that every register can become
 # an SDFH after the floorplan. These extend the platform's list.
-export FGU_DONT_USE    = DFFHQx4_* DFFLQ* DHL* DLL* SDFL*
+export FGU_DONT_USE    = DFFHQx4_* DFFLQ* DHL* DLL* SDFL* *_ASAP7_75t_SL
 
 # corners and SRAM views
 MEMORIES               = fakeram_256x128 fakeram7_2048x39 fakeram7_256x32
 MEMORY_LIBS            = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
 export ADDITIONAL_LEFS = $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
 export ADDITIONAL_LIBS = $(MEMORY_LIBS)
+
+# SLVT buffers for the clock trees only (see the clock tree settings)
+CLOCK_LIB_DIR          = $(PLATFORM_DIR)/lib/NLDM
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# corners
 export CORNERS         = slow fast
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(CLOCK_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz $(MEMORY_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(CLOCK_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz $(MEMORY_LIBS)
 export LAYER_PARASITICS_FILE = $(FGU_ROOT)/flow/layer_rc.tcl
 
 # floorplan
@@ -57,10 +64,28 @@ export PLACE_DENSITY   = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FGU_ROOT)/flow/scan_stitch.tcl
 
 # clock tree
+# Build the trees of SLVT buffers, whose library is read for layout alone.
+# The core tree spans the whole die from the west edge, and with LVT
+# buffers its latest registers were 20 to 45 ps over the 350 ps of the
+# shims at SS. Every other step is kept off SLVT by the dont-use list. The
+# layout tool's make include adds its own bound on skew in PNR_CTS_ARGS.
+CLOCK_BUFFERS          = BUFx8 BUFx12 BUFx16f BUFx24
+export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets \
+                         -buf_list {$(addsuffix _ASAP7_75t_SL,$(CLOCK_BUFFERS))} $(PNR_CTS_ARGS)
+export PRE_CTS_TCL     = $(FGU_ROOT)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL    = $(FGU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+# Fill next to the SLVT clock buffers with SLVT fillers, since a filler
+# must match the threshold implant of its neighbours. The platform adds
+# the LVT ones.
+export FILL_CELLS      = $(addsuffix R,$(FILL_CELLS_T)) $(addsuffix SL,$(FILL_CELLS_T))
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FGU_ROOT)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FGU_ROOT)/flow/post_global_route.tcl
+
+# finishing
+export POST_FINAL_REPORT_TCL = $(FGU_ROOT)/flow/post_final_report.tcl

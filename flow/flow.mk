@@ -42,7 +42,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         FGU_SDC_FILE=$(FGU_ROOT)/constraints/fgu.sdc FGU_RTL_FILES="$(FLOW_RTL_FILES)" \
         DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-cases FORCE
+.PHONY: synth floorplan place cts route final clock-report clock-report-cases clock-report-case check-floorplan check-floorplan-cases FORCE
 
 # Write a stamp that changes only when the listed contents change
 # $(1) stage, $(2) files, $(3) other prerequisites
@@ -54,11 +54,17 @@ $(FLOW_STAMPS)/$(1).sum: $(3) FORCE
 endef
 
 FLOW_FLOORPLAN_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,clock_cells.tcl pins.tcl scan_swap.tcl macros.tcl anchors.tcl pdn.tcl layer_rc.tcl)
-FLOW_PLACE_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,scan_stitch.tcl post_cts.tcl check_layout.tcl collect_checks.sh)
+FLOW_PLACE_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,scan_stitch.tcl check_layout.tcl collect_checks.sh)
+FLOW_CTS_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,pre_cts.tcl memory_clocks.tcl post_cts.tcl modes.tcl timing_summary.tcl)
+FLOW_ROUTE_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,pre_global_route.tcl post_global_route.tcl modes.tcl timing_summary.tcl)
+FLOW_FINAL_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,post_final_report.tcl mode_timing.tcl timing_summary.tcl)
 
 $(eval $(call flow_stamp,synth,$(FLOW_RTL_FILES) $(FLOW_SDC_FILES) $(FGU_ROOT)/tools/synth.tcl $(FGU_ROOT)/tools/tools.mk))
 $(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_CONFIG) $(FLOW_FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/1_synth.odb))
 $(eval $(call flow_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_PLACE_SCRIPTS),$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call flow_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_CTS_SCRIPTS),$(FLOW_REPORTS)/layout_checks.rpt))
+$(eval $(call flow_stamp,route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_ROUTE_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb))
+$(eval $(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_FINAL_SCRIPTS),$(FLOW_RESULTS)/5_route.odb))
 $(eval $(call flow_stamp,check,$(PLACED_DEF) $(FGU_ROOT)/scripts/check_floorplan.py $(FLOW_CONFIG) $(FGU_ROOT)/signoff/pending,$(PLACED_DEF)))
 
 # synthesis
@@ -96,6 +102,56 @@ $(FLOW_REPORTS)/layout_checks.rpt: $(FLOW_RESULTS)/3_place.odb
 
 # The checks write the placed DEF and netlist
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_REPORTS)/layout_checks.rpt
+
+# clock trees from the controllers, SRAM clocks, then timing repair
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sum
+	cd $(FGU_ROOT) && $(ORFS) do-cts
+
+# global route with repair, detailed route, fill cells
+route: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sum
+	cd $(FGU_ROOT) && $(ORFS) do-route
+
+# metal fill, final report, the final DEF, netlist and SDC, then the GDS
+final: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sum
+	cd $(FGU_ROOT) && $(ORFS) do-finish do-gds
+	cd $(FGU_ROOT) && for mode in func shift capture; do \
+	  echo "Final timing: $$mode"; \
+	  $(ORFS) run RUN_SCRIPT=$(FGU_ROOT)/flow/mode_timing.tcl \
+	    RUN_LOG_NAME_STEM=6_timing_$$mode FGU_TIMING_MODE=$$mode > /dev/null || exit 1; \
+	  awk 'NR > 1 && $$6 > 0 {print "  failing:", $$0}' $(FLOW_REPORTS)/6_final_$${mode}_timing.rpt; \
+	done
+
+$(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_final.gds
+
+# clock insertion and skew by domain, on the final layout with its
+# extracted parasitics, or on CLOCK_STAGE=4_cts with estimated wires
+CLOCK_STAGE ?= 6_final
+CLOCK_SPEF := $(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+
+# $(1) design, $(2) constraints, $(3) parasitics or nothing, $(4) top, $(5) report
+define clock_report
+cd $(FGU_ROOT) && $(ORFS) run RUN_SCRIPT=$(FGU_ROOT)/scripts/clock_report.tcl \
+  RUN_LOG_NAME_STEM=clock_report_$(basename $(notdir $(5))) CLOCK_DESIGN=$(1) CLOCK_SDC=$(2) \
+  CLOCK_SPEF=$(3) CLOCK_TOP=$(4) CLOCK_REPORT=$(5)
+endef
+
+clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+	$(call clock_report,$<,$(FGU_ROOT)/constraints/fgu.sdc,$(CLOCK_SPEF),fgu,$(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt)
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.gds
+
+# the report must pass its clean case and fail each bad one
+clock-report-cases:
+	$(FGU_ROOT)/tests/cases/clock/run_cases.sh
+
+clock-report-case:
+	$(call clock_report,$(CLOCK_CASE)/netlist.v,$(dir $(CLOCK_CASE))clocks.sdc,,clock_case,$(CLOCK_CASE_REPORT))
 
 # floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_REPORTS)/check_floorplan.rpt

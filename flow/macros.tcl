@@ -47,7 +47,12 @@ set ingress_width 46.0
 set channel_width 20.0
 set reader_width 30.0
 
-# Stack the banks two high, back to back in pairs, from the west
+# Stack the banks two high, back to back in pairs, from the west. Leave
+# three M4 pitches between the two banks of a column: abutted, the lowest
+# pin of the upper bank (rd_out[0], 48 nm above its edge) could be reached
+# only too close to the M4 obstruction of the lower bank, and the router
+# left a spacing fault at each stack. The rows leave 0.17 um to spare.
+set stack_gap 0.144
 set column_x [expr {$core_left + $ingress_width}]
 set column_plan [list \
   MY [expr {$column_x}] \
@@ -60,7 +65,7 @@ set bank 0
 foreach {orientation x} $column_plan {
   foreach level {0 1} {
     if {$bank < [llength $banks]} {
-      place_memory [lindex $banks $bank] $x [expr {$core_bottom + $level * $bank_height}] $orientation
+      place_memory [lindex $banks $bank] $x [expr {$core_bottom + $level * ($bank_height + $stack_gap)}] $orientation
       incr bank
     }
   }

@@ -1,12 +1,19 @@
 # After the clock tree
 
-# Read the constraints again now that the tree exists, so that the port
-# budgets count from the mean clock arrival at the registers
-set ::clock_tree_built 1
-read_sdc $::env(FGU_SDC_FILE)
-set_propagated_clock [all_clocks]
+# Hang the SRAMs on the register tree again
+source $::env(FGU_ROOT)/flow/memory_clocks.tcl
+
+# Read the constraints of every mode again now that the tree exists, so
+# that the port budgets count from the mean clock arrival at the registers
+source $::env(FGU_ROOT)/flow/modes.tcl
 estimate_parasitics -placement
 
+# Repair setup and hold in every mode and corner, without SLVT
+set_dont_use *_ASAP7_75t_SL
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# Summarize setup and hold by clock
+set ::timing_summary_stage 4_cts
+source $::env(FGU_ROOT)/flow/timing_summary.tcl
