@@ -15,7 +15,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: check-slvt check-slvt-final check-slvt-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -60,18 +60,29 @@ function-checks:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# Placement picture for the README, drawn by the open layout viewer
-picture: $(PLACED_DEF)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(CURDIR)/doc/images/fgu_placed.png \
+# Layout picture for the README, drawn by the open layout viewer
+picture: $(FLOW_RESULTS)/6_final.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/images/fgu_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	@test -s doc/images/fgu_placed.png
+	@test -s doc/images/fgu_layout.png
+
+# SLVT share of the placed and of the routed layout, and the check's cases
+check-slvt: $(PLACED_DEF)
+	python3 scripts/check_slvt.py $(PLACED_DEF)
+
+check-slvt-final: $(FLOW_RESULTS)/6_final.def
+	python3 scripts/check_slvt.py $(FLOW_RESULTS)/6_final.def
+
+check-slvt-cases:
+	tests/cases/slvt/run_cases.sh
 
 # Continuous integration
-ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan equiv early
+ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases clock-report-cases equiv early
 
-# Whole sign-off
-signoff:
+# Whole sign-off from the routed layout, then the project's own checks
+signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
+	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final clock-report equiv
 
 clean:
 	rm -rf $(BUILD)/fgu $(BUILD)/signoff

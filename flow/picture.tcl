@@ -9,6 +9,7 @@ if {[gui::enabled]} {
   gui::set_display_controls "Shape Types/*" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Nets/*" visible true

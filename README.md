@@ -9,7 +9,7 @@ for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with a 781.25 MHz transmit
 clock, 12 SRAM macros and about 52,000 cells, in functional, scan shift and
 at-speed capture modes.
 
-![Placed layout](doc/images/fgu_placed.png)
+![Placed layout](doc/images/fgu_layout.png)
 
 The picture shows the trial placement (342 x 171 um): ingress logic at the west,
 the nine buffer banks in two-high columns, the two map copies, then the crossing,
