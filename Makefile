@@ -10,12 +10,13 @@ JOBS ?= 8
 include tools/sim.mk
 include flow/flow.mk
 include tools/equiv.mk
+include tools/scan.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: check-slvt check-slvt-final check-slvt-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: scan-flush scan-flush-fault check-slvt check-slvt-final check-slvt-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -66,6 +67,21 @@ picture: $(FLOW_RESULTS)/6_final.def
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@test -s doc/images/fgu_layout.png
 
+# Scan shift flush of the routed netlist, and its injected faults that must fail
+scan-flush: $(FLOW_RESULTS)/6_final.v
+	SCAN_SIM="$(SCAN_SIM)" SCAN_WORK=$(CURDIR)/$(BUILD)/scan tests/scan/run.sh --netlist $< --platform $(FLOW_PLATFORM)
+
+scan-flush-fault: $(FLOW_RESULTS)/6_final.v
+	@for fault in tie_si swap; do \
+	    status=0; SCAN_SIM="$(SCAN_SIM)" SCAN_WORK=$(CURDIR)/$(BUILD)/scan \
+	      tests/scan/run.sh --netlist $< --platform $(FLOW_PLATFORM) --fault $$fault || status=$$?; \
+	    case $$status in \
+	      1) echo "scan-flush-fault: the injected fault $$fault failed the flush as it must";; \
+	      0) echo "scan-flush-fault: the injected fault $$fault passed the flush"; exit 1;; \
+	      *) echo "scan-flush-fault: the flush gave no verdict on the fault $$fault (exit $$status)"; exit 1;; \
+	    esac; \
+	done
+
 # SLVT share of the placed and of the routed layout, and the check's cases
 check-slvt: $(PLACED_DEF)
 	python3 scripts/check_slvt.py $(PLACED_DEF)
@@ -82,7 +98,7 @@ ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place che
 # Whole sign-off from the routed layout, then the project's own checks
 signoff: $(FLOW_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
-	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final clock-report equiv
+	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final clock-report scan-flush scan-flush-fault equiv
 
 clean:
 	rm -rf $(BUILD)/fgu $(BUILD)/signoff
