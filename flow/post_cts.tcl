@@ -8,6 +8,20 @@ source $::env(FGU_ROOT)/flow/memory_clocks.tcl
 source $::env(FGU_ROOT)/flow/modes.tcl
 estimate_parasitics -placement
 
+# Keep the input ports' buffers. Repair removes a buffer that it finds
+# useless for timing, which left the transmit reset pin wired straight to
+# its synchronizer's flops.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+  }
+}
+
 # Repair setup and hold in every mode and corner, without SLVT
 set_dont_use *_ASAP7_75t_SL
 repair_timing_helper

@@ -256,12 +256,20 @@ proc scan::port_net_inside {port} {
   return $net
 }
 
+# Turn a name into letters, digits and underscores only. A bracket inside a
+# name reads as a bus index in the netlist and the parasitics, and the
+# extracted net then no longer finds its pins.
+proc scan::plain_name {name} {
+  regsub -all {[^A-Za-z0-9_]} $name _ plain
+  return $plain
+}
+
 # The QN net of a register, made if nothing reads it yet
 proc scan::output_net {flop} {
   set iterm [$flop findITerm QN]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+    set net [odb::dbNet_create [ord::get_db_block] [scan::plain_name "[$flop getName]_scan"]]
     $iterm connect $net
   }
   return $net
@@ -294,7 +302,7 @@ proc scan::drive_output {port net tail} {
   # Move the loads of the tied net onto the chain, or buffer the port
   if {[llength [$tied getBTerms]]} {
     set flavour [lindex [split [[$tail getMaster] getName] _] end]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour] "[$port getName]_scan"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavour] [scan::plain_name "[$port getName]_scan"]]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $tied
     $buffer setLocation {*}[scan::center $tail]

@@ -54,3 +54,54 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan cells after the floorplan and stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.meta", "u_rst_core.rst"]
+reason = "core reset pin, asserted at any time and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_tx_n"]
+to = ["u_rst_tx.meta", "u_rst_tx.rst"]
+reason = "transmit reset pin, asserted at any time and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_xcross.core_hold", "u_egress.u_xcross.rst_cross", "u_egress.u_xcross.u_sync_cross.stable"]
+reason = "each domain's synchronized reset and its echo, taken into the other domain by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress.u_xcross.g_path[*].u_fifo.write_gray", "u_egress.u_xcross.g_path[*].u_fifo.read_gray", "u_egress.u_xcross.u_result.write_gray", "u_egress.u_xcross.u_result.read_gray", "u_egress.u_xcross.reply_gray"]
+reason = "Gray-coded FIFO pointers and the Gray count of replies sent, one bit changing per step"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress.u_xcross.g_path[*].u_fifo.storage", "u_egress.u_xcross.u_result.storage"]
+to = ["u_egress.u_xcross.g_path[*].u_fifo.head_data", "u_egress.u_xcross.u_result.head_data"]
+reason = "FIFO words, loaded into the head register only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core_ctrl.u_cfg.eslot_en", "u_core_ctrl.u_cfg.eslot_path"]
+reason = "egress slot table, written by a command only while its slot is not requested, as the interface specification requires"
+
+[[crossing]]
+scheme = "other"
+from = ["u_egress.*"]
+to = ["scan_out"]
+reason = "chain tails; the scan outputs carry data only in shift, where every chain runs on scan_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["test_occ_en", "test_occ_double"]
+reason = "test pins that the tester sets before the capture window and holds through it"
+
+[[crossing]]
+scheme = "static"
+from = ["rx_valid", "rx_slot", "rx_block", "tx_req_valid", "tx_req_slot"]
+modes = ["shift", "capture"]
+reason = "in the test modes the tester holds the shim inputs still while it shifts and captures"
