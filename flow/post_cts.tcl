@@ -17,8 +17,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     continue
   }
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    [[lindex $loads 0] getInst] setDoNotTouch 1
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[string match BUF* [[$buffer getMaster] getName]]} {
+    $buffer setDoNotTouch 1
   }
 }
 
