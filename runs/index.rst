@@ -38,11 +38,39 @@ taps, without the SRAMs (19,765 um2).
      - 9,500
      - 
 
+   * - 03
+     - ba48b5c
+     - GDS
+     - +79 / +13 (extracted)
+     - 0
+     - +13
+     - 6 edges
+     - 9,460
+     - 0 (router)
+   * - 04
+     - ba48b5c
+     - sign-off, 22 of 29 pass
+     - +20.8 (worst of both)
+     - 0
+     - +11.0
+     - 6 edges
+     - 9,460
+     - 164 sampled
+   * - 05
+     - 0d69d9c
+     - sign-off, 25 of 28 pass
+     - +71.1 (worst of both)
+     - 0
+     - +10.3
+     - 2 edges
+     - 9,472
+     - 34 sampled
+
 Records
 -------
 
-.. toctree::
-   :maxdepth: 1
-
-   01_first_synthesis
-   02_trial_placement
+- `First synthesis at full size <01_first_synthesis.rst>`_
+- `Trial placement on the designed floorplan <02_trial_placement.rst>`_
+- `First routed layout <03_first_route.rst>`_
+- `First whole sign-off run <04_first_signoff.rst>`_
+- `Second whole sign-off run <05_second_signoff.rst>`_

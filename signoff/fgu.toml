@@ -76,7 +76,8 @@ reason = "each domain's synchronized reset and its echo, taken into the other do
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_egress.u_xcross.g_path[*].u_fifo.write_gray", "u_egress.u_xcross.g_path[*].u_fifo.read_gray", "u_egress.u_xcross.u_result.write_gray", "u_egress.u_xcross.u_result.read_gray", "u_egress.u_xcross.reply_gray"]
-reason = "Gray-coded FIFO pointers and the Gray count of replies sent, one bit changing per step"
+gated_by = ["u_egress.u_xcross.u_sync_cross.stable", "u_egress.u_xcross.core_hold", "u_egress.u_xcross.rst_cross", "u_rst_core.rst", "u_rst_tx.rst"]
+reason = "Gray-coded FIFO pointers and the Gray count of replies sent, one bit changing per step; the synchronizers clear while either domain is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -9,45 +9,50 @@ for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with a 781.25 MHz transmit
 clock, 12 SRAM macros and about 52,000 cells, in functional, scan shift and
 at-speed capture modes.
 
-![Placed layout](doc/images/fgu_layout.png)
+![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the trial placement (342 x 171 um): ingress logic at the west,
-the nine buffer banks in two-high columns, the two map copies, then the crossing,
-the transmit logic and the client table at the east. It is drawn by `make
-picture` from the placed DEF of the run in the table below.
+The picture shows the routed layout on the trial die of 342 x 171 um, with the
+fill cells and wires hidden: ingress logic at the west, the nine buffer banks in
+two-high columns, the two map copies, then the crossing, the transmit logic and
+the client table at the east. `make picture` draws it from the routed DEF.
 
 ## Status
 
-The design is **not signed off**. RTL, testbench, constraints and the flow up to
-placement exist; clock trees, routing, GDS and the whole sign-off run do not yet.
-Figures come from commit `HEAD` of this branch as recorded in
-[runs/index.rst](runs/index.rst); each names its run.
+The design is **not signed off**. The RTL, the testbench, the constraints of all
+three modes and the flow to GDS exist, and the whole sign-off run on the routed
+layout passes every check but those listed in [signoff/pending](signoff/pending).
+The figures below come from the layout built from commit `0d69d9c` (run 05 in
+[runs/index.rst](runs/index.rst)); bench figures come from the same RTL.
 
-| Target (specification) | Limit | Measured | Run |
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, clk_core domain, SS, functional | slack at least 0 | -159 ps at placement, ideal clocks (reader arbitration) | runs 02 |
-| Setup, clk_tx domain, SS, functional | slack at least 0 | +112 ps at placement, ideal clocks | runs 02 |
-| Hold at SS and FF, all modes | slack at least 0 | not measured (no clock tree yet) | |
-| Clock skew per domain | at most 80 ps | not measured (no clock tree yet) | |
-| Insertion delay including the controller | at most 350 ps | not measured (no clock tree yet) | |
-| West input delay | 400 ps | constrained, placed design checked by sign-off's early run | runs 02 |
-| East input and output delay | 576 ps | constrained, as above | runs 02 |
-| Test pins | half the scan_clk period | constrained, as above | runs 02 |
-| SLVT share | at most 32% of cells | 0% (RVT 90.7%, LVT 9.3%) | runs 02 |
-| Static IR drop | at most 3% per rail | not measured (no routed layout) | |
-| Scan chains | at most 400 flops, one domain each | 40 chains of 317 to 332, 31 core and 9 transmit | runs 02 |
-| Controller pulses | exact count, no pulse under half a period | pass, every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1, 54% utilization | 2:1; 51.3% at placement (open, see below) | runs 02 |
-| Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | runs 02 |
+| Setup, all modes, SS | slack at least 0 | +71.1 ps worst, all modes and corners | sign-off `slack` |
+| Hold, all modes, SS and FF | slack at least 0 | +10.3 ps worst, all modes and corners | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | 21.2 ps core, 12.3 ps transmit (SS) | `make clock-report` |
+| Insertion delay including the controller | at most 350 ps | 310.2 ps core, 281.1 ps transmit (latest register, SS) | `make clock-report` |
+| West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
+| East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
+| Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
+| SLVT share | at most 32% of cells | 0.64% (clock tree buffers only) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 5.55% VDD, 6.77% VSS (open) | sign-off `ir` |
+| Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
+| Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
+| Outline | 2:1, 54% utilization | 2:1 trial die, 51.3% at placement (open) | `make check-floorplan` |
+| Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 
-Open items are listed in [signoff/pending](signoff/pending). The main ones are:
-the reader's arbitration path in the core domain, which misses 1 GHz by 159 ps
-at placement; the clock trees, routing, GDS and the sign-off run of every mode;
-and the outline, which is fixed at RTL freeze from the routed cell area. At
-placement the cells and taps take 9,500 um2, and a 2:1 core at 54% would be
-lower than the 166.6 um map macros.
+The whole sign-off run (run 05) passed 25 checks and failed three: the static
+IR drop, 34 sampled DRC markers of one via enclosure rule in the power grid's
+via stacks, and one clock-domain crossing item where a scan chain ends on a
+FIFO's Gray pointer. Each is listed with its cause in the pending list and in
+the run's record. The hand-off views (LEF, Liberty for each corner) are not
+built yet, and RTL freeze is not declared.
+
+The outline is open: at placement the cells and taps take 9,500 um2, and a 2:1
+core at 54% would then be lower than the 166.6 um map macros, so the trial die
+stays until RTL freeze sets the outline from the routed area. The other open
+items, with their figures, are in [signoff/pending](signoff/pending).
 
 ## What you need
 
@@ -62,16 +67,17 @@ lower than the 166.6 um map macros.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: sign-off's lock, design and bench groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan check, equivalence of the placed netlist, and sign-off's early run |
-| `make bench` | the testbench's ten runs through the sign-off command |
-| `make mutants` | the mutation check |
+| `make ci` | the CI checks: sign-off's lock, design, bench, mutants and coverage groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan and SLVT checks and their cases, the clock report's cases, equivalence of the placed netlist, and sign-off's early run |
+| `make signoff` | the flow to GDS, the whole sign-off run, then the project's own checks on the routed layout |
+| `make place`, `make final` | the flow through placement, or on to the routed layout and GDS |
+| `make bench`, `make mutants` | the testbench's twelve runs, or the mutation check, through the sign-off command |
 | `make model-test` | the reference model's self-test |
-| `make occ-sim` | the clock controller simulation |
-| `make xprop` | the four-state run after reset |
-| `make place` | synthesis, floorplan, scan swap, placement and scan stitching |
-| `make check-floorplan` | utilization, outline, SRAMs, pins, chains and layers of the placed design |
-| `make early` | sign-off's early run on the placed DEF |
-| `make picture` | the placement picture above |
+| `make occ-sim`, `make xprop` | the clock controller simulation, and the four-state run after reset |
+| `make scan-flush` | the scan shift flush of every chain of the routed netlist |
+| `make clock-report` | skew and insertion delay per domain and corner |
+| `make check-floorplan`, `make check-slvt-final` | outline, utilization, SRAMs, pins, chains and layers; SLVT share |
+| `make equiv`, `make early` | equivalence of the placed netlist; sign-off's early run on the placed DEF |
+| `make picture` | the layout picture above |
 
 The test command that CI runs is `.ci/run`, which calls `make ci`. Make
 `build/` a link to a scratch folder before you start; every result is rebuilt
