@@ -149,6 +149,46 @@ proc scan::cut_chains {flops count} {
   return $chains
 }
 
+# A register whose output reaches a register of the other domain through at
+# most two gates is the source of a crossing, which must not drive a scan
+# output either
+proc scan::feeds_other {inst domain} {
+  set seen [dict create]
+  set front [list [[$inst findITerm QN] getNet]]
+  for {set level 0} {$level < 3 && [llength $front]} {incr level} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isSequential]} {
+          set clock [scan::clock_pin $load]
+          if {$clock ne ""} {
+            set other [scan::domain_of [$clock getNet]]
+            if {$other ne "" && $other ne $domain} {
+              return 1
+            }
+          }
+          continue
+        }
+        foreach output [$load getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}
+
 proc scan::stitch {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -193,7 +233,8 @@ proc scan::stitch {} {
     }
   }
 
-  # Cut the chains and keep a synchronizer's first stage off every end
+  # Cut the chains and keep a synchronizer's first stage and a crossing's
+  # source off every end
   set chains {}
   dict for {domain flops} $members {
     if {![llength $flops]} {
@@ -202,7 +243,8 @@ proc scan::stitch {} {
     foreach chain [scan::cut_chains $flops [dict get $counts $domain]] {
       set chain [lmap entry $chain {lindex $entry 0}]
       for {set back [expr {[llength $chain] - 1}]} {$back >= 0} {incr back -1} {
-        if {![scan::first_stage [lindex $chain $back] $domain]} {
+        set candidate [lindex $chain $back]
+        if {![scan::first_stage $candidate $domain] && ![scan::feeds_other $candidate $domain]} {
           break
         }
       }
