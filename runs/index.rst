@@ -66,6 +66,16 @@ taps, without the SRAMs (19,765 um2).
      - 9,472
      - 34 sampled
 
+   * - 06
+     - 2e268ae
+     - GDS, sign-off groups that the change moves
+     - +91.6 / +85.7 (flow, extracted)
+     - 0
+     - +6.8
+     - 2 edges
+     - 9,474
+     - not judged
+
 Records
 -------
 
@@ -74,3 +84,4 @@ Records
 - `First routed layout <03_first_route.rst>`_
 - `First whole sign-off run <04_first_signoff.rst>`_
 - `Second whole sign-off run <05_second_signoff.rst>`_
+- `Grid and chain-end fixes <06_grid_and_chain_fix.rst>`_

@@ -45,8 +45,10 @@ The figures below come from the layout built from commit `0d69d9c` (run 05 in
 The whole sign-off run (run 05) passed 25 checks and failed three: the static
 IR drop, 34 sampled DRC markers of one via enclosure rule in the power grid's
 via stacks, and one clock-domain crossing item where a scan chain ends on a
-FIFO's Gray pointer. Each is listed with its cause in the pending list and in
-the run's record. The hand-off views (LEF, Liberty for each corner) are not
+FIFO's Gray pointer. Run 06 (commit `2e268ae`) cleared the crossing item and
+changed the grid for the other two, with slack, routing, power and
+electrical passing again; its IR drop and DRC were not judged, so their
+pending rows keep the figures of run 05. The hand-off views (LEF, Liberty for each corner) are not
 built yet, and RTL freeze is not declared.
 
 The outline is open: at placement the cells and taps take 9,500 um2, and a 2:1
