@@ -36,9 +36,19 @@ violation. The flow's own timing after routing gives setup +91.6 ps (core) and
 +85.7 ps (transmit) at SS and hold +6.8 ps at FF. The placed netlist is still
 proved equal to the RTL.
 
+The static IR drop fell from 5.55% to 3.05% on VDD and from 6.77% to under 3%
+on VSS:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 3 items passed
+         fail drop/VDD: 3.0503 % (at most 3), 21.4 mV at u_egress.u_client_table.u_sram.u_ram (304.758, 85.632)
+
+The worst point is now the client table SRAM near the east edge, whose grid
+feeds it through M5 stripes only. VDD stays open at 3.05%.
+
 Not judged in this run
 ----------------------
 
-The IR drop and DRC checks of this run had not finished when the session's
-results were recorded, so their pending rows keep the figures of run 05. The
-next whole sign-off run judges both.
+The DRC check of this run had not finished when the results were recorded,
+so its pending row keeps the figure of run 05.

@@ -36,7 +36,7 @@ The figures below come from the layout built from commit `0d69d9c` (run 05 in
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
 | SLVT share | at most 32% of cells | 0.64% (clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 5.55% VDD, 6.77% VSS (open) | sign-off `ir` |
+| Static IR drop | at most 3% per rail | 3.05% VDD (open), VSS under 3% (run 06; 5.55% and 6.77% in run 05) | sign-off `ir` |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
 | Outline | 2:1, 54% utilization | 2:1 trial die, 51.3% at placement (open) | `make check-floorplan` |
@@ -47,8 +47,9 @@ IR drop, 34 sampled DRC markers of one via enclosure rule in the power grid's
 via stacks, and one clock-domain crossing item where a scan chain ends on a
 FIFO's Gray pointer. Run 06 (commit `2e268ae`) cleared the crossing item and
 changed the grid for the other two, with slack, routing, power and
-electrical passing again; its IR drop and DRC were not judged, so their
-pending rows keep the figures of run 05. The hand-off views (LEF, Liberty for each corner) are not
+electrical passing again. Its IR drop is 3.05% on VDD, still just over the
+limit, and passes on VSS; its DRC was not judged, so that pending row keeps
+the figure of run 05. The hand-off views (LEF, Liberty for each corner) are not
 built yet, and RTL freeze is not declared.
 
 The outline is open: at placement the cells and taps take 9,500 um2, and a 2:1
