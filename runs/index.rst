@@ -1,6 +1,26 @@
 Runs
 ====
 
+RTL freeze
+----------
+
+RTL freeze is declared at commit ``9cdf338``. The outline is set from the
+routed area of run 06 at that RTL. From there on, an RTL change needs a reason
+from a report, a review finding or a failing test, named in its commit message
+and in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Commit
+     - RTL change after freeze and its reason
+   * - (none)
+     -
+
+Table
+-----
+
 Each row is one run of the flow. Timing is at the slow corner (SS) in
 functional mode, with the placement parasitics estimate and ideal clocks
 until the clock tree is built. Hold is at the fast corner. Area is cells and

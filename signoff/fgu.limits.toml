@@ -114,3 +114,11 @@ min = 625
 [[goal]]
 figure = "bench_egress_latency_cycles"
 max = 7
+
+# outline fixed at RTL freeze: 2:1 at 54% utilisation of the core by cells,
+# taps and SRAMs. Routed cells and taps 9,474 um2 plus SRAMs 19,765 um2 give a
+# core of 54,146 um2, a die of about 333 x 166.6 um (55,500 um2); the bound
+# leaves 0.5% for the site grid.
+[[goal]]
+figure = "die_area_um2"
+max = 55800

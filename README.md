@@ -18,6 +18,10 @@ the client table at the east. `make picture` draws it from the routed DEF.
 
 ## Status
 
+RTL freeze is declared at commit `9cdf338`: from there on, an RTL change needs
+a reason from a report, a review finding or a failing test, named in its commit
+message and in [runs/index.rst](runs/index.rst).
+
 The design is **not signed off**. The RTL, the testbench, the constraints of all
 three modes and the flow to GDS exist, and the whole sign-off run on the routed
 layout passes every check but those listed in [signoff/pending](signoff/pending).
