@@ -5,7 +5,7 @@ Lumbini-FGU design review
 The plan of the block was reviewed before design work by reviewers who had
 only the requirements and the plan. They worked concrete cases through it and
 reported the faults that they could show, R1 to R8 below. A later review of the
-plan added the cases S1 to S4. Every case held for the plan, and the
+plan added the cases S1 to S5. Every case held for the plan, and the
 Lumbini-FGU specification fixes each of them. The last column names the
 testbench runs (``+test=`` plusargs) or the flow step that cover the case.
 
@@ -122,3 +122,29 @@ testbench runs (``+test=`` plusargs) or the flow step that cover the case.
        count as tag. The start rule looks at positions, and only complete
        frames are delivered.
      - ``align``
+   * - S5
+     - The plan held one multiframe reference but did not say which slot it
+       follows or what happens when that slot fails. A reference that
+       stopped at the failed slot's last position put every other slot out
+       of the window within about a frame. Those slots were declared and
+       could not align again at frame 0 against a reference that no longer
+       moved, so every client of the port got idle words.
+     - serious
+     - The reference follows one aligned context, the first to be aligned
+       while no reference is valid. When that context leaves SYNC or loses
+       alignment, the lowest-numbered aligned context takes over, and its
+       frame count, frame number and block index are copied into the
+       reference, so the frame count runs on. With no context aligned the
+       reference is invalid until the next context is aligned. In the RTL
+       the new reference context is registered in the cycle after the old
+       context's aligned flag falls, and its position a cycle later.
+     - ``handover``, in part. Slot table writes take out the reference
+       context (context 0, with contexts 1 to 5) and later its successor
+       (context 6). READ_STATUS shows that the other contexts stay aligned,
+       that a context starting a frame after each handover is aligned
+       against the new reference, and that the contexts enabled again align.
+       READ_PATH and every delivered payload show that the frame count runs
+       on. The run never fails the reference context's framing (frame error
+       or silence limit), and it does not show at the ports which context
+       takes over. The lowest-numbered rule is checked only in the
+       testbench's own model.

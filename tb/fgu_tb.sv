@@ -935,8 +935,6 @@ module fgu_tb;
   int  collide_ctx = 0;
   int  collide_slot = 0;
   bit  idle31_once = 1'b0;
-  bit  throughput_on = 1'b0;
-  longint throughput_blocks = 0;
 
   function automatic logic [65:0] junk_block();
     junk_state = mix32(junk_state + 32'h9E37_79B9);
@@ -1051,8 +1049,6 @@ module fgu_tb;
       if (!used[l] || slot[l] >= 20 || !islot_en[slot[l]])
         continue;
       ctx = islot_ctx[slot[l]];
-      if (throughput_on)
-        throughput_blocks++;
       if (l == 1 && ctx == ctx0) begin
         m_drops = saturate(m_drops + 1);
         continue;
@@ -1066,6 +1062,63 @@ module fgu_tb;
   always @(negedge clk_core)
     if (clocks_on && !ports_manual)
       ingress_cycle();
+
+  // ---------------------------------------------------------------------------
+  // Throughput window at the ingress ports
+
+  // 20 frames of 194 blocks, with a block of each slot every 12.8 core cycles
+  localparam int MULTIFRAME_CYCLES = 49664;
+
+  int     window_slot = -1;
+  int     window_marks = 0;
+  longint window_start = 0;
+  longint window_cycles = 0;
+  longint window_blocks = 0;
+
+  function automatic bit is_frame_zero(input logic [65:0] b);
+    return b[65:64] == 2'b10 && b[7:0] == 8'h4B && b[12:8] == 5'd0;
+  endfunction
+
+  // The window opens in the cycle that carries a frame 0 overhead block on window_slot
+  // and closes, uncounted, in the cycle of the next one. A lane-1 block for the context
+  // of lane 0 is dropped by the design, so it is not counted.
+  always @(posedge clk_core) begin
+    int  slot [2];
+    int  ctx0;
+    bit  mark;
+    if (window_slot >= 0 && window_marks < 2) begin
+      mark = 1'b0;
+      for (int l = 0; l < 2; l++) begin
+        slot[l] = rx_valid[l] ? int'(rx_slot[5 * l +: 5]) : -1;
+        if (slot[l] == window_slot && is_frame_zero(rx_block[66 * l +: 66]))
+          mark = 1'b1;
+      end
+
+      if (mark && window_marks == 0) begin
+        window_marks = 1;
+        window_start = core_edges;
+        window_blocks = 0;
+        note($sformatf("multiframe starts on slot %0d, throughput window opens", window_slot));
+      end else if (mark) begin
+        window_marks = 2;
+        window_cycles = core_edges - window_start;
+        note($sformatf("next multiframe starts on slot %0d, throughput window closes", window_slot));
+      end
+
+      if (window_marks == 1) begin
+        ctx0 = -1;
+        for (int l = 0; l < 2; l++) begin
+          if (slot[l] < 0 || slot[l] >= 20 || !islot_en[slot[l]])
+            continue;
+          if (l == 1 && islot_ctx[slot[l]] == ctx0)
+            continue;
+          if (l == 0)
+            ctx0 = islot_ctx[slot[l]];
+          window_blocks++;
+        end
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Egress driver and checker
@@ -1784,28 +1837,31 @@ module fgu_tb;
   int offsets_handover [8] = '{0, 3, 6, 9, 12, 15, 30, 6};
 
   task automatic run_workload();
-    int errors_before, figure, transitions, back_to_back;
-    longint start_edge, cycles;
+    int figure, transitions, back_to_back;
+    bit rate_met;
     configure_port(0);
     start_traffic(10, offsets_near);
     wait_egress(12);
     send_client_lookalikes();
 
-    note("sustained window opens");
-    errors_before = errors;
-    throughput_blocks = 0;
-    start_edge = core_edges;
-    throughput_on = 1'b1;
-    wait_egress(16);
-    throughput_on = 1'b0;
-    cycles = core_edges - start_edge;
-    wait_egress(17);
-    figure = (errors == 0) ? int'(throughput_blocks * 1000 / cycles) : 0;
-    note($sformatf("%0d FGU blocks in %0d cycles", throughput_blocks, cycles));
+    // Measure over one whole multiframe, marked by context 0, the reference
+    note("throughput window waits for the next multiframe");
+    window_slot = RX_SLOT[0];
+    wait (window_marks == 2);
+
+    // Let every frame of the window leave on every path, all payloads checked
+    wait_egress(gen_seq[0]);
+    rate_met = window_cycles > 0 && window_blocks * 1000 >= 625 * window_cycles;
+    figure = (errors == 0 && window_cycles > 0) ? int'(window_blocks * 1000 / window_cycles) : 0;
+    note($sformatf("%0d FGU blocks in %0d cycles", window_blocks, window_cycles));
     $display("FIGURE fgu_blocks_per_kcycle %0d", figure);
     $display("FIGURE egress_latency_cycles %0d", latency_seen);
-    if (figure < 625)
-      fail($sformatf("throughput %0d blocks per 1000 cycles, goal 625", figure));
+    if (window_cycles != MULTIFRAME_CYCLES)
+      fail($sformatf("throughput window of %0d cycles, expected one multiframe of %0d",
+                     window_cycles, MULTIFRAME_CYCLES));
+    if (!rate_met || figure < 625)
+      fail($sformatf("throughput %0d blocks in %0d cycles (figure %0d), goal 625 per 1000 cycles",
+                     window_blocks, window_cycles, figure));
 
     note("holding egress at sub-slot ends to read client counts");
     hold_paths();
