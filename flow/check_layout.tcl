@@ -39,7 +39,7 @@ if {$check_mode ne "flow"} {
   exit
 }
 
-# Check that every SRAM is fixed, upright or mirrored, inside the core and
+# Check that every SRAM is fixed, in its orientation, inside the core and
 # clear of the others
 set core [$block getCoreArea]
 set macros {}
@@ -54,8 +54,13 @@ foreach inst [$block getInsts] {
     puts "$name is not fixed"
     incr faults
   }
-  if {[$inst getOrient] ni {R0 MY MX R180}} {
-    puts "$name is turned ([$inst getOrient])"
+  if {[[$inst getMaster] getName] in $::env(FGU_TURNED_MACROS)} {
+    set allowed {R90 R270 MXR90 MYR90}
+  } else {
+    set allowed {R0 MY MX R180}
+  }
+  if {[$inst getOrient] ni $allowed} {
+    puts "$name stands in [$inst getOrient], not in one of $allowed"
     incr faults
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||

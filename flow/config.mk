@@ -34,11 +34,15 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(CLOCK_LIB_DIR)/asap7sc7p5t_INVBU
 export LAYER_PARASITICS_FILE = $(FGU_ROOT)/flow/layer_rc.tcl
 
 # floorplan
+# Trial die: the 2:1 outline at 54% is lower than the map macros, which
+# cannot be turned on their side (see the plan's floorplan section)
 export DIE_AREA        = 0 0 342 171
 export CORE_AREA       = 1.404 1.35 340.596 169.65
 export FGU_UTILIZATION = 54
-export FGU_UTILIZATION_TOLERANCE = 2
-export FGU_UPRIGHT_MACROS = fakeram7_2048x39
+export FGU_UTILIZATION_TOLERANCE = 0.5
+export FGU_UPRIGHT_MACROS = fakeram_256x128 fakeram7_2048x39 fakeram7_256x32
+export FGU_TURNED_MACROS =
+export FGU_SINGLE_HIGH_MACROS =
 export FGU_PIN_SIDES   = west:rx_*,clk_core,rst_core_n east:tx_*,clk_tx,rst_tx_n south:scan_*,test_*
 
 export PRE_FLOORPLAN_TCL   = $(FGU_ROOT)/flow/clock_cells.tcl

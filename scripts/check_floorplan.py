@@ -220,7 +220,7 @@ class Checker:
         ratio = width / height
         wanted = [float(value) for value in self.setting("DIE_AREA").split()]
         matches = all(abs(a - b) < 0.001 for a, b in zip((x0, y0, x1, y1), wanted))
-        passed = abs(ratio - 2.0) <= 0.01 and matches
+        passed = abs(ratio / 2.0 - 1.0) <= 0.01 and matches
         self.report("outline", passed, "die %.3f x %.3f um, %.3f:1 west to east%s"
                     % (width, height, ratio, "" if matches else ", not the DIE_AREA of the settings"))
 
@@ -238,21 +238,37 @@ class Checker:
         target = float(self.setting("FGU_UTILIZATION"))
         tolerance = float(self.setting("FGU_UTILIZATION_TOLERANCE"))
         self.report("utilization", abs(figure - target) <= tolerance,
-                    "%.1f %% (cells and taps %.0f um2, SRAMs %.0f um2, core %.0f um2), target %.0f +- %.0f"
+                    "%.2f %% (cells and taps %.0f um2, SRAMs %.0f um2, core %.0f um2), target %.1f +- %.1f"
                     % (figure, cells, macros, core_area, target, tolerance))
 
     def check_orientation(self):
         upright = self.setting("FGU_UPRIGHT_MACROS").split()
+        turned = self.setting("FGU_TURNED_MACROS").split()
+        single = self.setting("FGU_SINGLE_HIGH_MACROS").split()
         faults = []
         for name in self.macros():
             entry = self.design["components"][name]
             orient = DEF_ORIENTS.get(entry["orient"], entry["orient"])
-            allowed = ("R0", "MY") if entry["master"] in upright else ("R0", "MY", "MX", "R180")
+            if entry["master"] in turned:
+                allowed = ("R90", "R270", "MX90", "MY90")
+            elif entry["master"] in upright:
+                allowed = ("R0", "MY", "MX", "R180")
+            else:
+                faults.append("%s has no orientation rule for %s" % (name, entry["master"]))
+                continue
             if orient not in allowed:
                 faults.append("%s %s" % (name, orient))
+
+        # No two single-high macros may stand one above the other
+        stacked = [name for name in self.macros() if self.design["components"][name]["master"] in single]
+        for index, first in enumerate(stacked):
+            for second in stacked[index + 1:]:
+                a, b = self.box(first), self.box(second)
+                if a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6:
+                    faults.append("%s stands above or below %s" % (first, second))
         self.report("orientation", not faults,
-                    "; ".join(faults) if faults else "%d SRAMs unturned, %s upright"
-                    % (len(self.macros()), " ".join(upright)))
+                    "; ".join(faults[:5]) if faults else "%d SRAMs, %s upright, %s turned, %s single high"
+                    % (len(self.macros()), " ".join(upright), " ".join(turned), " ".join(single)))
 
     def check_macros(self):
         core = self.core()

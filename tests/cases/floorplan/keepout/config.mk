@@ -2,9 +2,11 @@
 
 export DIE_AREA = 0 0 120 60
 export CORE_AREA = 1.404 1.35 118.584 58.59
-export FGU_UTILIZATION = 11
-export FGU_UTILIZATION_TOLERANCE = 2
+export FGU_UTILIZATION = 10.5
+export FGU_UTILIZATION_TOLERANCE = 0.5
 export FGU_UPRIGHT_MACROS = fakeram7_256x32
+export FGU_TURNED_MACROS = fakeram7_2048x39
+export FGU_SINGLE_HIGH_MACROS = fakeram7_256x32
 export FGU_PIN_SIDES = west:rx_*,clk_core,rst_core_n east:tx_*,clk_tx,rst_tx_n south:scan_*,test_*
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
