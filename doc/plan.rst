@@ -120,6 +120,10 @@ workload run of the testbench measures the ingress load.
    * - Ingress load
      - 0.625 blocks per core cycle
      - Eight slots, each with a block every 12.8 cycles.
+   * - Multiframe of an originating node
+     - 49,664 core cycles
+     - 20 frames of 194 blocks at one block every 12.8 cycles. The eight
+       slots bring exactly 31,040 blocks in that time, 625 per 1,000 cycles.
    * - Buffer writes and reads
      - 0.3125 words per core cycle each
      - A word holds two blocks, and eight paths read one word every two
@@ -220,9 +224,11 @@ reader.
 
 Every block of the reference context moves the reference to that context's new
 position. If the reference context leaves SYNC or loses alignment, the
-lowest-numbered aligned context becomes the reference context in the same
+lowest-numbered aligned context becomes the reference context in the next
 cycle, and its frame count, frame number and block index are copied into the
-reference. If no context is aligned, the reference becomes invalid.
+reference one cycle later. A block of the new reference context that arrives in
+those two cycles is judged against the old, frozen position. If no context is
+aligned, the reference becomes invalid.
 
 Each context keeps an aligned flag, a declared flag (declared out of
 alignment), the frame count ``K_c`` of the frame it is writing, and a done flag
@@ -689,9 +695,13 @@ crossing FIFO storage written on ``clk_core`` accounts for about 4,900 of the
 core flops (eight FIFOs of four 144-bit entries and one of four 74-bit
 results). At least 23 core and 8 transmit chains are needed, and at the
 estimate 30 core and 10 transmit chains hold about 300 flops each. The split is
-fixed when the flops are counted after synthesis with scan. In test mode each
-reset synchroniser passes its reset pin straight through, so the tester
-controls reset during scan.
+fixed when the flops are counted after synthesis with scan.
+
+The reset synchronisers have no test-mode bypass. A bypass was removed because
+its path from the reset pin to every register of the domain could not meet the
+1 ns bound. The synchroniser flops are also left out of the chains, so the
+synchronised resets cannot be controlled in capture. Scan test controls them
+only through the reset pins ``rst_core_n`` and ``rst_tx_n``.
 
 
 Floorplan
@@ -729,20 +739,33 @@ fixed at RTL freeze from the measured cell area. The macros are these:
      -
      - 19,765
 
-With about 11,000 um2 of cells after routing and about 400 um2 of taps, the
-core must be (11,000 + 400 + 19,765) / 0.54, about 57,700 um2, which as a 2:1
-rectangle is 339.7 x 169.9 um. The trial floorplan uses a die of 342 x 171 um,
-whose core is about 340 x 169 um. The cell area is an estimate until the first
-synthesis, and the macro sizes are those of the kit's abstracts.
+At RTL freeze the routed cells and taps of run 06 took 9,474 um2. With the
+19,765 um2 of macros a 54% core is (9,474 + 19,765) / 0.54 = 54,146 um2, which
+as a 2:1 rectangle is 329.1 x 164.5 um, in a die of about 333 x 166.6 um. That
+core is lower than a map macro (166.6 um) and than a two-high bank column
+(168 um), so the outline can only be met with the map macros on their side.
 
-The height is tight. A two-high column of buffer banks is 168 um tall and a map
-macro 166.6 um, which leaves about 1 um and 2.4 um in a 169 um core, so both
-sit flush with a core edge. A 54% core of height *h* holds 1.08\ *h*\ :sup:`2`
-um2 of cells, taps and macros. It is lower than a bank column when cells and
-taps come to less than about 10,700 um2, and lower than a map macro below about
-10,200 um2. The first synthesis with scan records the cell area against these
-two figures, and a shortfall is reported with its figures, since the
-utilization is not relaxed.
+A turned map macro cannot be connected. Its signal pins are 24 nm squares on
+M4 at the macro's edge, and the kit's abstract covers the whole macro, pins
+included, with an M4 obstruction. Upright, each pin is reached by an M4 wire
+along the preferred direction from outside the macro. Turned, the pins lie on a
+horizontal edge, where only a via from M5 can reach them, and the via's M4
+landing is wider than the pin. Even with the obstruction opened around each
+pin, 23 of the 92 signal pins of each macro stay out of reach, because they lie
+in line with an M4 supply bar that ends 24 nm inside the edge, and the bar's
+width asks for 72 nm of space. The attempts and their logs are in the runs
+record of run 07.
+
+The layout therefore keeps the trial die of 342 x 171 um (58,482 um2, core
+339.19 x 168.3 um), in which the maps stand upright and the banks stand in
+two-high columns. It misses the die area bound of 55,800 um2 and the 54%
+utilization, and both stay open items. The smallest 2:1 die that holds an
+upright map macro is about 338.6 x 169.3 um (57,330 um2, 52.3% utilization),
+which misses both as well.
+
+The height of the trial core is tight. A two-high column of buffer banks is
+168 um tall and a map macro 166.6 um, which leaves about 1 um and 2.4 um in the
+168.3 um core, so both sit flush with a core edge.
 
 Placement
 ~~~~~~~~~
@@ -840,10 +863,22 @@ scenario below, and each run ends with BENCH PASS or fails.
      - Two lanes on one context, slot 31 on both lanes, a command burst with
        slot 31 not requested and a path requested every five cycles.
    * - ``handover``
-     - The reference moves between contexts while others stay aligned.
+     - Slot table writes take the reference context out twice, and the
+       reference moves to another aligned context while the others stay
+       aligned and keep their frame counts.
    * - ``capture``
      - Both clock controllers in test mode, with one, two or no capture pulses
        counted through pipeline timing at the ports.
+
+The workload run measures throughput over exactly one multiframe, so that the
+count has no partial frames at its ends. The window opens in the core cycle in
+which the ingress ports carry an overhead block with frame number 0 on the slot
+of context 0, the reference, and closes in the cycle of the next one. Every
+block driven on an enabled slot in between is counted, except a lane-1 block
+that the same-context rule drops. The run fails unless the window is one
+multiframe long and 1,000 times the count is at least 625 times the cycles. The
+figure it prints is the count per 1,000 cycles rounded down, so it reaches 625
+exactly when the goal is met.
 
 The project's own checks cover what the sign-off command does not: the clock
 controller simulation across every phase of scan-enable release, a four-state

@@ -42,7 +42,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         FGU_SDC_FILE=$(FGU_ROOT)/constraints/fgu.sdc FGU_RTL_FILES="$(FLOW_RTL_FILES)" \
         DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
 
-.PHONY: synth floorplan place cts route final clock-report clock-report-cases clock-report-case check-floorplan check-floorplan-cases FORCE
+.PHONY: turned-macro-access synth floorplan place cts route final clock-report clock-report-cases clock-report-case check-floorplan check-floorplan-cases FORCE
 
 # Write a stamp that changes only when the listed contents change
 # $(1) stage, $(2) files, $(3) other prerequisites
@@ -164,3 +164,7 @@ $(FLOW_REPORTS)/check_floorplan.rpt: $(FLOW_STAMPS)/check.sum
 # the check must fail on each bad case
 check-floorplan-cases:
 	$(FGU_ROOT)/tests/cases/floorplan/run_cases.sh
+
+# pin access of the map macro upright and turned on its side
+turned-macro-access:
+	ACCESS_WORK=$(FLOW_WORK)/turned_macro PNR_EXE=$(PNR_EXE) $(FGU_ROOT)/tests/cases/turned_macro/run.sh

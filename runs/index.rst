@@ -95,6 +95,15 @@ taps, without the SRAMs (19,765 um2).
      - 2 edges
      - 9,474
      - not judged
+   * - 07
+     - eac50f5
+     - global routing (stopped, DRT-0073 at the turned maps)
+     - +83 (placement, flow)
+     - 0
+     - 
+     - 
+     - 9,344
+     - 
 
 Records
 -------
@@ -105,3 +114,4 @@ Records
 - `First whole sign-off run <04_first_signoff.rst>`_
 - `Second whole sign-off run <05_second_signoff.rst>`_
 - `Grid and chain-end fixes <06_grid_and_chain_fix.rst>`_
+- `Outline with the map macros on their side <07_turned_maps.rst>`_
