@@ -10,3 +10,6 @@ PNR_EXE        := /usr/local/bin/laypnr
 # Bound the skew, or the tree builder spends it on timing
 PNR_CTS_ARGS   := -max_skew 50
 ORFS_TOOL_VARS := OPENROAD_EXE=$(PNR_EXE) PNR_CTS_ARGS="$(PNR_CTS_ARGS)"
+
+# timing reader for the hand-off views' read-back check
+STA_EXE        := /usr/local/bin/openroad
