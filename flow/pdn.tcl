@@ -33,7 +33,15 @@ add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch $cut_pitch
 # Cross them with closer M5 stripes of their own, because the narrowest
 # macro (8.4 um wide) would miss the M5 stripes of one net in the core grid.
 define_pdn_grid -name memory_grid -voltage_domains CORE -macro \
-  -cells {fakeram_256x128 fakeram7_2048x39 fakeram7_256x32} -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram_256x128 fakeram7_2048x39} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid memory_grid -layer M5 -width 0.12 -spacing 0.72 -pitch 2.4 -offset 0.6
 add_pdn_connect -grid memory_grid -layers {M4 M5}
 add_pdn_connect -grid memory_grid -layers {M5 M8} -cut_pitch $cut_pitch -min_width_layers {M6}
+
+# Give the client table wider and closer stripes. Its 1 mW came in through
+# a few single stacks to M8, which dropped 3.05% of VDD at the macro.
+define_pdn_grid -name table_grid -voltage_domains CORE -macro \
+  -cells {fakeram7_256x32} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid table_grid -layer M5 -width 0.216 -spacing 0.384 -pitch 1.2 -offset 0.3
+add_pdn_connect -grid table_grid -layers {M4 M5}
+add_pdn_connect -grid table_grid -layers {M5 M8} -cut_pitch $cut_pitch -min_width_layers {M6}
