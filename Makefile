@@ -62,16 +62,16 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # Layout picture for the README, drawn by the open layout viewer
-picture: $(FLOW_RESULTS)/6_final.def
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/images/fgu_layout.png \
+picture: $(SIGNED_RESULTS)/6_final.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(SIGNED_RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/doc/images/fgu_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	@test -s doc/images/fgu_layout.png
 
 # Scan shift flush of the routed netlist, and its injected faults that must fail
-scan-flush: $(FLOW_RESULTS)/6_final.v
+scan-flush: $(SIGNED_RESULTS)/6_final.v
 	SCAN_SIM="$(SCAN_SIM)" SCAN_WORK=$(CURDIR)/$(BUILD)/scan tests/scan/run.sh --netlist $< --platform $(FLOW_PLATFORM)
 
-scan-flush-fault: $(FLOW_RESULTS)/6_final.v
+scan-flush-fault: $(SIGNED_RESULTS)/6_final.v
 	@for fault in tie_si swap; do \
 	    status=0; SCAN_SIM="$(SCAN_SIM)" SCAN_WORK=$(CURDIR)/$(BUILD)/scan \
 	      tests/scan/run.sh --netlist $< --platform $(FLOW_PLATFORM) --fault $$fault || status=$$?; \
@@ -86,8 +86,8 @@ scan-flush-fault: $(FLOW_RESULTS)/6_final.v
 check-slvt: $(PLACED_DEF)
 	python3 scripts/check_slvt.py $(PLACED_DEF)
 
-check-slvt-final: $(FLOW_RESULTS)/6_final.def
-	python3 scripts/check_slvt.py $(FLOW_RESULTS)/6_final.def
+check-slvt-final: $(SIGNED_RESULTS)/6_final.def
+	python3 scripts/check_slvt.py $(SIGNED_RESULTS)/6_final.def
 
 check-slvt-cases:
 	tests/cases/slvt/run_cases.sh
@@ -96,7 +96,7 @@ check-slvt-cases:
 ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases clock-report-cases equiv early
 
 # Whole sign-off from the routed layout, then the project's own checks
-signoff: $(FLOW_RESULTS)/6_final.gds
+signoff: $(SIGNED_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
 	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final clock-report scan-flush scan-flush-fault equiv
 

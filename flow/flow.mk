@@ -132,7 +132,8 @@ $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.sd
 # clock insertion and skew by domain, on the final layout with its
 # extracted parasitics, or on CLOCK_STAGE=4_cts with estimated wires
 CLOCK_STAGE ?= 6_final
-CLOCK_SPEF := $(if $(filter 6_final,$(CLOCK_STAGE)),$(FLOW_RESULTS)/6_final.spef)
+CLOCK_RESULTS = $(if $(filter 6_final,$(CLOCK_STAGE)),$(SIGNED_RESULTS),$(FLOW_RESULTS))
+CLOCK_SPEF = $(if $(filter 6_final,$(CLOCK_STAGE)),$(SIGNED_RESULTS)/6_final.spef)
 
 # $(1) design, $(2) constraints, $(3) parasitics or nothing, $(4) top, $(5) report
 define clock_report
@@ -141,7 +142,7 @@ cd $(FGU_ROOT) && $(ORFS) run RUN_SCRIPT=$(FGU_ROOT)/scripts/clock_report.tcl \
   CLOCK_SPEF=$(3) CLOCK_TOP=$(4) CLOCK_REPORT=$(5)
 endef
 
-clock-report: $(FLOW_RESULTS)/$(CLOCK_STAGE).odb
+clock-report: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb
 	$(call clock_report,$<,$(FGU_ROOT)/constraints/fgu.sdc,$(CLOCK_SPEF),fgu,$(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt)
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.gds
@@ -168,3 +169,8 @@ check-floorplan-cases:
 # pin access of the map macro upright and turned on its side
 turned-macro-access:
 	ACCESS_WORK=$(FLOW_WORK)/turned_macro PNR_EXE=$(PNR_EXE) $(FGU_ROOT)/tests/cases/turned_macro/run.sh
+
+# timing ECO on the routed layout; its variant is the layout that sign-off,
+# the picture, the scan flush and the hand-off views read
+include $(FGU_ROOT)/flow/eco.mk
+SIGNED_RESULTS := $(ECO_RESULTS)

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/base/fgu.v"
-def = "build/flow/results/asap7/fgu/base/6_final.def"
-gds = "build/flow/results/asap7/fgu/base/6_final.gds"
+def = "build/flow/results/asap7/fgu/eco/6_final.def"
+gds = "build/flow/results/asap7/fgu/eco/6_final.gds"
 
 # modes
 [[mode]]
@@ -106,3 +106,4 @@ scheme = "static"
 from = ["rx_valid", "rx_slot", "rx_block", "tx_req_valid", "tx_req_slot"]
 modes = ["shift", "capture"]
 reason = "in the test modes the tester holds the shim inputs still while it shifts and captures"
+
