@@ -107,3 +107,15 @@ from = ["rx_valid", "rx_slot", "rx_block", "tx_req_valid", "tx_req_slot"]
 modes = ["shift", "capture"]
 reason = "in the test modes the tester holds the shim inputs still while it shifts and captures"
 
+# hand-off views: the committed copies equal the ones that make handoff builds
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/lef/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/sdc/*.sdc"
