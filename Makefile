@@ -11,6 +11,7 @@ include tools/sim.mk
 include flow/flow.mk
 include tools/equiv.mk
 include tools/scan.mk
+include flow/handoff.mk
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 MODEL_FILES := $(wildcard tb/models/*.sv)
