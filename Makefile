@@ -98,8 +98,10 @@ ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place che
 
 # Whole sign-off from the routed layout, then the project's own checks
 signoff: $(SIGNED_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory handoff-models
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
 	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final clock-report scan-flush scan-flush-fault equiv
+	$(MAKE) --no-print-directory handoff
 
 clean:
 	rm -rf $(BUILD)/fgu $(BUILD)/signoff
