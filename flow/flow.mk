@@ -9,6 +9,9 @@ include $(FGU_ROOT)/tools/tools.mk
 
 FLOW_CONFIG   := $(FGU_ROOT)/flow/config.mk
 FLOW_RESULTS  := $(FLOW_WORK)/results/asap7/fgu/$(FLOW_VARIANT)
+# the layout after the timing ECO, which sign-off and hand-off read
+ECO_VARIANT   ?= eco
+SIGNED_RESULTS := $(FLOW_WORK)/results/asap7/fgu/$(ECO_VARIANT)
 FLOW_REPORTS  := $(FLOW_WORK)/reports/asap7/fgu/$(FLOW_VARIANT)
 FLOW_LOGS     := $(FLOW_WORK)/logs/asap7/fgu/$(FLOW_VARIANT)
 FLOW_SYNTH    := $(FLOW_WORK)/synth/$(FLOW_VARIANT)
@@ -173,4 +176,3 @@ turned-macro-access:
 # timing ECO on the routed layout; its variant is the layout that sign-off,
 # the picture, the scan flush and the hand-off views read
 include $(FGU_ROOT)/flow/eco.mk
-SIGNED_RESULTS := $(ECO_RESULTS)

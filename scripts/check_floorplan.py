@@ -268,7 +268,8 @@ class Checker:
                     faults.append("%s stands above or below %s" % (first, second))
         self.report("orientation", not faults,
                     "; ".join(faults[:5]) if faults else "%d SRAMs, %s upright, %s turned, %s single high"
-                    % (len(self.macros()), " ".join(upright), " ".join(turned), " ".join(single)))
+                    % (len(self.macros()), " ".join(upright) or "none", " ".join(turned) or "none",
+                       " ".join(single) or "none"))
 
     def check_macros(self):
         core = self.core()
