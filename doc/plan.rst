@@ -845,7 +845,9 @@ scenario below, and each run ends with BENCH PASS or fails.
    * - ``swap``
      - A map swap with configuration traffic, a map write refused inside the
        swap window, a swap armed between two paths' frame starts and an
-       enabled path that is never requested.
+       enabled path that is never requested. Another path is held in mid-frame
+       until the swap abandons that frame, and a pause of every slot then makes
+       each path wait for its next frame with an empty crossing FIFO.
    * - ``reset_core``, ``reset_tx``
      - Each reset alone in mid-traffic, with a command and a request in the
        first cycles after it ends.

@@ -1894,7 +1894,7 @@ module fgu_tb;
   endtask
 
   task automatic run_swap();
-    int first, low, high, skips;
+    int first, low, high, skips, pause_seq;
     configure_port(0);
     note("writing the standby copy");
     write_map_copy(1);
@@ -1912,12 +1912,25 @@ module fgu_tb;
     egress_pause[TX_SLOT[1]] = 1'b0;
 
     wait_egress(18);
-    while (path_last_seq[0] < 20)
+
+    // Hold path 0 at a sub-slot end of frame 19 until the swap completes. Its reader
+    // stalls with a full FIFO, and the swap abandons the frame part way.
+    note("holding path 0 in mid-frame");
+    while (!(path_last_seq[0] == 19 && path_in_frame[0] && path_pos[0] >= 40 && path_pos[0] <= 120))
+      @(negedge clk_tx);
+    path_watched[0] = 1'b0;
+    egress_held[0] = 1'b0;
+    egress_hold[0] = 1'b1;
+    while (!egress_held[0])
+      @(negedge clk_tx);
+    note($sformatf("path 0 held at position %0d of frame %0d", path_pos[0], path_seq[0]));
+
+    while (path_last_seq[2] < 20)
       @(negedge clk_tx);
     if (path_last_seq[1] != 19 || path_pos[1] > 150)
-      fail($sformatf("path 1 is at frame %0d position %0d when path 0 starts frame 20",
+      fail($sformatf("path 1 is at frame %0d position %0d when path 2 starts frame 20",
                      path_last_seq[1], path_pos[1]));
-    note("arming the swap between path 0 and path 1 frame starts");
+    note("arming the swap between path 2 and path 1 frame starts");
     arm_swap();
     write_map(5, 17'h1_2345, 17'h0_6789);
     read_status(0);
@@ -1951,7 +1964,29 @@ module fgu_tb;
     path_skip_once[7] = 1'b1;
     path_skips[7] = -1;
     egress_pause[TX_SLOT[7]] = 1'b0;
+
+    // Path 0 sends the rest of the held frame from its queued words, abandons it and
+    // restarts like path 7.
+    note("requesting path 0 again");
+    path_watched[0] = 1'b1;
+    path_relaxed[0] = 1'b1;
+    path_first_low[0] = swap_frame + 1;
+    path_first_high[0] = first;
+    path_skip_once[0] = 1'b1;
+    path_skips[0] = -1;
+    egress_hold[0] = 1'b0;
+
+    // Pause every slot for 200 blocks after one frame, so that every path waits for the
+    // next frame with its FIFO empty. The abandoned frame leaves path 0's pointers to
+    // meet at an odd entry there.
+    pause_seq = gen_seq[0] + 2;
+    for (int c = 0; c < 8; c++) begin
+      gen_extra_seq[c] = pause_seq;
+      gen_extra_count[c] = 200;
+    end
+    note($sformatf("every slot pauses for 200 blocks after frame %0d", pause_seq));
     wait_egress(first + 2);
+    wait_egress(pause_seq + 2);
     check_all_status();
     check_clean_status();
   endtask
