@@ -104,6 +104,15 @@ taps, without the SRAMs (19,765 um2).
      - 
      - 9,344
      - 
+   * - 08
+     - c1e292f
+     - sign-off after the ECO, 26 pass
+     - +70.1 (worst of all modes and corners)
+     - 0
+     - +14.6
+     - 2 edges
+     - 9,559
+     - 60 sampled
 
 Records
 -------
@@ -115,3 +124,4 @@ Records
 - `Second whole sign-off run <05_second_signoff.rst>`_
 - `Grid and chain-end fixes <06_grid_and_chain_fix.rst>`_
 - `Outline with the map macros on their side <07_turned_maps.rst>`_
+- `Client-table grid, timing ECO and a whole sign-off run <08_table_grid_and_eco.rst>`_
