@@ -56,6 +56,7 @@ export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FGU_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL        = $(FGU_ROOT)/flow/pdn_pads.tcl
 
 # scan
 export SCAN_CHAINS     = 40
