@@ -15,6 +15,13 @@ if {[gui::enabled]} {
   gui::set_display_controls "Nets/*" visible true
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+
+  # Colour the registers of each unit, which keep their hierarchical names
+  set colour 0
+  foreach unit {u_ingress.* u_core_ctrl.* u_egress.u_xcross.* u_egress.u_remap.* u_egress.u_reply_queue.* u_egress.u_client_table.*} {
+    select -type Inst -name $unit -highlight $colour
+    incr colour
+  }
   save_image -width 1200 $::env(PICTURE_PNG)
   return
 }
