@@ -113,6 +113,15 @@ taps, without the SRAMs (19,765 um2).
      - 2 edges
      - 9,559
      - 60 sampled
+   * - 09
+     - 76541b7
+     - sign-off after the ECO, 27 pass, goals open
+     - +66.6 (worst of all modes and corners)
+     - 0
+     - +17.6
+     - 10 edges
+     - 9,573
+     - 0 sampled
 
 Records
 -------
@@ -125,3 +134,4 @@ Records
 - `Grid and chain-end fixes <06_grid_and_chain_fix.rst>`_
 - `Outline with the map macros on their side <07_turned_maps.rst>`_
 - `Client-table grid, timing ECO and a whole sign-off run <08_table_grid_and_eco.rst>`_
+- `M7 pads in the grid and the closing sign-off run <09_grid_pads.rst>`_
