@@ -820,6 +820,12 @@ one flat level, so the whole 3% belongs to it. The analysis uses 3 mW for each
 for the twelve macros, and takes cell power from the activity of the workload
 run.
 
+The straps on M8 and M9 are 1.6 um wide, 20 um apart for each net. M5 stripes
+5 um apart for each net take the cell rails up to them, and macro grids of
+closer M5 stripes cross the macros' M4 supply bars, densest over the client
+table. M7 is widened to 0.16 um at every via from M7 to M8, because the via
+rule leaves M7 no enclosure of its cuts.
+
 
 Verification
 ------------
