@@ -107,8 +107,31 @@ Project checks on this layout
    scan-flush-fault: the injected fault swap failed the flush as it must
    OPEN  utilization  51.25 % (cells and taps 9474 um2, SRAMs 19765 um2, core 57052 um2), target 54.0 +- 0.5
 
+Congestion
+----------
+
+Two tries at the overflow were made at global routing alone, each judged
+there and not kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Overflow after global routing
+   * - None (this run)
+     - 10 edges, 1 track each
+   * - M4 reserve cut from 25% to 15% (run 08's layout)
+     - 3 edges, moved to other macro pin ends
+   * - No track reserve over the SRAMs (M5 to M7) and in the die margin
+       below the core (``set_global_routing_region_adjustment``)
+     - 1,638 edges; stopped after global routing
+
+The second reading suggests that the region command does not set the
+reserve as the layer command does. The overflow stays open.
+
 Not judged
 ----------
 
 The DRC deck ran on its sample of 126 windows. The congestion overflow is not
-a sign-off check and stays open.
+a sign-off check.
