@@ -45,6 +45,9 @@ HANDOFF_BUILT    := $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_CLOCKS) $(HANDOFF
 HANDOFF_PNR = cd $(FGU_ROOT) && env FGU_ROOT=$(FGU_ROOT) PLATFORM_DIR=$(FLOW_PLATFORM) \
               HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SOURCE="$$(cat $(HANDOFF_WORK)/source.txt)"
 HANDOFF_RUN  = $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit
+# Drop the writing tool's own stamp line from a committed view; the header
+# names the generator script, and the tool's version is kept with the tools
+HANDOFF_UNSTAMP = sed -i '/generated-by: /d'
 
 .PHONY: handoff handoff-build handoff-models handoff-models-build handoff-views handoff-check handoff-check-cases handoff-clean
 
@@ -92,6 +95,7 @@ $(HANDOFF_DIR)/lib/fgu_%.lib $(HANDOFF_DIR)/spef/fgu_%.spef $(HANDOFF_DIR)/repor
 	  $(HANDOFF_RUN) $(FGU_ROOT)/flow/handoff_corner.tcl > $(HANDOFF_WORK)/corner_$*.log 2>&1 \
 	  || { grep -i -m5 "error" $(HANDOFF_WORK)/corner_$*.log; echo "handoff: corner $* failed"; exit 1; }
 	@test -s $(HANDOFF_DIR)/lib/fgu_$*.lib && test -s $(HANDOFF_DIR)/spef/fgu_$*.spef
+	@$(HANDOFF_UNSTAMP) $(HANDOFF_DIR)/lib/fgu_$*.lib
 
 # One session a mode, on the slow corner's parasitics: the SDC standing alone
 $(HANDOFF_DIR)/sdc/fgu_%.sdc: $(HANDOFF_DIR)/spef/fgu_SS.spef $(FLOW_SDC_FILES) /opt/signoff/sdc.tcl \
@@ -103,6 +107,7 @@ $(HANDOFF_DIR)/sdc/fgu_%.sdc: $(HANDOFF_DIR)/spef/fgu_SS.spef $(FLOW_SDC_FILES) 
 	  $(HANDOFF_RUN) $(FGU_ROOT)/flow/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { grep -i -m5 "error" $(HANDOFF_WORK)/sdc_$*.log; echo "handoff: mode $* failed"; exit 1; }
 	@if grep -n -E '^\s*(source|read_sdc)\s' $@; then echo "handoff: $@ reads other files"; rm $@; exit 1; fi
+	@$(HANDOFF_UNSTAMP) $@
 
 # The layout session: netlists, straps, pins and the LEF abstract, which is
 # then finished (M8 and M9 left to the straps) and checked against the layout
@@ -118,6 +123,7 @@ $(HANDOFF_LAYOUT) &: $(HANDOFF_WORK)/source.txt $(FGU_ROOT)/flow/handoff_layout.
 	@python3 $(FGU_ROOT)/scripts/handoff_lef.py --raw $(HANDOFF_WORK)/fgu_abstract.lef \
 	  --pins $(HANDOFF_DIR)/reports/pins.txt --straps $(HANDOFF_DIR)/reports/straps.txt \
 	  --source "$$(cat $(HANDOFF_WORK)/source.txt)" --out $(HANDOFF_LEF)
+	@$(HANDOFF_UNSTAMP) $(HANDOFF_LEF)
 
 # The layout itself, copied from the flow's results
 $(HANDOFF_DIR)/layout/fgu.%: $(HANDOFF_WORK)/source.txt

@@ -4,7 +4,6 @@
 # ::clock_tree_built set, all clocks were propagated, and write_sdc wrote the result flat.
 # Port budgets therefore name the register whose clock arrival is nearest the mean
 # (-reference_pin); times in ps, capacitance in fF. It sources no other file.
-# generated-by: laypnr 0.25.0 source=a6fef608b6be
 # libraries: asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz, asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz, asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib, asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz, asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz, asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib, asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz, fakeram_256x128.lib, fakeram7_2048x39.lib, fakeram7_256x32.lib
 ###############################################################################
 # Created by write_sdc
