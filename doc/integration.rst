@@ -345,13 +345,13 @@ and copies the small views into ``handoff/`` to be committed.
    * - ``MANIFEST``
      - size and sha256 of every file, the source layout and the commit
 
-Hand-off build of run 09
-~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off build of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` on the layout of run 09 (commit ``76541b7``, database
-checksum ``a3a46af32ac8961e``) wrote these files; the small views are the
-ones committed in ``handoff/``. The full list, with the reports, is
-``build/handoff/MANIFEST``.
+checksum ``a3a46af32ac8961e``), with the sign-off reports of the release run
+10, wrote these files. The small views are the ones committed in
+``handoff/``, and the full list, with the reports, is ``build/handoff/MANIFEST``.
 
 .. list-table::
    :header-rows: 1
@@ -367,17 +367,17 @@ ones committed in ``handoff/``. The full list, with the reports, is
      - 96,424,734
      - ``acaff6b58ca0be49e6d4d41cfe6e3c487fe7769e0feaef26fc905a8df0ff2dab``
    * - ``lef/fgu.lef``
-     - 60,915
-     - ``7efb72831b5dfa9604ffb629d91899391289a5b973be34d1e2d8a29b944e64d1``
+     - 60,865
+     - ``3b107f4eba60fbb345837f2f8afab4dfc1edc8fa1451c21f396a3028d63adfa8``
    * - ``lib/fgu_FF.lib``
-     - 965,404
-     - ``7dd9fa7c67adbba1a3e8d8965bedd4fd31e34df88d35e6152792e31cc72d5a37``
+     - 965,350
+     - ``4a2391b36a5be4df5c4ce9de11727ed25bc952f588df839fff86be3f3728b694``
    * - ``lib/fgu_SS.lib``
-     - 944,312
-     - ``e3d5f8b03ddb5c2613479a6ee0cf165f81101f9f9cdcaa4d9ecd0e1f702ecc6f``
+     - 944,258
+     - ``4f08d42b6ca02cd6c18e218326eb1cc0bd1589ca052578ce4ea2b3a688702a7f``
    * - ``lib/fgu_TT.lib``
-     - 969,080
-     - ``5d581c42eeb5faa0b41c4034f487abbcf1afebc462161afd5ea6dcba9a7a5e4c``
+     - 969,026
+     - ``e5609a92768d294e92f838de884e625fc2de220ce87caf163ce5f6a99edd9442``
    * - ``netlist/fgu_lvs.v``
      - 19,108,031
      - ``ffe10392c1fe6f088145884ed58722cf9e09d122a849181c11b6cb1e48b605d3``
@@ -385,14 +385,14 @@ ones committed in ``handoff/``. The full list, with the reports, is
      - 8,304,212
      - ``d33357cf112baf5b5a458e7e3fe387aa96c6ec8b5c85b761fcd72fade7ebe012``
    * - ``sdc/fgu_capture.sdc``
-     - 150,690
-     - ``a9f13776a5e8415c41201618b7c610041c83434ce870b19b03a55b9f5c96cf3f``
+     - 150,640
+     - ``1bbe1014548b167d52cdeda53ded0fe48539873a1d85c9fcc43d73dc99574ed5``
    * - ``sdc/fgu_func.sdc``
-     - 185,256
-     - ``acc8893a64eb7f1d64f3ba4d26d99f57d7cb10fa0ce406f7896aabe7f47bb4c4``
+     - 185,206
+     - ``11af528cbb3cc52a40f359d946020c895f4cedc2ea0f5ad08e858a73ec84d8b6``
    * - ``sdc/fgu_shift.sdc``
-     - 193,371
-     - ``f22e9ab58dac933e43e2f309e72dd7dd694440f9065dd649434226f17156fafd``
+     - 193,321
+     - ``7e8f4fce406aacde1ff21fbd20002779d6d9c01a4b5d5c154b4b69d31e83a1f6``
    * - ``spef/fgu_FF.spef``
      - 102,555,383
      - ``63bca4ce03a420f901c9da500ad427f2dfacb4dea630c4b8d0dd34c4b2fca1f2``
@@ -429,7 +429,8 @@ Open items and known weaknesses
        (58,482 um2 against 55,800) and 51.25% utilization against 54%. The 2:1
        outline at 54% is lower than the map macros, and turned on their side
        they cannot be connected (runs record 07). Every other sign-off check
-       passed on this layout (run 09).
+       passed on this layout in the release run 10, which fails on the die
+       area alone.
    * - Global-route overflow
      - 10 gcell edges one track over their adjusted capacity, with free tracks
        there. Detailed routing ends with no violation.

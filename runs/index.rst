@@ -122,6 +122,15 @@ taps, without the SRAMs (19,765 um2).
      - 10 edges
      - 9,573
      - 0 sampled
+   * - 10
+     - 76541b7
+     - release sign-off, 29 pass, die area fails
+     - +66.6 (as run 09)
+     - 0
+     - +17.6
+     - 10 edges
+     - 9,573
+     - 0 sampled
 
 Records
 -------
@@ -135,3 +144,4 @@ Records
 - `Outline with the map macros on their side <07_turned_maps.rst>`_
 - `Client-table grid, timing ECO and a whole sign-off run <08_table_grid_and_eco.rst>`_
 - `M7 pads in the grid and the closing sign-off run <09_grid_pads.rst>`_
+- `Release run <10_release.rst>`_
