@@ -6,60 +6,126 @@ calendar slots of the receive shim, holds them in a nine-bank interchange buffer
 aligned to one multiframe reference, and rebuilds them for the transmit shim with
 every 10 Mb/s sub-slot moved where the connection map says. It is built in ASAP7
 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with a 781.25 MHz transmit
-clock, 12 SRAM macros and about 52,000 cells, in functional, scan shift and
-at-speed capture modes.
+clock, 12 SRAM macros and about 52,600 cells at synthesis, in functional, scan
+shift and at-speed capture modes.
 
 ![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the routed layout on the trial die of 342 x 171 um, with the
-fill cells and wires hidden: ingress logic at the west, the nine buffer banks in
-two-high columns, the two map copies, then the crossing, the transmit logic and
-the client table at the east. `make picture` draws it from the routed DEF.
+The picture shows the routed layout of run 09 on the trial die of 342 x 171 um,
+with fill cells and wires hidden and the registers of each unit coloured:
+ingress (green, with the nine buffer banks in two-high columns), core control
+and reader (yellow, with the two map copies), crossing FIFOs (cyan), remap
+(red), reply queue (magenta) and client table (dark green, with its SRAM at the
+east). Only registers keep their unit's name, so the combinational cells are
+grey. `make picture` draws it from the routed DEF.
 
 ## Status
 
-RTL freeze is declared at commit `9cdf338`: from there on, an RTL change needs
-a reason from a report, a review finding or a failing test, named in its commit
-message and in [runs/index.rst](runs/index.rst).
+The design is **not signed off**. RTL freeze is declared at commit `9cdf338`
+(no RTL change since). The whole sign-off run 09 on the routed layout of
+commit `76541b7` passed 27 checks. Its DRC check failed only on a pending row
+with no marker left under it, which was then removed, and its goals stay open.
+The release run 10 on the same layout, with the pending list as it now
+stands, passed 29 checks and failed one, the die area goal, which the release
+bars do not allow to stay open (SIGNOFF FAIL). What stays open is in
+[signoff/pending](signoff/pending):
 
-The design is **not signed off**. The RTL, the testbench, the constraints of all
-three modes and the flow to GDS exist, and the whole sign-off run on the routed
-layout passes every check but those listed in [signoff/pending](signoff/pending).
-The figures below come from the layout built from commit `0d69d9c` (run 05 in
-[runs/index.rst](runs/index.rst)); bench figures come from the same RTL.
+- **Outline and die area.** The specification's 2:1 outline at 54%
+  utilization is 329 x 164.5 um for the frozen cell area, lower than the
+  166.6 um map macros. Turned on their side, the map macros cannot be
+  connected: the kit's abstract covers their M4 pins with an obstruction, and
+  even with it opened 23 pins of each macro sit in line with wide supply bars
+  (three arrangements tried, run 07). The layout keeps the trial die of
+  342 x 171 um, 58,482 um2 against the bound of 55,800 um2, at 51.25%
+  utilization against 54% +- 0.5.
+
+Known weaknesses, each with its reason:
+
+- The reset synchronizers have no test-mode bypass (it was removed because
+  its pin-to-register path could not meet the 1 ns bound), and their flops
+  are not in the chains, so the synchronized resets cannot be controlled in
+  capture. Scan test controls them only through `rst_core_n` and `rst_tx_n`.
+- Equivalence and ATPG: the equivalence check compares functional mode only
+  (`scan_en` = `test_mode` = 0); shift and capture are covered by the scan
+  flush and the capture bench run, and no ATPG was run.
+- One mutant survives the bench: the reader's check-slot counter not wrapping
+  at the swap slot (`rtl/reader.sv`). It only delays a frame start by a few
+  cycles, which the specification does not bound. A synchronizer bit of path
+  0's write pointer stuck at 0 is caught (swap run). The same fault put on
+  path 3 by hand passed every run, because only paths 0 and 7 wait on an
+  empty FIFO at an odd pointer.
+- When the reference context of the multiframe reference leaves, its
+  successor is registered one cycle later and its position one cycle after
+  that. A block of the successor that arrives in those two cycles is judged
+  against the old position. No bench run hits that window.
+- Global routing leaves 10 gcell edges one track over their adjusted
+  capacity, at the lowest pins of bank columns and map macros and over the
+  maps where the grid's stacks cross the M8 straps. The router has free tracks
+  there and detailed routing ends with no violation. Two tries to remove it
+  failed (run 09).
+- The placement leaves empty areas in the south-west and north-east and the
+  crossing FIFO registers in the bank channels next to the bank read data.
+  Region guides for the units broke detailed placement (run 07), which treats
+  every region as a fence.
+- The SRAMs are `fakeram` models with a typical-corner Liberty only (derated
+  by 10%) and no layout; paths through them are estimates, and DRC and LVS
+  see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
+  metal to the cells' pins.
+- The DRC deck runs on a sample of 126 of the die's 630 windows.
+
+## Targets
+
+Figures come from run 09 (layout of commit `76541b7`, sign-off with
+`--record`, [runs/signoff.csv](runs/signoff.csv)) and the project's checks on
+that layout, unless the row says otherwise. The release run 10 repeated the
+sign-off figures within 2%. Bench figures come from the RTL and testbench of
+the same commit.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 | bench `workload` |
+| Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 (31,040 blocks in one multiframe of 49,664 cycles) | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, all modes, SS | slack at least 0 | +71.1 ps worst, all modes and corners | sign-off `slack` |
-| Hold, all modes, SS and FF | slack at least 0 | +10.3 ps worst, all modes and corners | sign-off `slack` |
-| Clock skew per domain | at most 80 ps | 21.2 ps core, 12.3 ps transmit (SS) | `make clock-report` |
-| Insertion delay including the controller | at most 350 ps | 310.2 ps core, 281.1 ps transmit (latest register, SS) | `make clock-report` |
+| Setup, all modes, SS, TT and FF | slack at least 0 | +66.6 ps worst (func and capture at SS) | sign-off `slack` |
+| Hold, all modes, SS, TT and FF | slack at least 0 | +17.6 ps worst (FF) | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | core 18.6, transmit 12.8 ps at SS (TT 17.9 and 11.7, FF 19.2 and 12.7) | `make clock-report`, `make handoff` |
+| Insertion delay including the controller | at most 350 ps | core 303.5, transmit 278.4 ps at SS (latest register) | `make clock-report` |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
-| SLVT share | at most 32% of cells | 0.64% (clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 3.05% VDD (open), VSS under 3% (run 06; 5.55% and 6.77% in run 05) | sign-off `ir` |
+| SLVT share | at most 32% of cells | 0.64% (399 of 62,326 cells, clock tree buffers only) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 2.83% VDD (19.8 mV), 2.53% VSS | sign-off `ir` |
+| DRC | no marker beyond a stock block's | none in the 126 sampled windows | sign-off `drc` |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1, 54% utilization | 2:1 trial die, 51.3% at placement (open) | `make check-floorplan` |
+| Outline | 2:1 at 54% utilization | 2:1 trial die, 51.25% at placement (open) | `make check-floorplan` |
+| Die area | at most 55,800 um2 | 58,482 um2, 342 x 171 um (open) | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
+| Coverage | at least 90% of lines and branches | 98.9% lines, 96.8% branches | sign-off `coverage` |
+| Mutants | each caught | 30 of 30 in the general draw, 19 of 20 control (one survivor, listed) | sign-off `mutants` |
+| Power | (recorded) | 96.5 mW, functional, TT, workload | sign-off `power` |
+| Global-route overflow | none (project) | 10 gcell edges one track over, free tracks there (open) | flow, run 09 |
 
-The whole sign-off run (run 05) passed 25 checks and failed three: the static
-IR drop, 34 sampled DRC markers of one via enclosure rule in the power grid's
-via stacks, and one clock-domain crossing item where a scan chain ends on a
-FIFO's Gray pointer. Run 06 (commit `2e268ae`) cleared the crossing item and
-changed the grid for the other two, with slack, routing, power and
-electrical passing again. Its IR drop is 3.05% on VDD, still just over the
-limit, and passes on VSS; its DRC was not judged, so that pending row keeps
-the figure of run 05. The hand-off views (LEF, Liberty for each corner) are not
-built yet, and RTL freeze is not declared.
+## Hand-off views
 
-The outline is open: at placement the cells and taps take 9,500 um2, and a 2:1
-core at 54% would then be lower than the 166.6 um map macros, so the trial die
-stays until RTL freeze sets the outline from the routed area. The other open
-items, with their figures, are in [signoff/pending](signoff/pending).
+`make handoff` builds every view of the final layout into
+`build/handoff/` from committed files: the GDS and DEF, the LVS and
+simulation netlists, the LEF abstract, a Liberty model at SS, TT and FF (one
+tool session a corner), SPEF at each corner, each mode's SDC standing alone,
+the sign-off's worst paths and IR drop reports, the controller simulation's
+summary and a manifest with sizes and checksums. The small views (LEF,
+Liberty, SDC) are committed in [handoff/](handoff/), and sign-off's `rebuilt`
+check compares them with freshly built ones. The notes for the chip team are
+in [doc/integration.rst](doc/integration.rst).
+
+## Release
+
+Release 1.0 is the design, layout scripts and hand-off views of commit
+`a5faaf5`, tagged `release-1.0` with the documents and run records that
+follow it. Its layout is that of run 09 (flow of commit `76541b7`, ECO
+included), and its sign-off is the release run 10
+([runs/10_release.rst](runs/10_release.rst)): every check passes but the die
+area goal, so release 1.0 is **not signed off**. Chip integration can place
+it at its present size (342 x 171 um) with the views in [handoff/](handoff/).
 
 ## What you need
 
@@ -75,24 +141,32 @@ items, with their figures, are in [signoff/pending](signoff/pending).
 | Command | What it does |
 |---|---|
 | `make ci` | the CI checks: sign-off's lock, design, bench, mutants and coverage groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan and SLVT checks and their cases, the clock report's cases, equivalence of the placed netlist, and sign-off's early run |
-| `make signoff` | the flow to GDS, the whole sign-off run, then the project's own checks on the routed layout |
-| `make place`, `make final` | the flow through placement, or on to the routed layout and GDS |
+| `make signoff` | the flow to GDS, the timing ECO, the hand-off models, the whole sign-off run, the project's own checks on the routed layout, then the whole hand-off folder |
+| `make place`, `make final`, `make eco` | the flow through placement, on to the routed layout and GDS, or the timing ECO on the routed layout |
+| `make handoff`, `make handoff-views` | the hand-off views into `build/handoff/`, or the small views into `handoff/` |
 | `make bench`, `make mutants` | the testbench's twelve runs, or the mutation check, through the sign-off command |
 | `make model-test` | the reference model's self-test |
 | `make occ-sim`, `make xprop` | the clock controller simulation, and the four-state run after reset |
 | `make scan-flush` | the scan shift flush of every chain of the routed netlist |
 | `make clock-report` | skew and insertion delay per domain and corner |
 | `make check-floorplan`, `make check-slvt-final` | outline, utilization, SRAMs, pins, chains and layers; SLVT share |
+| `make turned-macro-access` | pin access of the map macro upright and turned |
 | `make equiv`, `make early` | equivalence of the placed netlist; sign-off's early run on the placed DEF |
 | `make picture` | the layout picture above |
 
 The test command that CI runs is `.ci/run`, which calls `make ci`. Make
 `build/` a link to a scratch folder before you start; every result is rebuilt
-from the committed files.
+from the committed files. To reproduce the release, run
+`make signoff FLOW_THREADS=10 JOBS=12` from a clean checkout. It runs
+synthesis and the flow to GDS (about 11 minutes for the layout stages), the
+ECO (6 minutes), the hand-off models (2 minutes), the whole sign-off run (35
+minutes at 12 jobs) and the project's checks, about an hour in all on this
+machine's 15 cores.
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with the floorplan and clocking
 - [doc/interface.rst](doc/interface.rst): ports, commands, registers and the outcome where requests meet
 - [doc/design_review.rst](doc/design_review.rst): faults found in the plan, their fixes and the tests that cover them
+- [doc/integration.rst](doc/integration.rst): notes for the chip team
 - [runs/index.rst](runs/index.rst): the runs table and the records of runs that decided something
