@@ -107,6 +107,13 @@ Project checks on this layout
    scan-flush-fault: the injected fault swap failed the flush as it must
    OPEN  utilization  51.25 % (cells and taps 9474 um2, SRAMs 19765 um2, core 57052 um2), target 54.0 +- 0.5
 
+Without the pending list, the floorplan check fails on this trial die as it
+must (``python3 scripts/check_floorplan.py`` with no ``--pending``, exit 1):
+
+.. code-block:: text
+
+   FAIL  utilization  51.25 % (cells and taps 9474 um2, SRAMs 19765 um2, core 57052 um2), target 54.0 +- 0.5
+
 Congestion
 ----------
 
