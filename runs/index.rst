@@ -131,6 +131,15 @@ taps, without the SRAMs (19,765 um2).
      - 10 edges
      - 9,573
      - 0 sampled
+   * - 11
+     - 76541b7
+     - whole sign-off, 29 pass, goals open (SIGNOFF OPEN)
+     - +66.6 (as run 09)
+     - 0
+     - +17.6
+     - 10 edges
+     - 9,573
+     - 0 sampled
 
 Records
 -------
@@ -145,3 +154,4 @@ Records
 - `Client-table grid, timing ECO and a whole sign-off run <08_table_grid_and_eco.rst>`_
 - `M7 pads in the grid and the closing sign-off run <09_grid_pads.rst>`_
 - `Release run <10_release.rst>`_
+- `Whole sign-off run on the layout of run 09 <11_whole_run.rst>`_
