@@ -66,6 +66,10 @@ export SCAN_EXCLUDE    = u_occ_core.* u_occ_tx.* u_rst_core.* u_rst_tx.*
 
 # placement
 export PLACE_DENSITY   = 0.60
+# Keep cells out of the first 4.32 um (16 rows) along the south and north
+# core edges, where the SRAMs' lowest pins meet the die margin: with them,
+# global routing left gcell edges one track over there (flow/edge_keepout.tcl)
+export FGU_EDGE_KEEPOUT = 4.32
 export POST_GLOBAL_PLACE_TCL = $(FGU_ROOT)/flow/scan_stitch.tcl
 
 # clock tree

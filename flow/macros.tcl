@@ -94,5 +94,8 @@ foreach inst [concat $banks $maps $table] {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
+# Keep the first rows along the south and north edges free of cells
+source $::env(FGU_ROOT)/flow/edge_keepout.tcl
+
 # Anchor the clock controllers at their pins
 source $::env(FGU_ROOT)/flow/anchors.tcl
