@@ -785,6 +785,13 @@ so the macros stand upright (R0 or MY) to reach their pins along the preferred
 direction. Each clock controller sits beside its clock pin at mid-height of
 that edge.
 
+Since the macros sit flush with the core's south edge, their lowest pins meet
+the narrow die margin. The first 4.32 um (16 rows) along the south and north
+core edges are kept mostly free of cells by a soft placement blockage, so that
+the pins and the wires that pass under the columns have those rows; with cells
+there, global routing left gcell edges over capacity at the pin edges (runs
+record of run 12).
+
 Pins
 ~~~~
 

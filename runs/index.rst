@@ -140,6 +140,15 @@ taps, without the SRAMs (19,765 um2).
      - 10 edges
      - 9,573
      - 0 sampled
+   * - 12
+     - b9e817e
+     - sign-off after the ECO, 26 pass, IR and port buffer fail
+     - +60.3 (worst of all modes and corners)
+     - 0
+     - +17.6
+     - none
+     - 9,570
+     - 0 sampled
 
 Records
 -------
@@ -155,3 +164,4 @@ Records
 - `M7 pads in the grid and the closing sign-off run <09_grid_pads.rst>`_
 - `Release run <10_release.rst>`_
 - `Whole sign-off run on the layout of run 09 <11_whole_run.rst>`_
+- `Edge keep-out against the global-route overflow <12_edge_keepout.rst>`_
