@@ -13,15 +13,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # its full width, which V7 needs for its enclosure.
 set cut_pitch 0.114
 
-# standard cells: rails on M1 and M2, thin M5 stripes, straps on M8 and M9
+# standard cells: rails on M1 and M2, M5 stripes, straps on M8 and M9
 # Stacks from a rail straight up to M9 would cross the M8 straps, so the
 # rails under a strap of the other net would float. The M5 stripes take
 # every rail up and meet the M8 straps, 5 um apart for each net. At 10 um the
 # thin rails between them dropped 5.5% of VDD and 6.8% of VSS.
+# The last VDD strap on M8 lies 13.5 um inside each core edge (the 20 um
+# pitch puts VSS outermost), so the rows along the edges draw their current
+# along the M5 stripes alone. At 0.12 um those dropped 3.03% of VDD in the
+# north rows of the bank channels; they are as wide as the client table's
+# (0.216 um), which passed the deck.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 2.38 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M5 -width 0.216 -spacing 2.284 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
