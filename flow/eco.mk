@@ -6,6 +6,8 @@ ECO_VARIANT       ?= eco
 ECO_SETUP_MARGIN  ?= 0.010
 ECO_HOLD_MARGIN   ?= 0.015
 ECO_HOLD_BUFFER   ?= BUFx2_ASAP7_75t_R
+# the buffer put between an input port and its logic where repair left none
+ECO_PORT_BUFFER   ?= BUFx2_ASAP7_75t_R
 ECO_ROUTE_TRIES   ?= 3
 ECO_THREADS       ?= $(FLOW_THREADS)
 
@@ -14,12 +16,13 @@ ECO_RESULTS  := $(FLOW_WORK)/results/asap7/fgu/$(ECO_VARIANT)
 ECO_REPORTS  := $(FLOW_WORK)/reports/asap7/fgu/$(ECO_VARIANT)
 ECO_STAMPS   := $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_SCRIPTS  := $(addprefix $(FGU_ROOT)/flow/,eco.tcl eco_procs.tcl pre_global_route.tcl modes.tcl timing_summary.tcl layer_rc.tcl)
-ECO_SETTINGS := $(ECO_FROM) | $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_HOLD_BUFFER) | $(FLOW_DONT_USE)
+ECO_SETTINGS := $(ECO_FROM) | $(ECO_SETUP_MARGIN) | $(ECO_HOLD_MARGIN) | $(ECO_HOLD_BUFFER) | $(ECO_PORT_BUFFER) | $(FLOW_DONT_USE)
 
 # The stock flow, pointed at the ECO variant
 ECO_ORFS := $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS)) \
             ECO_SOURCE=$(ECO_SOURCE) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
             ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) \
+            ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) \
             ECO_ROUTE_TRIES=$(ECO_ROUTE_TRIES) ECO_THREADS=$(ECO_THREADS)
 
 .PHONY: eco

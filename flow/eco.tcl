@@ -70,6 +70,9 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
 # Mend the endpoints that hold repair gives up on
 eco_mend_hold $::env(ECO_HOLD_BUFFER) 3 50
 
+# Buffer the input ports that repair left driving logic directly
+eco_buffer_ports [eco_unbuffered_ports $block] $::env(ECO_PORT_BUFFER)
+
 # Legalize only the new, resized and moved cells
 set changes [eco_changes $block $cells_before]
 set locked [eco_lock_unchanged $block $cells_before $changes]

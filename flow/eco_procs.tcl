@@ -58,7 +58,49 @@ proc eco_needs_repair {figures setup_margin hold_margin} {
       lappend reasons "$count $limit misses"
     }
   }
+  set ports [eco_unbuffered_ports [ord::get_db_block]]
+  if {[llength $ports]} {
+    lappend reasons "input ports without a buffer: $ports"
+  }
   return $reasons
+}
+
+# List the input ports, clocks apart, whose net reaches a cell other than a
+# buffer or an inverter. Sign-off wants a buffer between every port and the
+# logic; the flow buffers the ports at placement, but timing repair can take
+# such a buffer out again where the load sits beside the pin.
+proc eco_unbuffered_ports {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        lappend ports [$bterm getName]
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+# Put one buffer between each listed input port and all its loads
+proc eco_buffer_ports {ports buffer} {
+  foreach port $ports {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set inst [insert_buffer -buffer_cell $buffer -load_pins $loads \
+      -buffer_name eco_port -net_name eco_port]
+    eco_step "buffered port $port with [get_full_name $inst] ahead of [llength $loads] loads"
+  }
 }
 
 # Record the master and place of every cell
