@@ -149,6 +149,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,570
      - 0 sampled
+   * - 13
+     - c604ecc
+     - sign-off after the ECO, 28 pass, goals open (SIGNOFF OPEN)
+     - +53.4 (worst of all modes and corners)
+     - 0
+     - +17.8
+     - 1 edge
+     - 9,552
+     - 0 sampled
 
 Records
 -------
@@ -165,3 +174,4 @@ Records
 - `Release run <10_release.rst>`_
 - `Whole sign-off run on the layout of run 09 <11_whole_run.rst>`_
 - `Edge keep-out against the global-route overflow <12_edge_keepout.rst>`_
+- `Wider M5 stripes, port buffer in the ECO, and the closing sign-off run <13_grid_and_port_buffer.rst>`_
