@@ -24,7 +24,7 @@ Block
      - 342 x 171 um, the trial die (58,482 um2). The specification's 2:1 outline at 54%
        could not be met (an open item), so this stays the size. Take it from ``handoff/fgu.lef``.
    * - Contents
-     - 62,326 placed cells (run 09), 12 SRAMs (``fakeram``), 40 scan chains
+     - 62,597 placed cells (run 13), 12 SRAMs (``fakeram``), 40 scan chains
    * - Layers
      - signals on M2 to M7 (M1 rails), supply straps on M8 and M9. The LEF blocks M1 to M7
        over the whole block and leaves M8 and M9 free apart from the straps.
@@ -37,7 +37,7 @@ Pins
 ----
 
 All signal pins sit on the die edge. Buses run low bit first, bottom to top on
-west and east, and left to right on south. Positions are run 09's (pin
+west and east, and left to right on south. Positions are run 13's (pin
 centres, um); ``build/handoff/reports/pins.txt`` has every pin of the layout
 that was built.
 
@@ -48,7 +48,7 @@ that was built.
    * - Edge
      - Layer
      - Order (first to last)
-     - Run 09 position
+     - Run 13 position
    * - West
      - M4
      - ``rx_valid[0]``, ``rx_slot[4:0]``, ``rx_block[65:0]`` (lane 0); ``rst_core_n``;
@@ -104,7 +104,7 @@ Balance the top's clock to the block's insertion, not to its
 synchronizers on the raw clock (about 26 ps at SS), not the tree.
 
 Measured insertion, port to register clock pin, mean of early and late arrival
-with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 09,
+with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 13,
 ``make handoff``):
 
 .. list-table::
@@ -120,50 +120,50 @@ with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 09
      - Max, ideal port edge
    * - core
      - SS
-     - 284.9
-     - 292.6
-     - 303.5
-     - 18.6
-     - 251.8
+     - 286.8
+     - 296.1
+     - 304.0
+     - 17.2
+     - 250.0
    * - core
      - TT
-     - 212.6
-     - 219.5
-     - 230.6
-     - 17.9
-     - 199.2
+     - 212.8
+     - 221.4
+     - 228.7
+     - 15.9
+     - 195.9
    * - core
      - FF
-     - 172.5
-     - 180.4
-     - 191.6
-     - 19.2
-     - 171.2
+     - 173.6
+     - 181.8
+     - 189.0
+     - 15.4
+     - 167.6
    * - transmit
      - SS
-     - 265.7
-     - 272.8
-     - 278.4
-     - 12.8
-     - 224.6
+     - 255.8
+     - 261.2
+     - 265.4
+     - 9.6
+     - 213.1
    * - transmit
      - TT
-     - 193.2
-     - 199.2
-     - 204.8
-     - 11.7
-     - 172.1
+     - 187.7
+     - 192.3
+     - 195.5
+     - 7.8
+     - 163.7
    * - transmit
      - FF
-     - 153.2
-     - 159.6
-     - 166.0
-     - 12.7
-     - 144.6
+     - 149.9
+     - 155.5
+     - 159.1
+     - 9.2
+     - 138.4
 
 The last column is what the Liberty models hold (no driver at the port). The
 top's own driver and slew come on top through the model's tables. The core
-SRAM clock pins arrive at 296.5 to 305.1 ps (SS, run 09). Rebuilt figures are
+SRAM clock pins arrive at 296.8 to 310.6 ps (SS, run 13). Rebuilt figures are
 in ``build/handoff/reports/clock_CORNER.rpt``.
 
 
@@ -275,27 +275,27 @@ Test
   is tested only through those pins.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
-  316 to 317 flops and 9 transmit chains of 331 to 332 (run 09, 12,801 scan
+  316 to 317 flops and 9 transmit chains of 331 to 332 (run 13, 12,801 scan
   flops). Shift at least 332 cycles. The scan flops have only an inverted
   output, so 23 chains give out the complement of what went in (parity 1 in
   ``build/handoff/reports/scan_chains.txt``, traced from the netlist as
-  ``make scan-flush`` does, whose flush passed every chain in run 09).
+  ``make scan-flush`` does, whose flush passed every chain in run 13).
 
 
 Power and supply
 ----------------
 
-- **Power** (sign-off, run 09): 96.5 mW in functional mode at TT on the
+- **Power** (sign-off, run 13): 96.2 mW in functional mode at TT on the
   testbench's workload (1 GHz and 781.25 MHz). Leakage at SS is about seven
   times that at TT. Sign-off prices no shift or capture power.
 - **Macro power in the IR analysis**: sign-off gives each SRAM its Liberty
   power from the workload plus the specification's figure (3 mW for each
   256 x 128 and 2048 x 39, 1 mW for the 256 x 32).
 - **Static IR drop** (limit 3% a rail, with ideal sources on the block's M9
-  pins, run 09): 2.83% on VDD (19.8 mV) and 2.53% on VSS (17.7 mV).
+  pins, run 13): 2.08% on VDD (14.5 mV) and 1.84% on VSS (12.9 mV).
 - **Connection**: VDD and VSS are pins on M9 (vertical straps 1.6 um wide,
   20 um pitch; VSS at x = 4.604 + 20k, VDD at x = 14.604 + 20k, from y 1.341
-  to 169.569 in run 09) and on M8 (horizontal, 1.6 um, 20 um pitch; VSS at
+  to 169.569 in run 13) and on M8 (horizontal, 1.6 um, 20 um pitch; VSS at
   y = 4.55 + 20k, VDD at y = 14.55 + 20k). Feed every M9 strap: the drop above
   assumes it. Line the top's M8 and M9 grid up with these straps;
   ``build/handoff/reports/straps.txt`` lists them.
@@ -348,9 +348,9 @@ and copies the small views into ``handoff/`` to be committed.
 Hand-off build of release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the layout of run 09 (commit ``76541b7``, database
-checksum ``a3a46af32ac8961e``), with the sign-off reports of the release run
-10, wrote these files. The small views are the ones committed in
+``make handoff`` on the layout of run 13 (commit ``c604ecc``, database
+checksum ``22881efa0b18c000``), with the sign-off reports of the release run
+14, wrote these files. The small views are the ones committed in
 ``handoff/``, and the full list, with the reports, is ``build/handoff/MANIFEST``.
 
 .. list-table::
@@ -361,47 +361,47 @@ checksum ``a3a46af32ac8961e``), with the sign-off reports of the release run
      - Bytes
      - SHA-256
    * - ``layout/fgu.def``
-     - 88,928,958
-     - ``7995e1ad0d3c1ca872d3d1690dbf936fee5f97e1648fc0491193c557d8cbebb9``
+     - 86,018,771
+     - ``f9ea4bf4e77c2c77ba40c1880b19606f3434c48d20d2abbd04e1f4c7c16223ac``
    * - ``layout/fgu.gds``
-     - 96,424,734
-     - ``acaff6b58ca0be49e6d4d41cfe6e3c487fe7769e0feaef26fc905a8df0ff2dab``
+     - 92,915,376
+     - ``baa86e3a3e75d0c2f255047cf810b725d009041a3093eeb529c5120096da02a2``
    * - ``lef/fgu.lef``
      - 60,865
-     - ``3b107f4eba60fbb345837f2f8afab4dfc1edc8fa1451c21f396a3028d63adfa8``
+     - ``1d93ef6ce253fbd43040449397f09d772e854c948340dcdd6be869d42c68cda9``
    * - ``lib/fgu_FF.lib``
-     - 965,350
-     - ``4a2391b36a5be4df5c4ce9de11727ed25bc952f588df839fff86be3f3728b694``
+     - 968,832
+     - ``4cdedc63d11f1173b558a7f4191433a7bf49a36b67f00a14546c2193af435a36``
    * - ``lib/fgu_SS.lib``
-     - 944,258
-     - ``4f08d42b6ca02cd6c18e218326eb1cc0bd1589ca052578ce4ea2b3a688702a7f``
+     - 947,976
+     - ``50d8a2ee74c605cec5220b28d4ea0ad552bd5b654931c6ff7f376e09454ba3f2``
    * - ``lib/fgu_TT.lib``
-     - 969,026
-     - ``e5609a92768d294e92f838de884e625fc2de220ce87caf163ce5f6a99edd9442``
+     - 973,887
+     - ``bb6062384443b45fca3d311c6537745e77881195a6a37552b0e8dff3c812ae80``
    * - ``netlist/fgu_lvs.v``
-     - 19,108,031
-     - ``ffe10392c1fe6f088145884ed58722cf9e09d122a849181c11b6cb1e48b605d3``
+     - 19,199,366
+     - ``7bcf603193ae4656b76c0fabdbce4f0d1fa299d5d8e7d21c4d76fe61beb444d8``
    * - ``netlist/fgu_sim.v``
-     - 8,304,212
-     - ``d33357cf112baf5b5a458e7e3fe387aa96c6ec8b5c85b761fcd72fade7ebe012``
+     - 8,337,746
+     - ``b5f2226d65134c0292d1dd22c26a4c9921cc3ddfc9b70e5f310d9a50b96b9b05``
    * - ``sdc/fgu_capture.sdc``
-     - 150,640
-     - ``1bbe1014548b167d52cdeda53ded0fe48539873a1d85c9fcc43d73dc99574ed5``
+     - 147,178
+     - ``56115ffcb1859ff0fa060e210640fd4d6e8dc6ecd3faf060819d8d6da37c7cdf``
    * - ``sdc/fgu_func.sdc``
-     - 185,206
-     - ``11af528cbb3cc52a40f359d946020c895f4cedc2ea0f5ad08e858a73ec84d8b6``
+     - 178,387
+     - ``c101b4f7f99bcc27c44ee07a1b72a13faee85bb68bb2d48cff09615f2a565c24``
    * - ``sdc/fgu_shift.sdc``
-     - 193,321
-     - ``7e8f4fce406aacde1ff21fbd20002779d6d9c01a4b5d5c154b4b69d31e83a1f6``
+     - 186,032
+     - ``a1312561479a140e4bcc6c4f77f90cb5a17ca62281e914c17c821803a95f057a``
    * - ``spef/fgu_FF.spef``
-     - 102,555,383
-     - ``63bca4ce03a420f901c9da500ad427f2dfacb4dea630c4b8d0dd34c4b2fca1f2``
+     - 97,301,424
+     - ``62fc9cb8aa638beda8166a57496e6feae95e09cfa614ee1656e0ceabd0b685fe``
    * - ``spef/fgu_SS.spef``
-     - 102,555,334
-     - ``7f73efc449b2faae96a21f8f6624c713cb4660f1c82a638969b7233f87fb9702``
+     - 97,301,385
+     - ``30e54e6d307e7de808507b3c751713ca035798b589073fb6c593e9dc0e2405c4``
    * - ``spef/fgu_TT.spef``
-     - 102,555,381
-     - ``b2a2f36177d55cf099097f35d557acd8755fab418609ec1d7ca62918d5edfe95``
+     - 97,301,387
+     - ``817f0f9d5907730be094b1fab86c852e3cb394971d2957c1ccdb003c3825ff4b``
 
 Limits of the views:
 
@@ -411,7 +411,7 @@ Limits of the views:
   block. Time the test modes flat with the SDC, the netlist and the SPEF; the
   SDC's reference pins name registers inside the block.
 - Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
-  in the block alone. The block keeps 17.6 ps of hold slack at FF (run 09),
+  in the block alone. The block keeps 17.8 ps of hold slack at FF (run 13),
   and its ECO stage repairs to a margin of 15 ps.
 
 
@@ -426,14 +426,14 @@ Open items and known weaknesses
      - Reason
    * - Not signed off
      - The die area goal is open: the block keeps the 342 x 171 um trial die
-       (58,482 um2 against 55,800) and 51.25% utilization against 54%. The 2:1
+       (58,482 um2 against 55,800) and 51.24% utilization against 54%. The 2:1
        outline at 54% is lower than the map macros, and turned on their side
        they cannot be connected (runs record 07). Every other sign-off check
-       passed on this layout in the release run 10, which fails on the die
-       area alone.
+       passed on this layout in run 13 (SIGNOFF OPEN) and in the release
+       run 14, which fails on the die area alone.
    * - Global-route overflow
-     - 10 gcell edges one track over their adjusted capacity, with free tracks
-       there. Detailed routing ends with no violation.
+     - One gcell edge one track over its adjusted capacity, over a map macro,
+       with free tracks there. Detailed routing ends with no violation.
    * - SRAM views
      - The fakerams have typical-corner Liberty only (derated by 10%) and no
        GDS. Paths through them are estimates, and DRC and LVS see them as black

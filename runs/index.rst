@@ -158,6 +158,15 @@ taps, without the SRAMs (19,765 um2).
      - 1 edge
      - 9,552
      - 0 sampled
+   * - 14
+     - c604ecc
+     - release sign-off, 29 pass, die area fails
+     - +53.4 (as run 13)
+     - 0
+     - +17.8
+     - 1 edge
+     - 9,552
+     - 0 sampled
 
 Records
 -------
@@ -175,3 +184,4 @@ Records
 - `Whole sign-off run on the layout of run 09 <11_whole_run.rst>`_
 - `Edge keep-out against the global-route overflow <12_edge_keepout.rst>`_
 - `Wider M5 stripes, port buffer in the ECO, and the closing sign-off run <13_grid_and_port_buffer.rst>`_
+- `Release run on the layout of run 13 <14_release.rst>`_
