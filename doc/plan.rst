@@ -828,7 +828,10 @@ for the twelve macros, and takes cell power from the activity of the workload
 run.
 
 The straps on M8 and M9 are 1.6 um wide, 20 um apart for each net. M5 stripes
-5 um apart for each net take the cell rails up to them, and macro grids of
+of 0.216 um, 5 um apart for each net, take the cell rails up to them; the
+last VDD strap on M8 lies 13.5 um inside the core's edges, so the edge rows
+draw their current along these stripes alone, which at 0.12 um dropped 3.03%
+of VDD (runs record of run 12). Macro grids of
 closer M5 stripes cross the macros' M4 supply bars, densest over the client
 table. M7 is widened to 0.16 um at every via from M7 to M8, because the via
 rule leaves M7 no enclosure of its cuts.

@@ -11,24 +11,24 @@ shift and at-speed capture modes.
 
 ![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the routed layout of run 09 on the trial die of 342 x 171 um,
+The picture shows the routed layout of run 13 on the trial die of 342 x 171 um,
 with fill cells and wires hidden and the registers of each unit coloured:
 ingress (green, with the nine buffer banks in two-high columns), core control
 and reader (yellow, with the two map copies), crossing FIFOs (cyan), remap
 (red), reply queue (magenta) and client table (dark green, with its SRAM at the
 east). Only registers keep their unit's name, so the combinational cells are
-grey. `make picture` draws it from the routed DEF.
+grey. The empty bands along the south and north edges are the placement
+keep-out against routing congestion at the SRAMs' lowest pins. `make picture`
+draws it from the routed DEF.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit `9cdf338`
-(no RTL change since). The whole sign-off run 09 on the routed layout of
-commit `76541b7` passed 27 checks. Its DRC check failed only on a pending row
-with no marker left under it, which was then removed, and its goals stay open.
-The release run 10 on the same layout, with the pending list as it now
-stands, passed 29 checks and failed one, the die area goal, which the release
-bars do not allow to stay open (SIGNOFF FAIL). What stays open is in
-[signoff/pending](signoff/pending):
+(no RTL change since). The whole sign-off run 13 on the routed layout of
+commit `c604ecc` ended **SIGNOFF OPEN**: 28 checks passed and the goals
+group stays open on the die area alone. The release run 14 on the same
+layout, whose bars let no item stay open, fails on that goal (SIGNOFF FAIL).
+What stays open is in [signoff/pending](signoff/pending):
 
 - **Outline and die area.** The specification's 2:1 outline at 54%
   utilization is 329 x 164.5 um for the frozen cell area, lower than the
@@ -36,7 +36,7 @@ bars do not allow to stay open (SIGNOFF FAIL). What stays open is in
   connected: the kit's abstract covers their M4 pins with an obstruction, and
   even with it opened 23 pins of each macro sit in line with wide supply bars
   (three arrangements tried, run 07). The layout keeps the trial die of
-  342 x 171 um, 58,482 um2 against the bound of 55,800 um2, at 51.25%
+  342 x 171 um, 58,482 um2 against the bound of 55,800 um2, at 51.24%
   utilization against 54% +- 0.5.
 
 Known weaknesses, each with its reason:
@@ -58,11 +58,13 @@ Known weaknesses, each with its reason:
   successor is registered one cycle later and its position one cycle after
   that. A block of the successor that arrives in those two cycles is judged
   against the old position. No bench run hits that window.
-- Global routing leaves 10 gcell edges one track over their adjusted
-  capacity, at the lowest pins of bank columns and map macros and over the
-  maps where the grid's stacks cross the M8 straps. The router has free tracks
-  there and detailed routing ends with no violation. Two tries to remove it
-  failed (run 09).
+- Global routing leaves one gcell edge one track over its adjusted capacity
+  before detailed routing, over map copy 0 near the south edge, where only
+  M6 crosses the map macros. The router has free tracks there and detailed
+  routing ends with no violation. The placement keep-out along the core's
+  south and north edges took it from 9 edges to none (run 12); widening the
+  grid's M5 stripes for the IR drop brought one edge back, and a fourth try
+  (no M6 reserve) only moved it (run 13).
 - The placement leaves empty areas in the south-west and north-east and the
   crossing FIFO registers in the bank channels next to the bank read data.
   Region guides for the units broke detailed placement (run 07), which treats
@@ -75,35 +77,34 @@ Known weaknesses, each with its reason:
 
 ## Targets
 
-Figures come from run 09 (layout of commit `76541b7`, sign-off with
+Figures come from run 13 (layout of commit `c604ecc`, sign-off with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) and the project's checks on
-that layout, unless the row says otherwise. The release run 10 repeated the
-sign-off figures within 2%. Bench figures come from the RTL and testbench of
-the same commit.
+that layout, unless the row says otherwise. Bench figures come from the RTL
+and testbench of the same commit.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 (31,040 blocks in one multiframe of 49,664 cycles) | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, all modes, SS, TT and FF | slack at least 0 | +66.6 ps worst (func and capture at SS) | sign-off `slack` |
-| Hold, all modes, SS, TT and FF | slack at least 0 | +17.6 ps worst (FF) | sign-off `slack` |
-| Clock skew per domain | at most 80 ps | core 18.6, transmit 12.8 ps at SS (TT 17.9 and 11.7, FF 19.2 and 12.7) | `make clock-report`, `make handoff` |
-| Insertion delay including the controller | at most 350 ps | core 303.5, transmit 278.4 ps at SS (latest register) | `make clock-report` |
+| Setup, all modes, SS, TT and FF | slack at least 0 | +53.4 ps worst (func and capture at SS) | sign-off `slack` |
+| Hold, all modes, SS, TT and FF | slack at least 0 | +17.8 ps worst (FF) | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | core 17.2, transmit 9.6 ps at SS (TT 15.9 and 7.8, FF 15.4 and 9.2) | `make clock-report`, `make handoff` |
+| Insertion delay including the controller | at most 350 ps | core 304.0, transmit 265.4 ps at SS (latest register) | `make clock-report` |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
-| SLVT share | at most 32% of cells | 0.64% (399 of 62,326 cells, clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 2.83% VDD (19.8 mV), 2.53% VSS | sign-off `ir` |
+| SLVT share | at most 32% of cells | 0.63% (392 of 62,597 cells, clock tree buffers only) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 2.08% VDD (14.5 mV), 1.84% VSS (12.9 mV) | sign-off `ir` |
 | DRC | no marker beyond a stock block's | none in the 126 sampled windows | sign-off `drc` |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1 at 54% utilization | 2:1 trial die, 51.25% at placement (open) | `make check-floorplan` |
+| Outline | 2:1 at 54% utilization | 2:1 trial die, 51.24% at placement (open) | `make check-floorplan` |
 | Die area | at most 55,800 um2 | 58,482 um2, 342 x 171 um (open) | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 | Coverage | at least 90% of lines and branches | 98.9% lines, 96.8% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 19 of 20 control (one survivor, listed) | sign-off `mutants` |
-| Power | (recorded) | 96.5 mW, functional, TT, workload | sign-off `power` |
-| Global-route overflow | none (project) | 10 gcell edges one track over, free tracks there (open) | flow, run 09 |
+| Power | (recorded) | 96.2 mW, functional, TT, workload | sign-off `power` |
+| Global-route overflow | none (project) | 1 gcell edge one track over, free tracks there (open) | flow, run 13 |
 
 ## Hand-off views
 
@@ -120,10 +121,10 @@ in [doc/integration.rst](doc/integration.rst).
 ## Release
 
 Release 1.0 is the design, layout scripts and hand-off views of commit
-`a5faaf5`, tagged `release-1.0` with the documents and run records that
-follow it. Its layout is that of run 09 (flow of commit `76541b7`, ECO
-included), and its sign-off is the release run 10
-([runs/10_release.rst](runs/10_release.rst)): every check passes but the die
+`c604ecc`, tagged `release-1.0` with the documents and run records that
+follow it. Its layout is that of run 13 (flow of commit `354ee52`, ECO
+included), and its sign-off is the release run 14
+([runs/14_release.rst](runs/14_release.rst)): every check passes but the die
 area goal, so release 1.0 is **not signed off**. Chip integration can place
 it at its present size (342 x 171 um) with the views in [handoff/](handoff/).
 
@@ -158,10 +159,12 @@ The test command that CI runs is `.ci/run`, which calls `make ci`. Make
 `build/` a link to a scratch folder before you start; every result is rebuilt
 from the committed files. To reproduce the release, run
 `make signoff FLOW_THREADS=10 JOBS=12` from a clean checkout. It runs
-synthesis and the flow to GDS (about 11 minutes for the layout stages), the
-ECO (6 minutes), the hand-off models (2 minutes), the whole sign-off run (35
-minutes at 12 jobs) and the project's checks, about an hour in all on this
-machine's 15 cores.
+synthesis, the flow to GDS and the ECO (about 20 minutes), the hand-off
+models (2 minutes), the whole sign-off run (35 to 40 minutes at 10 to 12
+jobs) and the project's checks, about an hour and a quarter in all on this
+machine's 15 cores. The layout came out the same with 3 and with 10 threads
+(run 12), and a rebuild on a new machine matched run 09 byte for byte in
+the hand-off views (run 11).
 
 ## Documents
 
