@@ -49,6 +49,8 @@ export PRE_FLOORPLAN_TCL   = $(FGU_ROOT)/flow/clock_cells.tcl
 export FOOTPRINT_TCL       = $(FGU_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FGU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FGU_ROOT)/flow/macros.tcl
+# Width in um of the ingress area west of the first bank column
+export FGU_INGRESS_WIDTH = 46
 
 # Keep 2 um clear of cells around each SRAM so that the M4 pins on its edge
 # can be reached. macros.tcl sizes the channels between the columns.
@@ -70,7 +72,13 @@ export PLACE_DENSITY   = 0.60
 # core edges, where the SRAMs' lowest pins meet the die margin: with them,
 # global routing left gcell edges one track over there (flow/edge_keepout.tcl)
 export FGU_EDGE_KEEPOUT = 4.32
-export POST_GLOBAL_PLACE_TCL = $(FGU_ROOT)/flow/scan_stitch.tcl
+# A band east of the maps for the crossing FIFOs' registers during global
+# placement, leaving FGU_XCROSS_GUIDE_GAP um beside map copy 1's pins to the
+# reader (flow/unit_guides.tcl, released after global placement). Off: it
+# gave more overflow than the placer's own spread (runs record 15).
+export FGU_XCROSS_GUIDE_WIDTH = 0
+export FGU_XCROSS_GUIDE_GAP = 4.32
+export POST_GLOBAL_PLACE_TCL = $(FGU_ROOT)/flow/post_global_place.tcl
 
 # clock tree
 # Build the trees of SLVT buffers, whose library is read for layout alone.

@@ -43,7 +43,7 @@ set map_width [width_of [lindex $maps 0]]
 # The SRAM pins all lie on the left edge in R0. A mirrored column (MY)
 # faces a plain one (R0) across a channel that holds the write and read
 # muxes and the hold buffers of all four banks on its sides.
-set ingress_width 46.0
+set ingress_width $::env(FGU_INGRESS_WIDTH)
 set channel_width 20.0
 set reader_width 30.0
 
@@ -99,3 +99,6 @@ source $::env(FGU_ROOT)/flow/edge_keepout.tcl
 
 # Anchor the clock controllers at their pins
 source $::env(FGU_ROOT)/flow/anchors.tcl
+
+# Steer the crossing FIFOs east of the maps during global placement
+source $::env(FGU_ROOT)/flow/unit_guides.tcl

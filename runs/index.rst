@@ -167,6 +167,15 @@ taps, without the SRAMs (19,765 um2).
      - 1 edge
      - 9,552
      - 0 sampled
+   * - 15
+     - c604ecc
+     - global route, three trials of a placement guide, none kept
+     - see record
+     - 
+     - 
+     - 80, 610 and 4 edges
+     - 
+     - 
 
 Records
 -------
@@ -185,3 +194,4 @@ Records
 - `Edge keep-out against the global-route overflow <12_edge_keepout.rst>`_
 - `Wider M5 stripes, port buffer in the ECO, and the closing sign-off run <13_grid_and_port_buffer.rst>`_
 - `Release run on the layout of run 13 <14_release.rst>`_
+- `Placement guide for the crossing FIFOs <15_unit_guides.rst>`_

@@ -1,0 +1,109 @@
+Placement guide for the crossing FIFOs
+======================================
+
+The layout picture of run 13 shows the crossing FIFOs' registers
+(``u_egress.u_xcross``, 2,339 um2, the largest unit) split between the bank
+channels west of the map macros (1,102 um2) and the area east of them
+(1,237 um2), with empty regions in the south-west and north-east. These
+trials steered the unit into one band east of the maps during global
+placement, to place it beside the remap that reads it, and judged each at
+global routing. None was kept: each gave more nets across the maps and more
+overflow than the placer's own spread.
+
+Method
+------
+
+``flow/unit_guides.tcl`` puts the unit's registers into a region 46 um wide,
+4.32 um east of map copy 1 (x 246 to 292 um), for the two global placement
+steps, and ``flow/release_guides.tcl`` removes it after global placement, so
+that legalization, the clock tree and repair treat the cells as free. Each
+trial ran from the floorplan to global routing in a work folder of its own
+(flow of this commit with ``FGU_XCROSS_GUIDE_WIDTH=46``; 7 or 8 threads),
+from the synthesized netlist of run 13.
+
+The map macros stand the full height of the core, so every net between the
+two sides crosses them on M6 or in the die margin below them. The count of
+such nets is the figure that decides, next to the overflow.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
+
+   * - Layout
+     - Placement HPWL (um)
+     - Nets across the maps
+     - Overflow of the first routes (tracks)
+     - Overflow before detailed routing
+     - Worst setup at global routing (ps)
+   * - Run 13, no guide
+     - 611,878
+     - 744
+     - 57,233
+     - 1 edge
+     - +40.0
+   * - 1a: registers only
+     - 1,614,507
+     - (stopped)
+     - (stopped)
+     - (stopped)
+     - (stopped)
+   * - 1b: as 1a, banks 16 um west
+     - 870,156
+     - (stopped)
+     - (stopped)
+     - (stopped)
+     - (stopped)
+   * - 2a: registers and the unnamed cells that serve them alone
+     - 914,717
+     - 2,147
+     - 127,820
+     - 80 edges
+     - -0.8
+   * - 2b: as 2a, banks 16 um west
+     - 715,606
+     - 358
+     - 51,609
+     - 610 edges
+     - +79.0
+   * - 3: as 2a, with the write data registers
+     - 781,218
+     - 1,437
+     - 101,812
+     - 4 edges
+     - +56.6
+
+Nets across the maps are counted on the database after the clock tree,
+as nets with pins both west and east of the two macros. Trials 1a and 1b
+were stopped after global placement.
+
+- Trial 1 guided only the named registers. The multiplexers in front of
+  and behind them, which carry no unit name after synthesis, were placed
+  outside the band, and wire length rose by 164%.
+- Trial 2 added every unnamed cell whose loads, or whose drivers, are all
+  in the unit (two rounds, 13,940 cells). The buffer trees of the buffer's
+  read response, whose 144 bits each load 32 FIFO entries, were rooted at
+  the response registers beside the banks and crossed the maps several
+  times a bit: 2,147 nets crossed them, and the die margin under the maps
+  overflowed. With the banks 16 um further west (``FGU_INGRESS_WIDTH=30``)
+  the maps had only 358 nets across them, but the band's east edge, where
+  the FIFOs' 1,152 head registers meet the remap, overflowed along its whole
+  height (610 edges at x 270 to 280 um).
+- Trial 3 put the read-response registers (128) and the reader's entry
+  fields (16) into the band as well, so that each bit crosses once. Nets
+  across the maps fell to 1,437, still twice run 13's, and 4 gcell edges
+  were left over after the repairs.
+
+Result
+------
+
+The guide stays in the flow, off (``FGU_XCROSS_GUIDE_WIDTH = 0``); with it
+off, the floorplan and placement equal run 13's. The unit's split is the
+placer's answer to a wall of SRAM across the data path: the FIFO entries
+sit where their write data arrives, and only their head registers' outputs
+cross to the remap. The empty regions follow from the trial die, whose core
+holds 2.4 times the free area that the cells need at the placement density
+of 0.60. The layout keeps the placement of run 13, and the picture's
+finding stays open in the README.
