@@ -792,6 +792,15 @@ the pins and the wires that pass under the columns have those rows; with cells
 there, global routing left gcell edges over capacity at the pin edges (runs
 record of run 12).
 
+The map macros stand the full height of the core, so every net between the
+reader's side and the crossing's side passes over them on M6 or through the
+die margin. The placer splits the crossing FIFOs across that wall by payload
+bit: the entries and head registers of about half of the bits sit in the bank
+channels beside the buffer's read-response registers of those bits, and the
+rest east of the maps beside the remap (run 13). A guide that held the whole
+unit east of the maps (``FGU_XCROSS_GUIDE_WIDTH``) doubled the nets across
+the maps and left more overflow, so it is off (runs record of run 15).
+
 Pins
 ~~~~
 

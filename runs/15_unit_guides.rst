@@ -101,9 +101,11 @@ Result
 
 The guide stays in the flow, off (``FGU_XCROSS_GUIDE_WIDTH = 0``); with it
 off, the floorplan and placement equal run 13's. The unit's split is the
-placer's answer to a wall of SRAM across the data path: the FIFO entries
-sit where their write data arrives, and only their head registers' outputs
-cross to the remap. The empty regions follow from the trial die, whose core
+placer's answer to a wall of SRAM across the data path. It splits by
+payload bit, not by path: in run 13 the entries and head registers of bits
+32 to 63 and 96 to 127 lie mostly west of the maps, beside the
+read-response registers of those bits, those of bits 0 to 31 and 64 to 95
+mostly east, and the 16 entry fields all east. The empty regions follow from the trial die, whose core
 holds 2.4 times the free area that the cells need at the placement density
 of 0.60. The layout keeps the placement of run 13, and the picture's
 finding stays open in the README.

@@ -65,10 +65,12 @@ Known weaknesses, each with its reason:
   south and north edges took it from 9 edges to none (run 12); widening the
   grid's M5 stripes for the IR drop brought one edge back, and a fourth try
   (no M6 reserve) only moved it (run 13).
-- The placement leaves empty areas in the south-west and north-east and the
-  crossing FIFO registers in the bank channels next to the bank read data.
-  Region guides for the units broke detailed placement (run 07), which treats
-  every region as a fence.
+- The placement leaves empty areas in the south-west and north-east, since
+  the trial core holds 2.4 times the free area that the cells need at the
+  placement density, and it splits the crossing FIFOs by payload bit between
+  the bank channels and the area east of the map macros. A guide that held
+  the unit east of the maps during global placement gave more nets across
+  the maps and more overflow in three trials (run 15), so it is off.
 - The SRAMs are `fakeram` models with a typical-corner Liberty only (derated
   by 10%) and no layout; paths through them are estimates, and DRC and LVS
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
