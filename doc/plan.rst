@@ -875,7 +875,11 @@ scenario below, and each run ends with BENCH PASS or fails.
        each path wait for its next frame with an empty crossing FIFO.
    * - ``reset_core``, ``reset_tx``
      - Each reset alone in mid-traffic, with a command and a request in the
-       first cycles after it ends.
+       first cycles after it ends. After the transmit reset, every path is
+       held after an even number of sub-slots, disabled and enabled again in
+       mid-frame, and released, so that its crossing FIFO then runs empty at
+       write pointer 5 (Gray code 111) at every frame end, and a pause of every
+       slot makes each path wait there.
    * - ``align``
      - Slots with different idle spacing, a slot pushed out of the window and
        realigned at frame 0, a slot out of frame, CRC errors and late overhead

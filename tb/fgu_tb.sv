@@ -740,7 +740,7 @@ module fgu_tb;
       mask[7:0] = 8'h00;
     mask[13:8] = 6'h00;
     mask[14] = 1'b0;
-    if (path_watched[p] && path_in_frame[p] && path_pos[p] >= 1 && path_pos[p] <= 150) begin
+    if (path_enabled(p) && path_watched[p] && path_in_frame[p] && path_pos[p] >= 1 && path_pos[p] <= 150) begin
       data[13:8] = 6'(((path_seq[p] - k_origin) % 60 + 60) % 60);
       data[14] = 1'b1;
       mask[14:8] = 7'h7F;
@@ -2062,6 +2062,7 @@ module fgu_tb;
     tx_reset_release();
     wait_egress(16);
     check_all_status();
+    restart_every_path();
     check_clean_status();
   endtask
 
@@ -2208,6 +2209,90 @@ module fgu_tb;
     wait_egress(gen_seq[6] + 3);
     check_all_status();
     check_clean_status();
+  endtask
+
+  function automatic bit contexts_mid_frame();
+    for (int c = 0; c < 8; c++)
+      if (gen_pos[c] < 30 || gen_pos[c] > 150)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every path is held at a sub-slot end, then disabled and enabled again, so that its reader
+  // abandons the frame and restarts at the newest ready frame. A frame is 96 words, a multiple
+  // of the eight pointer steps, so a path otherwise drains its crossing FIFO only at pointer 0.
+  // Held after an even number of sub-slots, a path has taken a multiple of eight words and its
+  // reader stops five words on, with the four entries and the head full. Every later frame end
+  // then drains the FIFO at pointer 5, whose Gray code has all three bits set.
+  task automatic restart_every_path();
+    int left, first, low, high, skips, pause_seq;
+
+    // Hold every path mid-frame
+    note("holding every path after an even number of sub-slots");
+    for (int p = 0; p < 8; p++)
+      egress_held[p] = 1'b0;
+    left = 8;
+    while (left > 0) begin
+      @(negedge clk_tx);
+      for (int p = 0; p < 8; p++)
+        if (!egress_hold[p] && path_in_frame[p] && path_pos[p] >= 24 && path_pos[p] <= 150 &&
+            path_pos[p] % 16 >= 9) begin
+          egress_hold[p] = 1'b1;
+          left--;
+        end
+    end
+    for (int p = 0; p < 8; p++)
+      while (!egress_held[p])
+        @(negedge clk_tx);
+    wait_tx(100);
+    for (int p = 0; p < 8; p++)
+      note($sformatf("path %0d held at position %0d of frame %0d", p, path_pos[p], path_seq[p]));
+
+    // Disable every egress slot
+    note("egress slots of every path disabled");
+    for (int p = 0; p < 8; p++)
+      egress_pause[TX_SLOT[p]] = 1'b1;
+    for (int p = 0; p < 8; p++)
+      write_eslot(TX_SLOT[p], 1'b0, p);
+    wait_replies(4000);
+    wait_core(200);
+    for (int p = 0; p < 8; p++)
+      read_path(p);
+    wait_replies(4000);
+
+    // Enable them again mid-frame, so that the restart frame is known exactly
+    while (!contexts_mid_frame())
+      @(negedge clk_core);
+    predict_restart(first, low, high, skips);
+    note($sformatf("egress slots enabled again, readers restart at frame %0d (%0d skipped)", first, skips));
+    for (int p = 0; p < 8; p++) begin
+      write_eslot(TX_SLOT[p], 1'b1, p);
+      path_relaxed[p] = 1'b1;
+      path_first_low[p] = low;
+      path_first_high[p] = high;
+      path_skips[p] = (skips < 0) ? -1 : path_skips[p] + skips;
+    end
+    wait_replies(4000);
+    wait_tx(20);
+
+    // Release every path
+    note("requesting every path again");
+    for (int p = 0; p < 8; p++) begin
+      egress_pause[TX_SLOT[p]] = 1'b0;
+      egress_hold[p] = 1'b0;
+    end
+    wait_egress(first + 1);
+    check_all_status();
+
+    // Pause every slot after one frame
+    pause_seq = gen_seq[0] + 1;
+    for (int c = 0; c < 8; c++) begin
+      gen_extra_seq[c] = pause_seq;
+      gen_extra_count[c] = 200;
+    end
+    note($sformatf("every slot pauses for 200 blocks after frame %0d", pause_seq));
+    wait_egress(pause_seq + 2);
+    check_all_status();
   endtask
 
   // ---------------------------------------------------------------------------

@@ -50,10 +50,9 @@ Known weaknesses, each with its reason:
   flush and the capture bench run, and no ATPG was run.
 - One mutant survives the bench: the reader's check-slot counter not wrapping
   at the swap slot (`rtl/reader.sv`). It only delays a frame start by a few
-  cycles, which the specification does not bound. A synchronizer bit of path
-  0's write pointer stuck at 0 is caught (swap run). The same fault put on
-  path 3 by hand passed every run, because only paths 0 and 7 wait on an
-  empty FIFO at an odd pointer.
+  cycles, which the specification does not bound, so no run at the ports
+  can catch it. The mutation check reads the design flat, so an assertion on
+  the counter itself cannot catch it either.
 - When the reference context of the multiframe reference leaves, its
   successor is registered one cycle later and its position one cycle after
   that. A block of the successor that arrives in those two cycles is judged
