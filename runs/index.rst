@@ -176,6 +176,15 @@ taps, without the SRAMs (19,765 um2).
      - 80, 610 and 4 edges
      - 
      - 
+   * - 16
+     - bba824b
+     - sign-off after the ECO, 28 pass, goals open (SIGNOFF OPEN)
+     - +53.4 (as run 13)
+     - 0
+     - +17.8
+     - 1 edge
+     - 9,552
+     - 0 sampled
 
 Records
 -------
@@ -195,3 +204,4 @@ Records
 - `Wider M5 stripes, port buffer in the ECO, and the closing sign-off run <13_grid_and_port_buffer.rst>`_
 - `Release run on the layout of run 13 <14_release.rst>`_
 - `Placement guide for the crossing FIFOs <15_unit_guides.rst>`_
+- `Whole sign-off run with the stronger transmit-reset run <16_whole_run.rst>`_

@@ -24,9 +24,9 @@ draws it from the routed DEF.
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit `9cdf338`
-(no RTL change since). The whole sign-off run 13 on the routed layout of
-commit `c604ecc` ended **SIGNOFF OPEN**: 28 checks passed and the goals
-group stays open on the die area alone. The release run 14 on the same
+(no RTL change since). The whole sign-off run 16 at commit `bba824b`, on the
+routed layout of run 13 rebuilt the same, ended **SIGNOFF OPEN**: 28 checks
+passed and the goals group stays open on the die area alone. The release run 14 on the same
 layout, whose bars let no item stay open, fails on that goal (SIGNOFF FAIL).
 What stays open is in [signoff/pending](signoff/pending):
 
@@ -62,8 +62,9 @@ Known weaknesses, each with its reason:
   M6 crosses the map macros. The router has free tracks there and detailed
   routing ends with no violation. The placement keep-out along the core's
   south and north edges took it from 9 edges to none (run 12); widening the
-  grid's M5 stripes for the IR drop brought one edge back, and a fourth try
-  (no M6 reserve) only moved it (run 13).
+  grid's M5 stripes for the IR drop brought one edge back. A fourth try (no
+  M6 reserve, run 13) and a fifth (every net routed again after the last
+  repair, run 16) only moved it.
 - The placement leaves empty areas in the south-west and north-east, since
   the trial core holds 2.4 times the free area that the cells need at the
   placement density, and it splits the crossing FIFOs by payload bit between
@@ -78,10 +79,11 @@ Known weaknesses, each with its reason:
 
 ## Targets
 
-Figures come from run 13 (layout of commit `c604ecc`, sign-off with
+Figures come from the whole sign-off run 16 at commit `bba824b` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) and the project's checks on
-that layout, unless the row says otherwise. Bench figures come from the RTL
-and testbench of the same commit.
+its layout, which equals run 13's of commit `c604ecc` (database, DEF and netlist), unless
+the row says otherwise. Bench figures come from the RTL and testbench of
+commit `bba824b`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -105,7 +107,7 @@ and testbench of the same commit.
 | Coverage | at least 90% of lines and branches | 98.9% lines, 96.8% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 19 of 20 control (one survivor, listed) | sign-off `mutants` |
 | Power | (recorded) | 96.2 mW, functional, TT, workload | sign-off `power` |
-| Global-route overflow | none (project) | 1 gcell edge one track over, free tracks there (open) | flow, run 13 |
+| Global-route overflow | none (project) | 1 gcell edge one track over, free tracks there (open) | flow, runs 13 and 16 |
 
 ## Hand-off views
 
