@@ -429,8 +429,9 @@ Open items and known weaknesses
        (58,482 um2 against 55,800) and 51.24% utilization against 54%. The 2:1
        outline at 54% is lower than the map macros, and turned on their side
        they cannot be connected (runs record 07). Every other sign-off check
-       passed on this layout in run 13 (SIGNOFF OPEN) and in the release
-       run 14, which fails on the die area alone.
+       passed on this layout in run 13 (SIGNOFF OPEN), in run 16 on a later
+       commit that rebuilt the same layout, and in the release run 14, which
+       fails on the die area alone.
    * - Global-route overflow
      - One gcell edge one track over its adjusted capacity, over a map macro,
        with free tracks there. Detailed routing ends with no violation.
