@@ -96,6 +96,44 @@ were stopped after global placement.
   across the maps fell to 1,437, still twice run 13's, and 4 gcell edges
   were left over after the repairs.
 
+Narrower ingress area
+---------------------
+
+The south-west region that the picture shows empty lies in the ingress area
+west of the first bank column, 46 um wide, of which the port registers' strip
+and the core controller's anchor take 20 um. Two more trials, without the
+guide, narrowed it with ``FGU_INGRESS_WIDTH`` and moved every SRAM west by
+the difference, giving the east of the maps that much more room:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ingress width
+     - Placement HPWL (um)
+     - Overflow before detailed routing
+     - Worst setup at global routing (ps)
+   * - 46 um (run 13)
+     - 611,878
+     - 1 edge
+     - +40.0
+   * - 30 um
+     - 612,002
+     - 3 edges
+     - +68.1
+   * - 24 um
+     - 595,482
+     - 1 edge
+     - +71.8
+
+Every edge left over in the three layouts but one lies in the same gcell row,
+y 5.13 to 5.70 um, at the pin edge of a map macro. That row holds the M6
+pads of the via stacks that join the macros' M5 stripes to the first M8
+strap, and the nets of the lowest cell rows above the keep-out cross the maps
+in it. The narrower ingress area saved 2.7% of wire at 24 um and did not
+clear the overflow, so the layout keeps 46 um, whose timing, IR drop and
+DRC have been signed off.
+
 Result
 ------
 

@@ -86,14 +86,41 @@ command refuses (twelve at most), and then moved to the end of
 bit 0 was repeated on the committed bench (``path 3: frame 20 abandoned at
 position 191``). With no fault, every run passes.
 
-Global-route overflow, fifth try
---------------------------------
+Global-route overflow, further tries
+------------------------------------
 
 The incremental updates after the repairs leave one gcell edge one track
 over (run 13), while the first full route of the same run ended with none.
-A trial on this layout's clock-tree database routed every net once more
-after the last repair, in the global-routing step's closing hook. It ended
-with one edge one track over again, moved from map copy 0 (x 201.2,
-y 5.1 um) to the gap between banks 4 and 5 (x 116.9, y 83.2 um), so the
-flow keeps the incremental routes. Further incremental rounds with no
-edit change nothing.
+Each try below ran from the floorplan, or from the clock tree, to global
+routing in a work folder of its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Try
+     - Overflow before detailed routing
+     - Worst setup at global routing (ps)
+   * - Run 13 as built
+     - 1 edge, map copy 0, y 5.13 um
+     - +40.0
+   * - Every net routed again after the last repair
+     - 1 edge, between banks 4 and 5
+     - (not read)
+   * - Keep-out of 4.86 um (18 rows) along both core edges
+     - 1 edge, map copy 0, y 5.13 um
+     - +69.1
+   * - Keep-out of 5.40 um (20 rows)
+     - 5 edges, 3 of them at the maps' edges
+     - +29.2
+
+Further incremental rounds with no edit change nothing. With the narrower
+ingress areas of runs record 15 the overflow stayed at 1 to 3 edges too. Of
+the edges left in these layouts, most lie in the gcell row from y 5.13 to
+5.70 um over a map macro. Over the maps only M6 runs east to west, and that
+row holds the M6 pads of the via stacks that join the maps' M5 stripes to
+the first VSS strap on M8, one every 2.4 um, which halve its capacity (4
+tracks). Moving cells away from the row, as the wider keep-outs did, left
+the row the narrowest crossing of the maps. Clearing it takes the strap
+itself elsewhere, which moves the block's supply pins on M9, and the flow
+keeps the layout of run 13.

@@ -62,9 +62,11 @@ Known weaknesses, each with its reason:
   M6 crosses the map macros. The router has free tracks there and detailed
   routing ends with no violation. The placement keep-out along the core's
   south and north edges took it from 9 edges to none (run 12); widening the
-  grid's M5 stripes for the IR drop brought one edge back. A fourth try (no
-  M6 reserve, run 13) and a fifth (every net routed again after the last
-  repair, run 16) only moved it.
+  grid's M5 stripes for the IR drop brought one edge back. Later tries (no
+  M6 reserve, every net routed again after the last repair, wider keep-outs
+  and a narrower ingress area, runs 13, 15 and 16) left 1 to 5 edges, most
+  in the gcell row over the maps that the first VSS strap's via stacks
+  narrow to 4 tracks.
 - The placement leaves empty areas in the south-west and north-east, since
   the trial core holds 2.4 times the free area that the cells need at the
   placement density, and it splits the crossing FIFOs by payload bit between
