@@ -18,8 +18,10 @@ Method
 steps, and ``flow/release_guides.tcl`` removes it after global placement, so
 that legalization, the clock tree and repair treat the cells as free. Each
 trial ran from the floorplan to global routing in a work folder of its own
-(flow of this commit with ``FGU_XCROSS_GUIDE_WIDTH=46``; 7 or 8 threads),
-from the synthesized netlist of run 13.
+with ``FGU_XCROSS_GUIDE_WIDTH=46``, on 7 or 8 threads, from the synthesized
+netlist of run 13. Trial 3 is the script of commit ``81baae3``; trials 1
+and 2 ran earlier states of it, without the cells or registers that the
+later trials add.
 
 The map macros stand the full height of the core, so every net between the
 two sides crosses them on M6 or in the die margin below them. The count of
@@ -102,8 +104,9 @@ Narrower ingress area
 The south-west region that the picture shows empty lies in the ingress area
 west of the first bank column, 46 um wide, of which the port registers' strip
 and the core controller's anchor take 20 um. Two more trials, without the
-guide, narrowed it with ``FGU_INGRESS_WIDTH`` and moved every SRAM west by
-the difference, giving the east of the maps that much more room:
+guide, narrowed it with ``FGU_INGRESS_WIDTH`` (flow of commit ``ee12ec8``)
+and moved every SRAM west by the difference, giving the east of the maps
+that much more room:
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +135,7 @@ pads of the via stacks that join the macros' M5 stripes to the first M8
 strap, and the nets of the lowest cell rows above the keep-out cross the maps
 in it. The narrower ingress area saved 2.7% of wire at 24 um and did not
 clear the overflow, so the layout keeps 46 um, whose timing, IR drop and
-DRC have been signed off.
+DRC passed sign-off in runs 13 and 16.
 
 Result
 ------
@@ -143,7 +146,7 @@ placer's answer to a wall of SRAM across the data path. It splits by
 payload bit, not by path: in run 13 the entries and head registers of bits
 32 to 63 and 96 to 127 lie mostly west of the maps, beside the
 read-response registers of those bits, those of bits 0 to 31 and 64 to 95
-mostly east, and the 16 entry fields all east. The empty regions follow from the trial die, whose core
-holds 2.4 times the free area that the cells need at the placement density
-of 0.60. The layout keeps the placement of run 13, and the picture's
+mostly east, and the 16 entry fields all east. The empty regions follow
+from the trial die, whose core holds 2.4 times the free area that the cells
+need at the placement density of 0.60. The layout keeps the placement of run 13, and the picture's
 finding stays open in the README.
