@@ -103,6 +103,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FGU_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FGU_ROOT)/flow/post_global_route.tcl
+# Rounds against congestion of the full route of every net after the
+# repairs at global routing (flow/post_global_route.tcl)
+export FGU_GRT_FINAL_ITERATIONS = 100
 
 # finishing
 export POST_FINAL_REPORT_TCL = $(FGU_ROOT)/flow/post_final_report.tcl

@@ -56,7 +56,7 @@ $(FLOW_STAMPS)/$(1).sum: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-FLOW_FLOORPLAN_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,clock_cells.tcl pins.tcl scan_swap.tcl macros.tcl edge_keepout.tcl anchors.tcl unit_guides.tcl pdn.tcl pdn_pads.tcl layer_rc.tcl)
+FLOW_FLOORPLAN_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,clock_cells.tcl pins.tcl scan_swap.tcl macros.tcl south_pins.tcl edge_keepout.tcl anchors.tcl unit_guides.tcl pdn.tcl pdn_pads.tcl layer_rc.tcl)
 FLOW_PLACE_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,post_global_place.tcl release_guides.tcl scan_stitch.tcl check_layout.tcl collect_checks.sh)
 FLOW_CTS_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,pre_cts.tcl memory_clocks.tcl post_cts.tcl modes.tcl timing_summary.tcl)
 FLOW_ROUTE_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,pre_global_route.tcl post_global_route.tcl modes.tcl timing_summary.tcl)

@@ -94,6 +94,9 @@ foreach inst [concat $banks $maps $table] {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 
+# Move the south pins out from under the SRAMs
+source $::env(FGU_ROOT)/flow/south_pins.tcl
+
 # Keep the first rows along the south and north edges free of cells
 source $::env(FGU_ROOT)/flow/edge_keepout.tcl
 
