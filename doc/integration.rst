@@ -24,7 +24,7 @@ Block
      - 342 x 171 um, the trial die (58,482 um2). The specification's 2:1 outline at 54%
        could not be met (an open item), so this stays the size. Take it from ``handoff/fgu.lef``.
    * - Contents
-     - 62,597 placed cells (run 13), 12 SRAMs (``fakeram``), 40 scan chains
+     - 62,243 placed cells (run 17), 12 SRAMs (``fakeram``), 40 scan chains
    * - Layers
      - signals on M2 to M7 (M1 rails), supply straps on M8 and M9. The LEF blocks M1 to M7
        over the whole block and leaves M8 and M9 free apart from the straps.
@@ -37,7 +37,7 @@ Pins
 ----
 
 All signal pins sit on the die edge. Buses run low bit first, bottom to top on
-west and east, and left to right on south. Positions are run 13's (pin
+west and east, and left to right on south. Positions are run 17's (pin
 centres, um); ``build/handoff/reports/pins.txt`` has every pin of the layout
 that was built.
 
@@ -48,7 +48,7 @@ that was built.
    * - Edge
      - Layer
      - Order (first to last)
-     - Run 13 position
+     - Run 17 position
    * - West
      - M4
      - ``rx_valid[0]``, ``rx_slot[4:0]``, ``rx_block[65:0]`` (lane 0); ``rst_core_n``;
@@ -63,7 +63,9 @@ that was built.
      - M5
      - ``scan_in[i]``, ``scan_out[i]`` in pairs for chains 0 to 19; ``scan_clk``, ``scan_en``,
        ``test_mode``, ``test_occ_en[0]``, ``test_occ_en[1]``, ``test_occ_double``; pairs 20 to 39
-     - x 6.0 to 336.0, about 3.9 um apart
+     - x 6.0 to 336.0, 2.14 um apart, only under the cell areas: 6.0 to 44.4,
+       67.1 to 81.1, 120.6 to 134.6, 174.0 to 198.0 and 244.7 to 336.0 (none
+       under an SRAM)
 
 Counts: 146 west, 148 east, 86 south (380 signal pins), from ``flow/pins.tcl``.
 
@@ -104,7 +106,7 @@ Balance the top's clock to the block's insertion, not to its
 synchronizers on the raw clock (about 26 ps at SS), not the tree.
 
 Measured insertion, port to register clock pin, mean of early and late arrival
-with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 13,
+with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 17,
 ``make handoff``):
 
 .. list-table::
@@ -120,50 +122,50 @@ with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 13
      - Max, ideal port edge
    * - core
      - SS
-     - 286.8
-     - 296.1
-     - 304.0
-     - 17.2
-     - 250.0
+     - 280.0
+     - 290.2
+     - 296.8
+     - 16.8
+     - 244.6
    * - core
      - TT
-     - 212.8
-     - 221.4
-     - 228.7
-     - 15.9
-     - 195.9
+     - 209.4
+     - 217.5
+     - 224.3
+     - 14.9
+     - 192.6
    * - core
      - FF
-     - 173.6
-     - 181.8
-     - 189.0
-     - 15.4
-     - 167.6
+     - 170.4
+     - 178.9
+     - 186.6
+     - 16.2
+     - 166.0
    * - transmit
      - SS
-     - 255.8
-     - 261.2
-     - 265.4
-     - 9.6
-     - 213.1
+     - 263.5
+     - 266.9
+     - 272.2
+     - 8.7
+     - 217.6
    * - transmit
      - TT
-     - 187.7
-     - 192.3
-     - 195.5
-     - 7.8
-     - 163.7
+     - 195.7
+     - 199.3
+     - 204.7
+     - 8.9
+     - 171.5
    * - transmit
      - FF
-     - 149.9
-     - 155.5
      - 159.1
-     - 9.2
-     - 138.4
+     - 163.2
+     - 168.7
+     - 9.6
+     - 147.1
 
 The last column is what the Liberty models hold (no driver at the port). The
 top's own driver and slew come on top through the model's tables. The core
-SRAM clock pins arrive at 296.8 to 310.6 ps (SS, run 13). Rebuilt figures are
+SRAM clock pins arrive at 293.5 to 305.2 ps (SS, run 17). Rebuilt figures are
 in ``build/handoff/reports/clock_CORNER.rpt``.
 
 
@@ -275,27 +277,27 @@ Test
   is tested only through those pins.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
-  316 to 317 flops and 9 transmit chains of 331 to 332 (run 13, 12,801 scan
+  316 to 317 flops and 9 transmit chains of 331 to 332 (run 17, 12,801 scan
   flops). Shift at least 332 cycles. The scan flops have only an inverted
   output, so 23 chains give out the complement of what went in (parity 1 in
   ``build/handoff/reports/scan_chains.txt``, traced from the netlist as
-  ``make scan-flush`` does, whose flush passed every chain in run 13).
+  ``make scan-flush`` does, whose flush passed every chain in run 17).
 
 
 Power and supply
 ----------------
 
-- **Power** (sign-off, run 13): 96.2 mW in functional mode at TT on the
+- **Power** (sign-off, run 17): 96.1 mW in functional mode at TT on the
   testbench's workload (1 GHz and 781.25 MHz). Leakage at SS is about seven
   times that at TT. Sign-off prices no shift or capture power.
 - **Macro power in the IR analysis**: sign-off gives each SRAM its Liberty
   power from the workload plus the specification's figure (3 mW for each
   256 x 128 and 2048 x 39, 1 mW for the 256 x 32).
 - **Static IR drop** (limit 3% a rail, with ideal sources on the block's M9
-  pins, run 13): 2.08% on VDD (14.5 mV) and 1.84% on VSS (12.9 mV).
+  pins, run 17): 1.54% on VDD (10.8 mV) and 1.50% on VSS (10.5 mV).
 - **Connection**: VDD and VSS are pins on M9 (vertical straps 1.6 um wide,
   20 um pitch; VSS at x = 4.604 + 20k, VDD at x = 14.604 + 20k, from y 1.341
-  to 169.569 in run 13) and on M8 (horizontal, 1.6 um, 20 um pitch; VSS at
+  to 169.569 in run 17) and on M8 (horizontal, 1.6 um, 20 um pitch; VSS at
   y = 4.55 + 20k, VDD at y = 14.55 + 20k). Feed every M9 strap: the drop above
   assumes it. Line the top's M8 and M9 grid up with these straps;
   ``build/handoff/reports/straps.txt`` lists them.
@@ -345,13 +347,17 @@ and copies the small views into ``handoff/`` to be committed.
    * - ``MANIFEST``
      - size and sha256 of every file, the source layout and the commit
 
-Hand-off build of release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off build of run 17
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the layout of run 13 (commit ``c604ecc``, database
-checksum ``22881efa0b18c000``), with the sign-off reports of the release run
-14, wrote these files. The small views are the ones committed in
-``handoff/``, and the full list, with the reports, is ``build/handoff/MANIFEST``.
+``make handoff`` on the layout of run 17 (flow of commit ``ee30ce1``,
+database checksum ``83860a3af422781b``), with the sign-off reports of run 17
+(commit ``66cc087``), wrote these files. The small views are the ones
+committed in ``handoff/``, and the full list, with the reports, is
+``build/handoff/MANIFEST``. Release 1.0 was built from the layout of run 13;
+its files and checksums are in this section of these notes as tagged
+``release-1.0``. The GDS differs from one build to the next by the date in
+its header.
 
 .. list-table::
    :header-rows: 1
@@ -361,47 +367,47 @@ checksum ``22881efa0b18c000``), with the sign-off reports of the release run
      - Bytes
      - SHA-256
    * - ``layout/fgu.def``
-     - 86,018,771
-     - ``f9ea4bf4e77c2c77ba40c1880b19606f3434c48d20d2abbd04e1f4c7c16223ac``
+     - 85,881,467
+     - ``8a8b2230b4e786abc2ccbcacef7c446dc5d46c8d719c7112ef5aabd81718bb40``
    * - ``layout/fgu.gds``
-     - 92,915,376
-     - ``baa86e3a3e75d0c2f255047cf810b725d009041a3093eeb529c5120096da02a2``
+     - 92,792,128
+     - ``2868c03a4cbca004f52e48570107cc3b5976793b7d1a89f798faea0e12dace80``
    * - ``lef/fgu.lef``
-     - 60,865
-     - ``1d93ef6ce253fbd43040449397f09d772e854c948340dcdd6be869d42c68cda9``
+     - 60,874
+     - ``0ec55db233896724047bd0ff4d535195ec751f8bc1492efc2bcecaad63559bf8``
    * - ``lib/fgu_FF.lib``
-     - 968,832
-     - ``4cdedc63d11f1173b558a7f4191433a7bf49a36b67f00a14546c2193af435a36``
+     - 971,453
+     - ``69dded3193f9bc4101e76b975ffd06754b114c89dd2f97db16adc8400c8d2519``
    * - ``lib/fgu_SS.lib``
-     - 947,976
-     - ``50d8a2ee74c605cec5220b28d4ea0ad552bd5b654931c6ff7f376e09454ba3f2``
+     - 944,511
+     - ``9e0c9d8057270c2d0023b1b3a643b3ef10c85ae06008fa776817f3029e927212``
    * - ``lib/fgu_TT.lib``
-     - 973,887
-     - ``bb6062384443b45fca3d311c6537745e77881195a6a37552b0e8dff3c812ae80``
+     - 975,607
+     - ``b134794dde47d57ab661dcb9a8bdff09a92e04323e7d82966c2cde7a390b3a67``
    * - ``netlist/fgu_lvs.v``
-     - 19,199,366
-     - ``7bcf603193ae4656b76c0fabdbce4f0d1fa299d5d8e7d21c4d76fe61beb444d8``
+     - 19,139,131
+     - ``3d7386c018bcc703933e9563b7aeecc18b129b171b7db75d29c0dae3a28daf0d``
    * - ``netlist/fgu_sim.v``
-     - 8,337,746
-     - ``b5f2226d65134c0292d1dd22c26a4c9921cc3ddfc9b70e5f310d9a50b96b9b05``
+     - 8,310,140
+     - ``d3bbffccf0a7466453c323187eeb9b615dd954ea829a5133a5bcbed057147c10``
    * - ``sdc/fgu_capture.sdc``
-     - 147,178
-     - ``56115ffcb1859ff0fa060e210640fd4d6e8dc6ecd3faf060819d8d6da37c7cdf``
+     - 147,301
+     - ``8ba5efd9cbc82eb22a85ac139dbe82bbcc640fdb21a3ac8fc2689274c023605e``
    * - ``sdc/fgu_func.sdc``
-     - 178,387
-     - ``c101b4f7f99bcc27c44ee07a1b72a13faee85bb68bb2d48cff09615f2a565c24``
+     - 179,691
+     - ``8c8b622bc283939e5744961f17a656da092f59a3866794240d861b7d548ae22a``
    * - ``sdc/fgu_shift.sdc``
-     - 186,032
-     - ``a1312561479a140e4bcc6c4f77f90cb5a17ca62281e914c17c821803a95f057a``
+     - 188,594
+     - ``8e5e366d5c9c2bf12a863bdc8da13477b4d25f5645748fb9fb0c931596f40ff6``
    * - ``spef/fgu_FF.spef``
-     - 97,301,424
-     - ``62fc9cb8aa638beda8166a57496e6feae95e09cfa614ee1656e0ceabd0b685fe``
+     - 98,510,588
+     - ``71731f29f19f686e2a6e98d1628e08db6d132532ad3580c24413031cc8bfc921``
    * - ``spef/fgu_SS.spef``
-     - 97,301,385
-     - ``30e54e6d307e7de808507b3c751713ca035798b589073fb6c593e9dc0e2405c4``
+     - 98,510,587
+     - ``90f49ec5ad2846c00fede5f9819a8e6678014412330de34773df9350369085c6``
    * - ``spef/fgu_TT.spef``
-     - 97,301,387
-     - ``817f0f9d5907730be094b1fab86c852e3cb394971d2957c1ccdb003c3825ff4b``
+     - 98,510,585
+     - ``b2199fa92a327ae832599ad26086cd6d80bd9df9f3717cd10ea436c755ed451b``
 
 Limits of the views:
 
@@ -411,7 +417,7 @@ Limits of the views:
   block. Time the test modes flat with the SDC, the netlist and the SPEF; the
   SDC's reference pins name registers inside the block.
 - Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
-  in the block alone. The block keeps 17.8 ps of hold slack at FF (run 13),
+  in the block alone. The block keeps 17.7 ps of hold slack at FF (run 17),
   and its ECO stage repairs to a margin of 15 ps.
 
 
@@ -426,15 +432,12 @@ Open items and known weaknesses
      - Reason
    * - Not signed off
      - The die area goal is open: the block keeps the 342 x 171 um trial die
-       (58,482 um2 against 55,800) and 51.24% utilization against 54%. The 2:1
+       (58,482 um2 against 55,800) and 51.25% utilization against 54%. The 2:1
        outline at 54% is lower than the map macros, and turned on their side
        they cannot be connected (runs record 07). Every other sign-off check
-       passed on this layout in run 13 (SIGNOFF OPEN), in run 16 on a later
-       commit that rebuilt the same layout, and in the release run 14, which
-       fails on the die area alone.
-   * - Global-route overflow
-     - One gcell edge one track over its adjusted capacity, over a map macro,
-       with free tracks there. Detailed routing ends with no violation.
+       passed on this layout in run 17 (SIGNOFF OPEN), and on the layout of
+       release 1.0 in runs 13 and 16 and in the release run 14, which fails
+       on the die area alone.
    * - SRAM views
      - The fakerams have typical-corner Liberty only (derated by 10%) and no
        GDS. Paths through them are estimates, and DRC and LVS see them as black

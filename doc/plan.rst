@@ -801,6 +801,12 @@ rest east of the maps beside the remap (run 13). A guide that held the whole
 unit east of the maps (``FGU_XCROSS_GUIDE_WIDTH``) doubled the nets across
 the maps and left more overflow, so it is off (runs record of run 15).
 
+The nets that cross the SRAM columns crowd into the gcell rows next to the
+south and north core edges. After the repairs at global routing, every net is
+routed again in one full route, with up to 100 rounds against congestion,
+since the repairs' own updates left a gcell edge over capacity in those
+rows; the flow stops if any edge stays over (runs record of run 17).
+
 Pins
 ~~~~
 
@@ -823,7 +829,11 @@ Pins
        ``test_occ_double``, ``scan_in``, ``scan_out``
      - 86
 
-The 148 east pins fit along a 169 um edge at about 1.1 um spacing.
+The 148 east pins fit along a 169 um edge at about 1.1 um spacing. The 86
+south pins keep their order but stand only where a cell area lies above
+them, 2.14 um apart over 181.7 um of the edge: a pin under an SRAM would reach
+its cells through the die margin and the crowded south gcell rows (runs
+record of run 17).
 
 Layers and power
 ~~~~~~~~~~~~~~~~

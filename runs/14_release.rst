@@ -5,7 +5,8 @@ This run judged the layout of run 13 (commit ``c604ecc``) with the release
 bars, ``signoff run signoff/fgu.toml --release -j 12`` (36 minutes, with a
 CI run of the project beside it for part of the time), and the hand-off was
 then built from it with ``make handoff`` (its checksums are in the
-integration notes, section "Hand-off build of release 1.0").
+integration notes as tagged ``release-1.0``, section "Hand-off build of
+release 1.0").
 
 .. code-block:: text
 

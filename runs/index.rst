@@ -185,6 +185,15 @@ taps, without the SRAMs (19,765 um2).
      - 1 edge
      - 9,552
      - 0 sampled
+   * - 17
+     - 66cc087
+     - sign-off after the ECO, 28 pass, goals open (SIGNOFF OPEN)
+     - +21.3 (worst of all modes and corners)
+     - 0
+     - +17.7
+     - none
+     - 9,531
+     - 0 sampled
 
 Records
 -------
@@ -205,3 +214,4 @@ Records
 - `Release run on the layout of run 13 <14_release.rst>`_
 - `Placement guide for the crossing FIFOs <15_unit_guides.rst>`_
 - `Whole sign-off run with the stronger transmit-reset run <16_whole_run.rst>`_
+- `Global-route overflow closed: a full route after the repairs, south pins off the SRAMs <17_full_global_route.rst>`_

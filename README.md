@@ -11,23 +11,27 @@ shift and at-speed capture modes.
 
 ![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the routed layout of run 13 on the trial die of 342 x 171 um,
+The picture shows the routed layout of run 17 on the trial die of 342 x 171 um,
 with fill cells and wires hidden and the registers of each unit coloured:
 ingress (green, with the nine buffer banks in two-high columns), core control
 and reader (yellow, with the two map copies), crossing FIFOs (cyan), remap
 (red), reply queue (magenta) and client table (dark green, with its SRAM at the
 east). Only registers keep their unit's name, so the combinational cells are
 grey. The empty bands along the south and north edges are the placement
-keep-out against routing congestion at the SRAMs' lowest pins. `make picture`
-draws it from the routed DEF.
+keep-out against routing congestion at the SRAMs' lowest pins. The south
+pins (red, below) sit only under the cell areas. `make picture` draws it from
+the routed DEF.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared at commit `9cdf338`
-(no RTL change since). The whole sign-off run 16 at commit `bba824b`, on the
-routed layout of run 13 rebuilt the same, ended **SIGNOFF OPEN**: 28 checks
-passed and the goals group stays open on the die area alone. The release run 14 on the same
-layout, whose bars let no item stay open, fails on that goal (SIGNOFF FAIL).
+(no RTL change since). The whole sign-off run 17 at commit `66cc087`, on the
+layout rebuilt with a full global route after the repairs and the south pins
+off the SRAMs, ended **SIGNOFF OPEN**: 28 checks passed and the goals group
+stays open on the die area alone. Global routing now leaves no gcell edge
+over capacity before detailed routing (runs 13 to 16 left one). The release
+run 14 on the layout of release 1.0, whose bars let no item stay open, fails
+on the die area goal (SIGNOFF FAIL).
 What stays open is in [signoff/pending](signoff/pending):
 
 - **Outline and die area.** The specification's 2:1 outline at 54%
@@ -36,7 +40,7 @@ What stays open is in [signoff/pending](signoff/pending):
   connected: the kit's abstract covers their M4 pins with an obstruction, and
   even with it opened 23 pins of each macro sit in line with wide supply bars
   (three arrangements tried, run 07). The layout keeps the trial die of
-  342 x 171 um, 58,482 um2 against the bound of 55,800 um2, at 51.24%
+  342 x 171 um, 58,482 um2 against the bound of 55,800 um2, at 51.25%
   utilization against 54% +- 0.5.
 
 Known weaknesses, each with its reason:
@@ -57,16 +61,11 @@ Known weaknesses, each with its reason:
   successor is registered one cycle later and its position one cycle after
   that. A block of the successor that arrives in those two cycles is judged
   against the old position. No bench run hits that window.
-- Global routing leaves one gcell edge one track over its adjusted capacity
-  before detailed routing, over map copy 0 near the south edge, where only
-  M6 crosses the map macros. The router has free tracks there and detailed
-  routing ends with no violation. The placement keep-out along the core's
-  south and north edges took it from 9 edges to none (run 12); widening the
-  grid's M5 stripes for the IR drop brought one edge back. Later tries (no
-  M6 reserve, every net routed again after the last repair, wider keep-outs
-  and a narrower ingress area, runs 13, 15 and 16) left 1 to 5 edges, most
-  in the gcell row over the maps that the first VSS strap's via stacks
-  narrow to 4 tracks.
+- Global routing ends with no gcell edge over capacity (run 17), but only
+  with both a full route after the repairs and the south pins off the SRAMs,
+  and the gcell rows within 20 um of the south edge over the SRAM columns
+  stay near full (about 130 of 140 M6 tracks per 10 um band). A change of
+  placement can bring an edge back; the flow then stops at global routing.
 - The placement leaves empty areas in the south-west and north-east, since
   the trial core holds 2.4 times the free area that the cells need at the
   placement density, and it splits the crossing FIFOs by payload bit between
@@ -81,35 +80,35 @@ Known weaknesses, each with its reason:
 
 ## Targets
 
-Figures come from the whole sign-off run 16 at commit `bba824b` (with
+Figures come from the whole sign-off run 17 at commit `66cc087` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) and the project's checks on
-its layout, which equals run 13's of commit `c604ecc` (database, DEF and netlist), unless
-the row says otherwise. Bench figures come from the RTL and testbench of
-commit `bba824b`.
+its layout, built by the flow of commit `ee30ce1`, unless the row says
+otherwise. Bench figures come from the RTL and testbench of commit `66cc087`
+(unchanged since `bba824b`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 (31,040 blocks in one multiframe of 49,664 cycles) | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, all modes, SS, TT and FF | slack at least 0 | +53.4 ps worst (func and capture at SS) | sign-off `slack` |
-| Hold, all modes, SS, TT and FF | slack at least 0 | +17.8 ps worst (FF) | sign-off `slack` |
-| Clock skew per domain | at most 80 ps | core 17.2, transmit 9.6 ps at SS (TT 15.9 and 7.8, FF 15.4 and 9.2) | `make clock-report`, `make handoff` |
-| Insertion delay including the controller | at most 350 ps | core 304.0, transmit 265.4 ps at SS (latest register) | `make clock-report` |
+| Setup, all modes, SS, TT and FF | slack at least 0 | +21.3 ps worst (func and capture at SS) | sign-off `slack` |
+| Hold, all modes, SS, TT and FF | slack at least 0 | +17.7 ps worst (FF) | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | core 16.8, transmit 8.7 ps at SS (TT 14.9 and 8.9, FF 16.2 and 9.6) | `make clock-report`, `make handoff` |
+| Insertion delay including the controller | at most 350 ps | core 296.8, transmit 272.2 ps at SS (latest register) | `make clock-report` |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
-| SLVT share | at most 32% of cells | 0.63% (392 of 62,597 cells, clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 2.08% VDD (14.5 mV), 1.84% VSS (12.9 mV) | sign-off `ir` |
+| SLVT share | at most 32% of cells | 0.83% (518 of 62,243 cells, clock tree buffers only) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 1.54% VDD (10.8 mV), 1.50% VSS (10.5 mV) | sign-off `ir` |
 | DRC | no marker beyond a stock block's | none in the 126 sampled windows | sign-off `drc` |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1 at 54% utilization | 2:1 trial die, 51.24% at placement (open) | `make check-floorplan` |
+| Outline | 2:1 at 54% utilization | 2:1 trial die, 51.25% at placement (open) | `make check-floorplan` |
 | Die area | at most 55,800 um2 | 58,482 um2, 342 x 171 um (open) | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 | Coverage | at least 90% of lines and branches | 98.9% lines, 96.8% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 19 of 20 control (one survivor, listed) | sign-off `mutants` |
-| Power | (recorded) | 96.2 mW, functional, TT, workload | sign-off `power` |
-| Global-route overflow | none (project) | 1 gcell edge one track over, free tracks there (open) | flow, runs 13 and 16 |
+| Power | (recorded) | 96.1 mW, functional, TT, workload | sign-off `power` |
+| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 17 |
 
 ## Hand-off views
 
@@ -131,7 +130,14 @@ follow it. Its layout is that of run 13 (flow of commit `354ee52`, ECO
 included), and its sign-off is the release run 14
 ([runs/14_release.rst](runs/14_release.rst)): every check passes but the die
 area goal, so release 1.0 is **not signed off**. Chip integration can place
-it at its present size (342 x 171 um) with the views in [handoff/](handoff/).
+it at its present size (342 x 171 um) with the views at that tag.
+
+Since the release, the layout was rebuilt (run 17): the block's size, its
+supply straps and its west and east pins are unchanged, the south pins have
+moved to the stretches of the edge under the cell areas, and the clock
+insertions and port timing changed by a few picoseconds. The views in
+[handoff/](handoff/) on this branch are those of run 17, and no release was
+tagged from it.
 
 ## What you need
 
