@@ -374,6 +374,19 @@ that reaches frame *K* + 3 first still needs an overhead block, 192 blocks of
 while the path has read the last word of *K* within 193 positions of starting
 it.
 
+One checker works out ready and stale for all paths. It takes the eight paths
+and then the swap frame, one each core cycle, so it comes back to a path every
+nine cycles. A path acts only on a result worked out for its present ``K_p``,
+and that result is taken four edges after the visit, one edge each for the two
+checker stages, the result register and the decision itself. A path that takes
+a stale frame by rule 1 has therefore skipped it at most 12 core cycles after
+READ_PATH first shows it running. The edge that sets the running flag also
+loads ``K_p``, the next visit to the path comes at most eight cycles after that
+edge, and the skip is counted four edges after the visit. A frame start waits
+for the checker in the same way. A command that arrives while no other command
+is queued or running runs at a fixed delay after it arrives, so READ_PATH
+commands sent four cycles apart read the path four cycles apart.
+
 Words and delivery
 ~~~~~~~~~~~~~~~~~~
 
@@ -886,10 +899,13 @@ scenario below, and each run ends with BENCH PASS or fails.
    * - ``reset_core``, ``reset_tx``
      - Each reset alone in mid-traffic, with a command and a request in the
        first cycles after it ends. After the transmit reset, every path is
-       held after an even number of sub-slots, disabled and enabled again in
-       mid-frame, and released, so that its crossing FIFO then runs empty at
-       write pointer 5 (Gray code 111) at every frame end, and a pause of every
-       slot makes each path wait there.
+       held after an even number of sub-slots and disabled. The paths are
+       then enabled one at a time, sixteen times in all, while some contexts
+       have begun the next frame, and READ_PATH every four cycles times the
+       skip of the stale frame. Every path is then enabled again in mid-frame
+       and released, so that its crossing FIFO runs empty at write pointer 5
+       (Gray code 111) at every frame end, and a pause of every slot makes
+       each path wait there.
    * - ``align``
      - Slots with different idle spacing, a slot pushed out of the window and
        realigned at frame 0, a slot out of frame, CRC errors and late overhead

@@ -34,6 +34,7 @@ module fgu_tb;
   localparam logic [3:0] KIND_ESLOT        = 4'd8;
   localparam logic [3:0] KIND_WRITE_CLIENT = 4'd9;
   localparam logic [3:0] KIND_STATUS_FIXED = 4'd10;
+  localparam logic [3:0] KIND_PATH_TIMED   = 4'd11;
 
   // Context c arrives on slot RX_SLOT[c] and path p leaves on slot TX_SLOT[p]
   localparam int RX_SLOT [8] = '{1, 3, 6, 8, 11, 13, 16, 18};
@@ -686,6 +687,8 @@ module fgu_tb;
     logic [35:0] data;
     logic [35:0] mask;
     logic        optional;
+    logic        timed;
+    logic [63:0] sent;
   } reply_t;
 
   command_t command_queue [$];
@@ -836,6 +839,10 @@ module fgu_tb;
         r.mask[19:0] = '1;
       end
       KIND_PATH: path_expect(int'(c.operands[2:0]), r.data, r.mask);
+      KIND_PATH_TIMED: begin
+        r.data = {12'd0, 8'(m_overflows), 1'b1, 15'd0};
+        r.mask = {12'd0, 8'hFF, 1'b1, 15'd0};
+      end
       default: ;
     endcase
   endfunction
@@ -858,6 +865,8 @@ module fgu_tb;
     r.data = c.data;
     r.mask = c.mask;
     r.optional = 1'b0;
+    r.timed = (c.kind == KIND_PATH_TIMED);
+    r.sent = 64'(core_edges);
     apply_command(c, r);
     reply_queue.push_back(r);
     outstanding++;
@@ -876,6 +885,49 @@ module fgu_tb;
       reply_queue[i].optional = 1'b1;
     outstanding = 0;
     credit_times.delete();
+  endfunction
+
+  // Stale frame skip after a path is enabled, as timed READ_PATH replies show it
+  localparam int SKIP_BOUND = 12;
+
+  int     skip_path = 0;
+  int     skip_stale_k = 0;
+  int     skip_next_k = 0;
+  int     skip_base = -1;
+  longint skip_running = -1;
+  longint skip_seen = -1;
+
+  function automatic void check_skip_reply(input longint sent, input logic [35:0] data);
+    int k, skipped;
+    k = int'(data[13:8]);
+    skipped = int'(data[7:0]);
+    if (!data[14]) begin
+      if (skip_running >= 0)
+        fail($sformatf("path %0d stopped running while enabled", skip_path));
+      return;
+    end
+    if (skip_running < 0)
+      skip_running = sent;
+
+    if (k == skip_stale_k) begin
+      if (skip_base < 0)
+        skip_base = skipped;
+      else if (skipped != skip_base)
+        fail($sformatf("path %0d on stale frame %0d with %0d skips, expected %0d",
+                       skip_path, k, skipped, skip_base));
+      if (sent - skip_running >= SKIP_BOUND)
+        fail($sformatf("path %0d still on stale frame %0d %0d cycles after it showed running, bound %0d",
+                       skip_path, k, sent - skip_running, SKIP_BOUND));
+    end else if (k == skip_next_k) begin
+      if (skip_seen < 0)
+        skip_seen = sent;
+      if (skip_base >= 0 && skipped != saturate(skip_base + 1))
+        fail($sformatf("path %0d skipped frame %0d with skip count %0d, expected %0d",
+                       skip_path, skip_stale_k, skipped, saturate(skip_base + 1)));
+    end else begin
+      fail($sformatf("path %0d on frame %0d, expected stale frame %0d or the next one",
+                     skip_path, k, skip_stale_k));
+    end
   endfunction
 
   function automatic void check_reply(input logic [65:0] b);
@@ -919,6 +971,8 @@ module fgu_tb;
     else if ((b[35:0] & r.mask) !== (r.data & r.mask))
       fail($sformatf("reply %h (opcode %h): data %h, expected %h under mask %h",
                      b[63:0], r.op, b[35:0], r.data, r.mask));
+    else if (r.timed)
+      check_skip_reply(longint'(r.sent), b[35:0]);
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1458,8 +1512,9 @@ module fgu_tb;
     repeat (n) @(negedge clk_tx);
   endtask
 
-  task automatic command(input logic [7:0] op, input logic [47:0] operands, input logic [3:0] kind,
-                         input logic [3:0] status, input logic [35:0] data);
+  function automatic command_t make_command(input logic [7:0] op, input logic [47:0] operands,
+                                            input logic [3:0] kind, input logic [3:0] status,
+                                            input logic [35:0] data);
     command_t c;
     c.op = op;
     c.operands = operands;
@@ -1468,7 +1523,12 @@ module fgu_tb;
     c.data = data;
     c.mask = '1;
     c.forced = 1'b0;
-    command_queue.push_back(c);
+    return c;
+  endfunction
+
+  task automatic command(input logic [7:0] op, input logic [47:0] operands, input logic [3:0] kind,
+                         input logic [3:0] status, input logic [35:0] data);
+    command_queue.push_back(make_command(op, operands, kind, status, data));
   endtask
 
   task automatic write_islot(input int slot, input bit enable, input int ctx);
@@ -1476,9 +1536,13 @@ module fgu_tb;
             slot < 20 ? 4'd0 : 4'd1, 36'd0);
   endtask
 
+  function automatic command_t eslot_command(input int slot, input bit enable, input int path);
+    return make_command(OP_WRITE_ESLOT, (48'(path) << 16) | (48'(enable) << 8) | 48'(slot), KIND_ESLOT,
+                        slot < 20 ? 4'd0 : 4'd1, 36'd0);
+  endfunction
+
   task automatic write_eslot(input int slot, input bit enable, input int path);
-    command(OP_WRITE_ESLOT, (48'(path) << 16) | (48'(enable) << 8) | 48'(slot), KIND_ESLOT,
-            slot < 20 ? 4'd0 : 4'd1, 36'd0);
+    command_queue.push_back(eslot_command(slot, enable, path));
   endtask
 
   task automatic write_map(input int word, input logic [16:0] odd, input logic [16:0] even);
@@ -2218,6 +2282,81 @@ module fgu_tb;
     return 1'b1;
   endfunction
 
+  // True when some aligned context is two blocks or more into the frame after the oldest
+  // one, and the oldest frame still misses six blocks or more. The newest ready frame is then
+  // the one before the oldest, and it is stale.
+  function automatic bit stale_window(output int oldest);
+    int missing;
+    bit ahead;
+    oldest = 1 << 30;
+    missing = 0;
+    ahead = 1'b0;
+    for (int c = 0; c < 8; c++)
+      if (m_state[c] == 2 && m_aligned[c] == 1 && m_seq[c] < oldest)
+        oldest = m_seq[c];
+    for (int c = 0; c < 8; c++) begin
+      if (m_state[c] != 2 || m_aligned[c] != 1)
+        continue;
+      if (m_seq[c] == oldest && DATA_BLOCKS - m_index[c] > missing)
+        missing = DATA_BLOCKS - m_index[c];
+      if (m_seq[c] == oldest + 1 && m_index[c] >= 2)
+        ahead = 1'b1;
+    end
+    return ahead && missing >= 6;
+  endfunction
+
+  // Send a command on lane 0 in a cycle of its own, four cycles after the last one, so that
+  // it runs at once and its reply tells the cycle it saw
+  task automatic send_probe(input command_t c);
+    while (command_room() < 3)
+      @(negedge clk_core);
+    probe_queue.push_back(c);
+    wait_core(4);
+  endtask
+
+  // Enable single paths while the leading contexts have begun the next frame and the last
+  // ones have not finished the current one. Each path takes a stale frame by rule 1 and must
+  // skip it within the bound, which READ_PATH replies four cycles apart show. The path is
+  // disabled again before the next frame is ready, so its reader pushes no word.
+  task automatic time_stale_skips(input int trials);
+    int p, oldest, latest;
+    latest = 0;
+    note($sformatf("%0d single paths enabled on a stale newest frame", trials));
+    for (int i = 0; i < trials; i++) begin
+      p = i % 8;
+
+      do
+        @(negedge clk_core);
+      while (!stale_window(oldest));
+
+      skip_path = p;
+      skip_stale_k = ((oldest - 1 - k_origin) % 60 + 60) % 60;
+      skip_next_k = ((oldest - k_origin) % 60 + 60) % 60;
+      skip_base = path_skips[p];
+      skip_running = -1;
+      skip_seen = -1;
+
+      // Enable, read the path eight times and disable
+      send_probe(eslot_command(TX_SLOT[p], 1'b1, p));
+      repeat (8)
+        send_probe(make_command(OP_READ_PATH, 48'(p), KIND_PATH_TIMED, 4'd0, 36'd0));
+      send_probe(eslot_command(TX_SLOT[p], 1'b0, p));
+      wait_replies(4000);
+
+      if (skip_running < 0 || skip_seen < 0) begin
+        fail($sformatf("path %0d: no skip of stale frame %0d seen", p, skip_stale_k));
+        path_skips[p] = -1;
+        continue;
+      end
+      note($sformatf("path %0d skipped frame %0d, at most %0d cycles after it showed running",
+                     p, skip_stale_k, skip_seen - skip_running));
+      if (skip_seen - skip_running > latest)
+        latest = int'(skip_seen - skip_running);
+      path_skips[p] = (skip_base < 0) ? -1 : saturate(skip_base + 1);
+    end
+    note($sformatf("latest skip seen %0d cycles after the path showed running, bound %0d", latest, SKIP_BOUND));
+  endtask
+
   // Every path is held at a sub-slot end, then disabled and enabled again, so that its reader
   // abandons the frame and restarts at the newest ready frame. A frame is 96 words, a multiple
   // of the eight pointer steps, so a path otherwise drains its crossing FIFO only at pointer 0.
@@ -2259,6 +2398,7 @@ module fgu_tb;
     for (int p = 0; p < 8; p++)
       read_path(p);
     wait_replies(4000);
+    time_stale_skips(16);
 
     // Enable them again mid-frame, so that the restart frame is known exactly
     while (!contexts_mid_frame())

@@ -52,11 +52,13 @@ Known weaknesses, each with its reason:
 - Equivalence and ATPG: the equivalence check compares functional mode only
   (`scan_en` = `test_mode` = 0); shift and capture are covered by the scan
   flush and the capture bench run, and no ATPG was run.
-- One mutant survives the bench: the reader's check-slot counter not wrapping
-  at the swap slot (`rtl/reader.sv`). It only delays a frame start by a few
-  cycles, which the specification does not bound, so no run at the ports
-  can catch it. The mutation check reads the design flat, so an assertion on
-  the counter itself cannot catch it either.
+- The reader's shared checker is timed at the ports only through the skip of
+  a stale frame, which READ_PATH shows to the cycle (run `reset_tx`, bound of
+  12 core cycles). Frame starts and the swap frame's check wait for the
+  checker in the same way, but egress shows a frame start only to within one
+  position of its path (12.8 ns), so no run bounds them. The skip bound is
+  exact: the design reaches 12 cycles, so any change to the checker's or
+  READ_PATH's pipeline trips it.
 - When the reference context of the multiframe reference leaves, its
   successor is registered one cycle later and its position one cycle after
   that. A block of the successor that arrives in those two cycles is judged
