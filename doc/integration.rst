@@ -435,9 +435,9 @@ Open items and known weaknesses
        (58,482 um2 against 55,800) and 51.25% utilization against 54%. The 2:1
        outline at 54% is lower than the map macros, and turned on their side
        they cannot be connected (runs record 07). Every other sign-off check
-       passed on this layout in run 17 (SIGNOFF OPEN), and on the layout of
-       release 1.0 in runs 13 and 16 and in the release run 14, which fails
-       on the die area alone.
+       passed on this layout in run 17 (SIGNOFF OPEN) and in its release
+       run 18, and on the layout of release 1.0 in runs 13 and 16 and in the
+       release run 14. Both release runs fail on the die area alone.
    * - SRAM views
      - The fakerams have typical-corner Liberty only (derated by 10%) and no
        GDS. Paths through them are estimates, and DRC and LVS see them as black

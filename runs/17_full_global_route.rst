@@ -104,7 +104,10 @@ Layout
      244.66 to 336.00 um
    Global-route overflow after the full route: 0 gcell edges
 
-Detailed routing ended with no violation, and the ECO's routing too. The ECO
+The layout was built twice from the same commits, on two machines, and both
+builds gave the same final database (sha256 ``83860a3af422781b``), hand-off
+views, DEF, netlists and SPEF, byte for byte; only the GDS header's date
+differs. Detailed routing ended with no violation, and the ECO's routing too. The ECO
 added 1,722 cells and resized 48 (run 13: 1,525 and 71). Its summary at
 SS, in ps: setup WNS 15.78 after the ECO (run 13: 44.42), on the core
 clock controller's gate-enable register, whose clock comes through a

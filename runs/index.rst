@@ -194,6 +194,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,531
      - 0 sampled
+   * - 18
+     - 5ab6a0c
+     - release sign-off, 29 pass, die area fails
+     - +21.3 (as run 17)
+     - 0
+     - +17.7
+     - none
+     - 9,531
+     - 0 sampled
 
 Records
 -------
@@ -215,3 +224,4 @@ Records
 - `Placement guide for the crossing FIFOs <15_unit_guides.rst>`_
 - `Whole sign-off run with the stronger transmit-reset run <16_whole_run.rst>`_
 - `Global-route overflow closed: a full route after the repairs, south pins off the SRAMs <17_full_global_route.rst>`_
+- `Release run on the layout of run 17 <18_release.rst>`_

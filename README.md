@@ -31,7 +31,8 @@ off the SRAMs, ended **SIGNOFF OPEN**: 28 checks passed and the goals group
 stays open on the die area alone. Global routing now leaves no gcell edge
 over capacity before detailed routing (runs 13 to 16 left one). The release
 run 14 on the layout of release 1.0, whose bars let no item stay open, fails
-on the die area goal (SIGNOFF FAIL).
+on the die area goal (SIGNOFF FAIL), and so does the release run 18 on the
+layout of run 17 at commit `5ab6a0c`.
 What stays open is in [signoff/pending](signoff/pending):
 
 - **Outline and die area.** The specification's 2:1 outline at 54%
@@ -85,8 +86,9 @@ Known weaknesses, each with its reason:
 Figures come from the whole sign-off run 17 at commit `66cc087` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) and the project's checks on
 its layout, built by the flow of commit `ee30ce1`, unless the row says
-otherwise. Bench figures come from the RTL and testbench of commit `66cc087`
-(unchanged since `bba824b`).
+otherwise. Bench, coverage and mutant figures come from the release run 18 at
+commit `5ab6a0c`, whose testbench adds the stale-frame skip timing to run
+`reset_tx` (the RTL is unchanged since `bba824b`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -108,7 +110,7 @@ otherwise. Bench figures come from the RTL and testbench of commit `66cc087`
 | Die area | at most 55,800 um2 | 58,482 um2, 342 x 171 um (open) | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 | Coverage | at least 90% of lines and branches | 98.9% lines, 96.8% branches | sign-off `coverage` |
-| Mutants | each caught | 30 of 30 in the general draw, 19 of 20 control (one survivor, listed) | sign-off `mutants` |
+| Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants`, run 18 |
 | Power | (recorded) | 96.1 mW, functional, TT, workload | sign-off `power` |
 | Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 17 |
 
@@ -138,8 +140,9 @@ Since the release, the layout was rebuilt (run 17): the block's size, its
 supply straps and its west and east pins are unchanged, the south pins have
 moved to the stretches of the edge under the cell areas, and the clock
 insertions and port timing changed by a few picoseconds. The views in
-[handoff/](handoff/) on this branch are those of run 17, and no release was
-tagged from it.
+[handoff/](handoff/) on this branch are those of run 17. Its release run 18
+([runs/18_release.rst](runs/18_release.rst)) fails on the die area goal alone,
+as run 14 did, and no release was tagged from it.
 
 ## What you need
 
@@ -176,8 +179,8 @@ synthesis, the flow to GDS and the ECO (about 20 minutes), the hand-off
 models (2 minutes), the whole sign-off run (35 to 40 minutes at 10 to 12
 jobs) and the project's checks, about an hour and a quarter in all on this
 machine's 15 cores. The layout came out the same with 3 and with 10 threads
-(run 12), and a rebuild on a new machine matched run 09 byte for byte in
-the hand-off views (run 11).
+(run 12), and rebuilds on a new machine matched run 09 (run 11) and run 17
+byte for byte in the hand-off views, the DEF, the netlists and the SPEF.
 
 ## Documents
 
