@@ -34,15 +34,17 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(CLOCK_LIB_DIR)/asap7sc7p5t_INVBU
 export LAYER_PARASITICS_FILE = $(FGU_ROOT)/flow/layer_rc.tcl
 
 # floorplan
-# Trial die: the 2:1 outline at 54% is lower than the map macros, which
-# cannot be turned on their side (see the plan's floorplan section)
-export DIE_AREA        = 0 0 342 171
-export CORE_AREA       = 1.404 1.35 340.596 169.65
+# The smallest 2:1 die that holds an upright map macro: the 2:1 outline at
+# 54% is lower than the map macros, which cannot be turned on their side
+# (see the plan's floorplan section). The core starts at the die's south
+# edge and ends after 618 rows, so that the 166.6 um maps fit.
+export DIE_AREA        = 0 0 334 167
+export CORE_AREA       = 0.216 0 333.784 166.9
 export FGU_UTILIZATION = 54
 export FGU_UTILIZATION_TOLERANCE = 0.5
 export FGU_UPRIGHT_MACROS = fakeram_256x128 fakeram7_2048x39 fakeram7_256x32
 export FGU_TURNED_MACROS =
-export FGU_SINGLE_HIGH_MACROS =
+export FGU_SINGLE_HIGH_MACROS = fakeram_256x128
 export FGU_PIN_SIDES   = west:rx_*,clk_core,rst_core_n east:tx_*,clk_tx,rst_tx_n south:scan_*,test_*
 
 export PRE_FLOORPLAN_TCL   = $(FGU_ROOT)/flow/clock_cells.tcl
@@ -50,7 +52,17 @@ export FOOTPRINT_TCL       = $(FGU_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FGU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FGU_ROOT)/flow/macros.tcl
 # Width in um of the ingress area west of the first bank column
-export FGU_INGRESS_WIDTH = 46
+export FGU_INGRESS_WIDTH = 30
+# Width in um of the reader channel west of the map copies
+export FGU_READER_WIDTH = 34
+# Banks stand single high, the even ones at the south edge facing east and
+# the odd ones at the north edge facing west. The gap in um between two bank
+# columns, and the channels in um left under the south banks and over the
+# north ones for the wires along the edges (multiples of the 48 nm M4 pitch)
+export FGU_BANK_GAP = 4.0
+export FGU_SOUTH_BANK_LIFT = 2.016
+export FGU_NORTH_BANK_DROP = 2.016
+export FGU_NORTH_BANK_ORIENT = R0
 
 # Keep 2 um clear of cells around each SRAM so that the M4 pins on its edge
 # can be reached. macros.tcl sizes the channels between the columns.

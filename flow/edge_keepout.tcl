@@ -1,9 +1,9 @@
 # Keep cells out of the first rows along the core's south and north edges
 #
-# The banks and maps stand flush with the core's south edge (the banks fill
-# the core's height two high), so their lowest pins, and every wire that
-# passes under a column, meet in the first gcell row and the die margin
-# below it, whose horizontal tracks are few. With cells placed in those rows,
+# The maps stand the core's full height and the banks stand close to the
+# south and north core edges, so the lowest and highest pins, and every wire
+# that passes under or over a column, meet in the first gcell rows, whose
+# horizontal tracks are few. With cells placed in those rows,
 # the wires of east-west nets between the bank channels and the reader run
 # along the edge too, and global routing left gcell edges one track over
 # there. A soft placement blockage of FGU_EDGE_KEEPOUT um along both edges

@@ -40,40 +40,40 @@ set bank_width [width_of [lindex $banks 0]]
 set bank_height [height_of [lindex $banks 0]]
 set map_width [width_of [lindex $maps 0]]
 
-# The SRAM pins all lie on the left edge in R0. A mirrored column (MY)
-# faces a plain one (R0) across a channel that holds the write and read
-# muxes and the hold buffers of all four banks on its sides.
+# The SRAM pins all lie on the left edge in R0 (west), and on the right
+# edge in MY (east)
 set ingress_width $::env(FGU_INGRESS_WIDTH)
-set channel_width 20.0
-set reader_width 30.0
+set reader_width $::env(FGU_READER_WIDTH)
+set bank_gap $::env(FGU_BANK_GAP)
+set core_top [ord::dbu_to_microns [$core yMax]]
 
-# Stack the banks two high, back to back in pairs, from the west. Leave
-# three M4 pitches between the two banks of a column: abutted, the lowest
-# pin of the upper bank (rd_out[0], 48 nm above its edge) could be reached
-# only too close to the M4 obstruction of the lower bank, and the router
-# left a spacing fault at each stack. The rows leave 0.17 um to spare.
-set stack_gap 0.144
+# Stand the banks single high, side by side from the west, alternately at
+# the south and the north core edge, since two banks one above the other
+# (168 um) do not fit the core's height. Bank 2k faces east and bank 2k+1
+# west, across the gap between them, so each pair's muxes sit in the free
+# halves of the two columns. The channels under the south banks and over
+# the north ones carry the wires along the edges, which otherwise cross the
+# banks on M6 alone and left gcell edges over capacity there. Macros land
+# on the 48 nm grid of the M4 tracks, so the north banks are placed on it.
+set track 0.048
+set south_y [expr {$core_bottom + $::env(FGU_SOUTH_BANK_LIFT)}]
+set north_y [expr {floor(($core_top - $bank_height - $::env(FGU_NORTH_BANK_DROP)) / $track + 1e-6) * $track}]
 set column_x [expr {$core_left + $ingress_width}]
-set column_plan [list \
-  MY [expr {$column_x}] \
-  R0 [expr {$column_x + $bank_width + $channel_width}] \
-  MY [expr {$column_x + 2 * $bank_width + $channel_width}] \
-  R0 [expr {$column_x + 3 * $bank_width + 2 * $channel_width}] \
-  MY [expr {$column_x + 4 * $bank_width + 2 * $channel_width}]]
-
 set bank 0
-foreach {orientation x} $column_plan {
-  foreach level {0 1} {
-    if {$bank < [llength $banks]} {
-      place_memory [lindex $banks $bank] $x [expr {$core_bottom + $level * ($bank_height + $stack_gap)}] $orientation
-      incr bank
-    }
+foreach inst $banks {
+  set x [expr {$column_x + $bank * ($bank_width + $bank_gap)}]
+  if {$bank % 2 == 0} {
+    place_memory $inst $x $south_y MY
+  } else {
+    place_memory $inst $x $north_y $::env(FGU_NORTH_BANK_ORIENT)
   }
+  incr bank
 }
 
 # Put the map copies back to back east of the reader channel, flush with the
 # bottom of the core. Copy 0 faces the reader, copy 1 faces the crossing.
-set map_x [expr {$column_x + 5 * $bank_width + 2 * $channel_width + $reader_width}]
+set banks_east [expr {$column_x + [llength $banks] * $bank_width + ([llength $banks] - 1) * $bank_gap}]
+set map_x [expr {$banks_east + $reader_width}]
 place_memory [lindex $maps 0] $map_x $core_bottom R0
 place_memory [lindex $maps 1] [expr {$map_x + $map_width}] $core_bottom MY
 
@@ -81,8 +81,7 @@ place_memory [lindex $maps 1] [expr {$map_x + $map_width}] $core_bottom MY
 # leave the strip along the east edge to the controller and output registers
 set table_inst [lindex $table 0]
 set core_right [ord::dbu_to_microns [$core xMax]]
-set core_top [ord::dbu_to_microns [$core yMax]]
-set table_x [expr {$core_right - 40.0}]
+set table_x [expr {$core_right - 32.0}]
 set table_y [expr {($core_bottom + $core_top - [height_of $table_inst]) / 2.0}]
 place_memory $table_inst $table_x $table_y R0
 

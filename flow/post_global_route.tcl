@@ -30,6 +30,8 @@ puts $report "gcell edges over capacity after the full route: $over"
 close $report
 puts "Global-route overflow after the full route: $over gcell edges"
 if {$over > 0} {
+  # Save the routed database for a look at the congestion
+  write_db $::env(RESULTS_DIR)/5_1_grt-overflow.odb
   error "global routing left $over gcell edges over capacity (see congestion_final_route.rpt)"
 }
 
