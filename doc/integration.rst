@@ -21,10 +21,11 @@ Block
    * - Top module, LEF macro, Liberty cell
      - ``fgu``, ``CLASS BLOCK``, origin at the lower left
    * - Size
-     - 342 x 171 um, the trial die (58,482 um2). The specification's 2:1 outline at 54%
-       could not be met (an open item), so this stays the size. Take it from ``handoff/fgu.lef``.
+     - 334 x 167 um (55,778 um2), the smallest 2:1 die that holds the map macros upright.
+       Its core is 52.67% used against the specification's 54% (an open item). Take the
+       size from ``handoff/fgu.lef``.
    * - Contents
-     - 62,243 placed cells (run 17), 12 SRAMs (``fakeram``), 40 scan chains
+     - 63,392 placed cells (run 19), 12 SRAMs (``fakeram``), 40 scan chains
    * - Layers
      - signals on M2 to M7 (M1 rails), supply straps on M8 and M9. The LEF blocks M1 to M7
        over the whole block and leaves M8 and M9 free apart from the straps.
@@ -37,7 +38,7 @@ Pins
 ----
 
 All signal pins sit on the die edge. Buses run low bit first, bottom to top on
-west and east, and left to right on south. Positions are run 17's (pin
+west and east, and left to right on south. Positions are run 19's (pin
 centres, um); ``build/handoff/reports/pins.txt`` has every pin of the layout
 that was built.
 
@@ -48,24 +49,24 @@ that was built.
    * - Edge
      - Layer
      - Order (first to last)
-     - Run 17 position
+     - Run 19 position
    * - West
      - M4
      - ``rx_valid[0]``, ``rx_slot[4:0]``, ``rx_block[65:0]`` (lane 0); ``rst_core_n``;
        ``clk_core``; ``rx_valid[1]``, ``rx_slot[9:5]``, ``rx_block[131:66]`` (lane 1)
-     - y 4.0 to 81.5; 84.0; 85.5 (mid-height); 88.5 to 167.0
+     - y 4.0 to 79.5; 82.0; 83.5 (mid-height); 86.5 to 163.0
    * - East
      - M4
      - ``tx_req_valid[0]``, ``tx_req_slot[4:0]``, ``tx_blk_valid[0]``, ``tx_blk[65:0]``;
        ``rst_tx_n``; ``clk_tx``; the same for lane 1
-     - y 4.0 to 81.5; 84.0; 85.5; 88.5 to 167.0
+     - y 4.0 to 79.5; 82.0; 83.5; 86.5 to 163.0
    * - South
      - M5
      - ``scan_in[i]``, ``scan_out[i]`` in pairs for chains 0 to 19; ``scan_clk``, ``scan_en``,
        ``test_mode``, ``test_occ_en[0]``, ``test_occ_en[1]``, ``test_occ_double``; pairs 20 to 39
-     - x 6.0 to 336.0, 2.14 um apart, only under the cell areas: 6.0 to 44.4,
-       67.1 to 81.1, 120.6 to 134.6, 174.0 to 198.0 and 244.7 to 336.0 (none
-       under an SRAM)
+     - x 6.0 to 328.0, 1.90 um apart, only under the cell areas: 6.0 to 27.2,
+       49.9 to 68.7, 91.4 to 110.1, 132.8 to 151.5, 174.3 to 193.0, 215.7 to
+       243.7 and 290.4 to 328.0 (none under an SRAM)
 
 Counts: 146 west, 148 east, 86 south (380 signal pins), from ``flow/pins.tcl``.
 
@@ -106,7 +107,7 @@ Balance the top's clock to the block's insertion, not to its
 synchronizers on the raw clock (about 26 ps at SS), not the tree.
 
 Measured insertion, port to register clock pin, mean of early and late arrival
-with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 17,
+with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 19,
 ``make handoff``):
 
 .. list-table::
@@ -122,50 +123,50 @@ with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 17
      - Max, ideal port edge
    * - core
      - SS
-     - 280.0
-     - 290.2
-     - 296.8
-     - 16.8
-     - 244.6
+     - 279.9
+     - 291.2
+     - 300.9
+     - 21.0
+     - 247.7
    * - core
      - TT
-     - 209.4
-     - 217.5
-     - 224.3
-     - 14.9
-     - 192.6
+     - 210.9
+     - 218.6
+     - 229.5
+     - 18.7
+     - 197.2
    * - core
      - FF
-     - 170.4
-     - 178.9
-     - 186.6
-     - 16.2
-     - 166.0
+     - 172.8
+     - 179.8
+     - 192.5
+     - 19.7
+     - 171.4
    * - transmit
      - SS
-     - 263.5
-     - 266.9
-     - 272.2
-     - 8.7
-     - 217.6
+     - 282.6
+     - 290.5
+     - 300.0
+     - 17.4
+     - 248.9
    * - transmit
      - TT
-     - 195.7
-     - 199.3
-     - 204.7
-     - 8.9
-     - 171.5
+     - 208.3
+     - 215.5
+     - 222.3
+     - 14.0
+     - 191.3
    * - transmit
      - FF
-     - 159.1
-     - 163.2
-     - 168.7
-     - 9.6
-     - 147.1
+     - 167.9
+     - 175.0
+     - 182.9
+     - 15.0
+     - 162.7
 
 The last column is what the Liberty models hold (no driver at the port). The
 top's own driver and slew come on top through the model's tables. The core
-SRAM clock pins arrive at 293.5 to 305.2 ps (SS, run 17). Rebuilt figures are
+SRAM clock pins arrive at 292.6 to 299.0 ps (SS, run 19). Rebuilt figures are
 in ``build/handoff/reports/clock_CORNER.rpt``.
 
 
@@ -277,30 +278,33 @@ Test
   is tested only through those pins.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
-  316 to 317 flops and 9 transmit chains of 331 to 332 (run 17, 12,801 scan
+  316 to 317 flops and 9 transmit chains of 331 to 332 (run 19, 12,801 scan
   flops). Shift at least 332 cycles. The scan flops have only an inverted
   output, so 23 chains give out the complement of what went in (parity 1 in
   ``build/handoff/reports/scan_chains.txt``, traced from the netlist as
-  ``make scan-flush`` does, whose flush passed every chain in run 17).
+  ``make scan-flush`` does, whose flush passed every chain in run 19).
 
 
 Power and supply
 ----------------
 
-- **Power** (sign-off, run 17): 96.1 mW in functional mode at TT on the
+- **Power** (sign-off, run 19): 97.5 mW in functional mode at TT on the
   testbench's workload (1 GHz and 781.25 MHz). Leakage at SS is about seven
   times that at TT. Sign-off prices no shift or capture power.
 - **Macro power in the IR analysis**: sign-off gives each SRAM its Liberty
   power from the workload plus the specification's figure (3 mW for each
   256 x 128 and 2048 x 39, 1 mW for the 256 x 32).
 - **Static IR drop** (limit 3% a rail, with ideal sources on the block's M9
-  pins, run 17): 1.54% on VDD (10.8 mV) and 1.50% on VSS (10.5 mV).
+  pins, run 19): 1.37% on VDD (9.6 mV) and 2.08% on VSS (14.5 mV).
 - **Connection**: VDD and VSS are pins on M9 (vertical straps 1.6 um wide,
-  20 um pitch; VSS at x = 4.604 + 20k, VDD at x = 14.604 + 20k, from y 1.341
-  to 169.569 in run 17) and on M8 (horizontal, 1.6 um, 20 um pitch; VSS at
-  y = 4.55 + 20k, VDD at y = 14.55 + 20k). Feed every M9 strap: the drop above
-  assumes it. Line the top's M8 and M9 grid up with these straps;
+  20 um pitch; VSS at x = 4.216 + 20k, VDD at x = 14.216 + 20k, from
+  y -0.009 to 166.869 in run 19) and on M8 (horizontal, 1.6 um, 20 um pitch;
+  VSS at y = 4.0 + 20k, VDD at y = 14.0 + 20k). Feed every M9 strap: the drop
+  above assumes it. Line the top's M8 and M9 grid up with these straps;
   ``build/handoff/reports/straps.txt`` lists them.
+- **South edge**: the core starts at the die's south edge, so the VSS rails on
+  M1 and M2 along it and the ends of the M9 straps reach 9 nm below the die
+  (y = -0.009 um). Keep that strip clear of other metal.
 
 
 Hand-off views
@@ -347,12 +351,12 @@ and copies the small views into ``handoff/`` to be committed.
    * - ``MANIFEST``
      - size and sha256 of every file, the source layout and the commit
 
-Hand-off build of run 17
+Hand-off build of run 19
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the layout of run 17 (flow of commit ``ee30ce1``,
-database checksum ``83860a3af422781b``), with the sign-off reports of run 17
-(commit ``66cc087``), wrote these files. The small views are the ones
+``make handoff`` on the layout of run 19 (flow of commit ``d50abe5``,
+database checksum ``904fbfd4d1061c83``), with the sign-off reports of run 19
+(commit ``7d8c09d``), wrote these files. The small views are the ones
 committed in ``handoff/``, and the full list, with the reports, is
 ``build/handoff/MANIFEST``. Release 1.0 was built from the layout of run 13;
 its files and checksums are in this section of these notes as tagged
@@ -367,47 +371,47 @@ its header.
      - Bytes
      - SHA-256
    * - ``layout/fgu.def``
-     - 85,881,467
-     - ``8a8b2230b4e786abc2ccbcacef7c446dc5d46c8d719c7112ef5aabd81718bb40``
+     - 87,961,828
+     - ``012a4e811ebb284dd50f8ff358d2b25684ccbcdf68bda664e15fa71f0655ac3f``
    * - ``layout/fgu.gds``
-     - 92,792,128
-     - ``2868c03a4cbca004f52e48570107cc3b5976793b7d1a89f798faea0e12dace80``
+     - 95,886,294
+     - ``7d8d34b6ab8bac0f2c63d53d8152f53d5630c988308984dea8fa8dc1f7df77e1``
    * - ``lef/fgu.lef``
-     - 60,874
-     - ``0ec55db233896724047bd0ff4d535195ec751f8bc1492efc2bcecaad63559bf8``
+     - 62,199
+     - ``2cd0027baea3ee7f02c1ce3d99ee6b5c82bedf4315329b70fd9d6fb5f6a43866``
    * - ``lib/fgu_FF.lib``
-     - 971,453
-     - ``69dded3193f9bc4101e76b975ffd06754b114c89dd2f97db16adc8400c8d2519``
+     - 954,702
+     - ``abe8e37afef1e4738f16b02e9ef490df47685d59dbbbfc8b3dcc533ba7f0ec4b``
    * - ``lib/fgu_SS.lib``
-     - 944,511
-     - ``9e0c9d8057270c2d0023b1b3a643b3ef10c85ae06008fa776817f3029e927212``
+     - 935,553
+     - ``9c3f25fc2c9181c1c31b41e8570be0b704e523bf28bdd62a48dd2b85a22ac118``
    * - ``lib/fgu_TT.lib``
-     - 975,607
-     - ``b134794dde47d57ab661dcb9a8bdff09a92e04323e7d82966c2cde7a390b3a67``
+     - 947,797
+     - ``25f1a90b8977b50140bd3c762cda0572c4f1dd793be7045b9567d3c6200c369c``
    * - ``netlist/fgu_lvs.v``
-     - 19,139,131
-     - ``3d7386c018bcc703933e9563b7aeecc18b129b171b7db75d29c0dae3a28daf0d``
+     - 18,722,304
+     - ``e5b78f3c750d2aed4a65f1513c5925a653c5233d665370e515e4888e7470b125``
    * - ``netlist/fgu_sim.v``
-     - 8,310,140
-     - ``d3bbffccf0a7466453c323187eeb9b615dd954ea829a5133a5bcbed057147c10``
+     - 8,403,532
+     - ``3ce17581354bdfa8ea750598a7f68cbfa835469fc8bcaedc3c4471bf687623e8``
    * - ``sdc/fgu_capture.sdc``
-     - 147,301
-     - ``8ba5efd9cbc82eb22a85ac139dbe82bbcc640fdb21a3ac8fc2689274c023605e``
+     - 150,493
+     - ``4fc66485a4ce11b66b71f8141e602c8fb4692595b740c1b8821ce39d310b447f``
    * - ``sdc/fgu_func.sdc``
-     - 179,691
-     - ``8c8b622bc283939e5744961f17a656da092f59a3866794240d861b7d548ae22a``
+     - 185,206
+     - ``5be3c6b45fab1587f3f3cceb79b1bd7d91e0b511d28f3606b3e2f22ecfc60618``
    * - ``sdc/fgu_shift.sdc``
-     - 188,594
-     - ``8e5e366d5c9c2bf12a863bdc8da13477b4d25f5645748fb9fb0c931596f40ff6``
+     - 193,004
+     - ``dd95a14a40feeaa32b0e29717a19365dc3555f0cf7f937330869348a62540626``
    * - ``spef/fgu_FF.spef``
-     - 98,510,588
-     - ``71731f29f19f686e2a6e98d1628e08db6d132532ad3580c24413031cc8bfc921``
+     - 106,997,010
+     - ``16da2cef253db0635bf7729b2eb7c763c4860b17b546b2aea2bb67b9a4e09594``
    * - ``spef/fgu_SS.spef``
-     - 98,510,587
-     - ``90f49ec5ad2846c00fede5f9819a8e6678014412330de34773df9350369085c6``
+     - 106,997,014
+     - ``5a7e14aae790f22ffb15d46ba2bd11df8477f671ed3c5a66c9eaaecc050573c1``
    * - ``spef/fgu_TT.spef``
-     - 98,510,585
-     - ``b2199fa92a327ae832599ad26086cd6d80bd9df9f3717cd10ea436c755ed451b``
+     - 106,997,012
+     - ``c6375e7b28a591824c074d4e6a7ca4628eec006a4064c31ecf9a9f9a3e284037``
 
 Limits of the views:
 
@@ -417,7 +421,7 @@ Limits of the views:
   block. Time the test modes flat with the SDC, the netlist and the SPEF; the
   SDC's reference pins name registers inside the block.
 - Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
-  in the block alone. The block keeps 17.7 ps of hold slack at FF (run 17),
+  in the block alone. The block keeps 17.9 ps of hold slack at FF (run 19),
   and its ECO stage repairs to a margin of 15 ps.
 
 
@@ -430,14 +434,16 @@ Open items and known weaknesses
 
    * - Item
      - Reason
-   * - Not signed off
-     - The die area goal is open: the block keeps the 342 x 171 um trial die
-       (58,482 um2 against 55,800) and 51.25% utilization against 54%. The 2:1
+   * - Utilization
+     - The core is 52.67% used against the specification's 54%. The 2:1
        outline at 54% is lower than the map macros, and turned on their side
-       they cannot be connected (runs record 07). Every other sign-off check
-       passed on this layout in run 17 (SIGNOFF OPEN) and in its release
-       run 18, and on the layout of release 1.0 in runs 13 and 16 and in the
-       release run 14. Both release runs fail on the die area alone.
+       they cannot be connected (runs record 07), so the die of 334 x 167 um
+       is the smallest that holds them upright. The whole sign-off of this
+       layout passed (run 19, SIGNOFF PASS).
+   * - South edge metal
+     - The VSS rails on M1 and M2 along the south edge and the ends of the
+       M9 straps reach 9 nm below the die, since the core starts at the die's
+       edge.
    * - SRAM views
      - The fakerams have typical-corner Liberty only (derated by 10%) and no
        GDS. Paths through them are estimates, and DRC and LVS see them as black
@@ -446,7 +452,7 @@ Open items and known weaknesses
      - ASAP7 has no LVS deck. Sign-off traces the GDS metal to the cells' pins
        and extracts no device.
    * - DRC
-     - The deck runs on a sample of 126 of the die's 630 windows.
+     - The deck runs on a sample of 116 of the die's 578 windows.
    * - Reset test
      - No test-mode bypass on the reset synchronizers (its path could not meet
        1 ns), so the synchronized resets are not controllable in capture.

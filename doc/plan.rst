@@ -769,16 +769,14 @@ in line with an M4 supply bar that ends 24 nm inside the edge, and the bar's
 width asks for 72 nm of space. The attempts and their logs are in the runs
 record of run 07.
 
-The layout therefore keeps the trial die of 342 x 171 um (58,482 um2, core
-339.19 x 168.3 um), in which the maps stand upright and the banks stand in
-two-high columns. It misses the die area bound of 55,800 um2 and the 54%
-utilization, and both stay open items. The smallest 2:1 die that holds an
-upright map macro is about 338.6 x 169.3 um (57,330 um2, 52.3% utilization),
-which misses both as well.
-
-The height of the trial core is tight. A two-high column of buffer banks is
-168 um tall and a map macro 166.6 um, which leaves about 1 um and 2.4 um in the
-168.3 um core, so both sit flush with a core edge.
+The layout therefore uses the smallest 2:1 die that holds an upright map
+macro: 334 x 167 um (55,778 um2), within the die area bound of 55,800 um2.
+The core starts at the die's south edge, since the pins stand on the die edge
+and a margin would hold nothing, and its 618 rows (166.86 um) hold the
+166.6 um maps standing from y = 0. The core is 333.558 x 166.86 um
+(55,657 um2), so the utilization is 52.7% at placement, and the 54% target
+stays an open item. That core is too low for two banks one above the other,
+so the banks stand single high.
 
 Placement
 ~~~~~~~~~
@@ -786,9 +784,8 @@ Placement
 Units are placed along the data flow from west to east:
 
 1. The ingress registers, ``demap`` and ``aligner`` at the west edge.
-2. The nine buffer banks in two-high columns (four pairs and the ninth bank
-   alone), with their pin edges facing the channels that hold the write and
-   read muxes.
+2. The nine buffer banks, single high and side by side, the even ones at
+   the south edge and the odd ones at the north edge.
 3. The reader and the two map macros.
 4. The crossing FIFOs on the boundary between the domains.
 5. ``remap``, the client table and the egress registers at the east edge.
@@ -798,21 +795,32 @@ so the macros stand upright (R0 or MY) to reach their pins along the preferred
 direction. Each clock controller sits beside its clock pin at mid-height of
 that edge.
 
-Since the macros sit flush with the core's south edge, their lowest pins meet
-the narrow die margin. The first 4.32 um (16 rows) along the south and north
-core edges are kept mostly free of cells by a soft placement blockage, so that
-the pins and the wires that pass under the columns have those rows; with cells
-there, global routing left gcell edges over capacity at the pin edges (runs
-record of run 12).
+Each bank column is 16.72 um wide, and the columns stand 4 um apart. An even
+bank stands 2 um above the south core edge and faces east (MY), and the odd
+bank after it stands 2 um below the north edge and faces west (R0). The two
+banks of a pair face each other across their gap, where they overlap in
+height by 5.2 um, and the muxes of each sit in the free half of the other's
+column. The channels under the south banks and over the north ones give the
+wires along the edges every layer. Over an SRAM only M6 runs east to west, and
+without the channels the nets between the free halves of two columns crowded
+onto it in the gcell rows next to the edges (runs record of run 19). The
+ingress area west of the banks is 30 um wide and the reader channel between
+the banks and the maps 34 um. The client table stands 14 um east of map
+copy 1, whose pins face it.
+
+The first 4.32 um (16 rows) along the south and north core edges are kept
+mostly free of cells by a soft placement blockage, so that the pins and the
+wires that pass under and over the columns have those rows. With cells there,
+global routing left gcell edges over capacity at the pin edges (runs record
+of run 12).
 
 The map macros stand the full height of the core, so every net between the
-reader's side and the crossing's side passes over them on M6 or through the
-die margin. The placer splits the crossing FIFOs across that wall by payload
-bit: the entries and head registers of about half of the bits sit in the bank
-channels beside the buffer's read-response registers of those bits, and the
-rest east of the maps beside the remap (run 13). A guide that held the whole
-unit east of the maps (``FGU_XCROSS_GUIDE_WIDTH``) doubled the nets across
-the maps and left more overflow, so it is off (runs record of run 15).
+reader's side and the crossing's side passes over them on M6. The placer puts
+most of the crossing FIFOs' storage in the free halves of the bank columns,
+beside the buffer's read-response registers, and the remap's logic beside the
+reader, west of the maps (run 19). A guide that held the whole crossing unit
+east of the maps (``FGU_XCROSS_GUIDE_WIDTH``) doubled the nets across the maps
+and left more overflow on the trial die, so it is off (runs record of run 15).
 
 The nets that cross the SRAM columns crowd into the gcell rows next to the
 south and north core edges. After the repairs at global routing, every net is
@@ -842,11 +850,10 @@ Pins
        ``test_occ_double``, ``scan_in``, ``scan_out``
      - 86
 
-The 148 east pins fit along a 169 um edge at about 1.1 um spacing. The 86
+The 148 east pins fit along the 167 um edge at about 1.1 um spacing. The 86
 south pins keep their order but stand only where a cell area lies above
-them, 2.14 um apart over 181.7 um of the edge: a pin under an SRAM would reach
-its cells through the die margin and the crowded south gcell rows (runs
-record of run 17).
+them, 1.90 um apart over 161.7 um of the edge: a pin under an SRAM would reach
+its cells through the crowded south gcell rows (runs record of run 17).
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -860,10 +867,11 @@ for the twelve macros, and takes cell power from the activity of the workload
 run.
 
 The straps on M8 and M9 are 1.6 um wide, 20 um apart for each net. M5 stripes
-of 0.216 um, 5 um apart for each net, take the cell rails up to them; the
-last VDD strap on M8 lies 13.5 um inside the core's edges, so the edge rows
-draw their current along these stripes alone, which at 0.12 um dropped 3.03%
-of VDD (runs record of run 12). Macro grids of
+of 0.216 um, 5 um apart for each net, take the cell rails up to them. VSS
+has the outermost M8 straps, and the first and last VDD straps lie 14 um and
+11.3 um inside the core's south and north edges, so the edge rows draw their
+current along these stripes alone, which at 0.12 um dropped 3.03% of VDD on
+the trial die (runs record of run 12). Macro grids of
 closer M5 stripes cross the macros' M4 supply bars, densest over the client
 table. M7 is widened to 0.16 um at every via from M7 to M8, because the via
 rule leaves M7 no enclosure of its cuts.

@@ -203,6 +203,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,531
      - 0 sampled
+   * - 19
+     - 7d8c09d
+     - sign-off on the 334 x 167 um die, 29 pass (SIGNOFF PASS)
+     - +69.4 (worst of all modes and corners)
+     - 0
+     - +17.9
+     - none
+     - 9,672
+     - 0 sampled
 
 Records
 -------
@@ -225,3 +234,4 @@ Records
 - `Whole sign-off run with the stronger transmit-reset run <16_whole_run.rst>`_
 - `Global-route overflow closed: a full route after the repairs, south pins off the SRAMs <17_full_global_route.rst>`_
 - `Release run on the layout of run 17 <18_release.rst>`_
+- `Die of 334 x 167 um with single-high banks <19_compact_die.rst>`_

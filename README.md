@@ -11,38 +11,35 @@ shift and at-speed capture modes.
 
 ![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the routed layout of run 17 on the trial die of 342 x 171 um,
+The picture shows the routed layout of run 19 on the die of 334 x 167 um,
 with fill cells and wires hidden and the registers of each unit coloured:
-ingress (green, with the nine buffer banks in two-high columns), core control
-and reader (yellow, with the two map copies), crossing FIFOs (cyan), remap
-(red), reply queue (magenta) and client table (dark green, with its SRAM at the
-east). Only registers keep their unit's name, so the combinational cells are
-grey. The empty bands along the south and north edges are the placement
-keep-out against routing congestion at the SRAMs' lowest pins. The south
-pins (red, below) sit only under the cell areas. `make picture` draws it from
-the routed DEF.
+ingress (green, with the nine buffer banks standing single high, alternately
+at the south and the north edge), core control and reader (yellow, with the
+two map copies), crossing FIFOs (cyan), remap (red), reply queue (magenta) and
+client table (dark green, with its SRAM at the east). Only registers keep
+their unit's name, so the combinational cells are grey. The empty bands along
+the south and north edges are the placement keep-out against routing
+congestion at the SRAMs' pins. The south pins (red, below) sit only under the
+cell areas. `make picture` draws it from the routed DEF.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit `9cdf338`
-(no RTL change since). The whole sign-off run 17 at commit `66cc087`, on the
-layout rebuilt with a full global route after the repairs and the south pins
-off the SRAMs, ended **SIGNOFF OPEN**: 28 checks passed and the goals group
-stays open on the die area alone. Global routing now leaves no gcell edge
-over capacity before detailed routing (runs 13 to 16 left one). The release
-run 14 on the layout of release 1.0, whose bars let no item stay open, fails
-on the die area goal (SIGNOFF FAIL), and so does the release run 18 on the
-layout of run 17 at commit `5ab6a0c`.
-What stays open is in [signoff/pending](signoff/pending):
+The whole sign-off run 19 at commit `7d8c09d`, on the layout of the
+334 x 167 um die (55,778 um2) with the banks single high, ended **SIGNOFF
+PASS**: 29 checks passed, the die area goal included. RTL freeze is declared
+at commit `9cdf338` (no RTL change since). Earlier layouts on the trial die of
+342 x 171 um (58,482 um2) passed every check but the die area (runs 13 to 18).
+What stays open is the project's own utilization target, in
+[signoff/pending](signoff/pending):
 
-- **Outline and die area.** The specification's 2:1 outline at 54%
-  utilization is 329 x 164.5 um for the frozen cell area, lower than the
-  166.6 um map macros. Turned on their side, the map macros cannot be
-  connected: the kit's abstract covers their M4 pins with an obstruction, and
-  even with it opened 23 pins of each macro sit in line with wide supply bars
-  (three arrangements tried, run 07). The layout keeps the trial die of
-  342 x 171 um, 58,482 um2 against the bound of 55,800 um2, at 51.25%
-  utilization against 54% +- 0.5.
+- **Utilization.** The specification's 2:1 outline at 54% utilization is
+  329 x 164.5 um for the frozen cell area, lower than the 166.6 um map
+  macros. Turned on their side, the map macros cannot be connected: the kit's
+  abstract covers their M4 pins with an obstruction, and even with it opened
+  23 pins of each macro sit in line with wide supply bars (three arrangements
+  tried, run 07). The die of 334 x 167 um is the smallest 2:1 die that holds
+  the maps upright, and its core is 52.67% used at placement against
+  54% +- 0.5.
 
 Known weaknesses, each with its reason:
 
@@ -64,55 +61,61 @@ Known weaknesses, each with its reason:
   successor is registered one cycle later and its position one cycle after
   that. A block of the successor that arrives in those two cycles is judged
   against the old position. No bench run hits that window.
-- Global routing ends with no gcell edge over capacity (run 17), but only
-  with both a full route after the repairs and the south pins off the SRAMs,
-  and the gcell rows within 20 um of the south edge over the SRAM columns
-  stay near full (about 130 of 140 M6 tracks per 10 um band). A change of
-  placement can bring an edge back; the flow then stops at global routing.
-- The placement leaves empty areas in the south-west and north-east, since
-  the trial core holds 2.4 times the free area that the cells need at the
-  placement density, and it splits the crossing FIFOs by payload bit between
-  the bank channels and the area east of the map macros. A guide that held
-  the unit east of the maps during global placement gave more nets across
-  the maps and more overflow in three trials (run 15), so it is off.
+- Global routing ends with no gcell edge over capacity (run 19), with a full
+  route after the repairs, the south pins off the SRAMs and 2 um channels
+  under the south banks and over the north ones. Each of the four layouts
+  tried before on this die left one to five edges one track over, so the
+  margin is thin: a change of placement can bring an edge back, and the flow
+  then stops at global routing.
+- The placement does not follow the plan's west-to-east order everywhere.
+  The placer puts most of the crossing FIFOs' storage in the free halves of
+  the bank columns and the remap's logic in the reader channel, west of the
+  map macros, so the area east of the maps holds little more than the reply
+  queue, the client table and the east port registers. The transmit paths
+  that cross the maps meet timing (run 19). A guide that held the crossing
+  unit east of the maps gave more nets across the maps and more overflow on
+  the trial die (run 15), and no guide was tried on this die.
+- The core starts at the die's south edge, so the VSS rails on M1 and M2
+  along that edge and the ends of the M9 straps reach 9 nm below the die
+  (y = -0.009 um), in the GDS and in the LEF's supply pins. Keep that strip
+  clear of other metal below the block.
 - The SRAMs are `fakeram` models with a typical-corner Liberty only (derated
   by 10%) and no layout; paths through them are estimates, and DRC and LVS
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
-- The DRC deck runs on a sample of 126 of the die's 630 windows.
+- The DRC deck runs on a sample of 116 of the die's 578 windows.
 
 ## Targets
 
-Figures come from the whole sign-off run 17 at commit `66cc087` (with
+Figures come from the whole sign-off run 19 at commit `7d8c09d` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) and the project's checks on
-its layout, built by the flow of commit `ee30ce1`, unless the row says
-otherwise. Bench, coverage and mutant figures come from the release run 18 at
-commit `5ab6a0c`, whose testbench adds the stale-frame skip timing to run
-`reset_tx` (the RTL is unchanged since `bba824b`).
+its layout, built by the flow of commit `d50abe5`, unless the row says
+otherwise. Bench, coverage and mutant figures come from the same run, on the
+testbench of commit `5ab6a0c` (the RTL is unchanged since `bba824b`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 (31,040 blocks in one multiframe of 49,664 cycles) | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, all modes, SS, TT and FF | slack at least 0 | +21.3 ps worst (func and capture at SS) | sign-off `slack` |
-| Hold, all modes, SS, TT and FF | slack at least 0 | +17.7 ps worst (FF) | sign-off `slack` |
-| Clock skew per domain | at most 80 ps | core 16.8, transmit 8.7 ps at SS (TT 14.9 and 8.9, FF 16.2 and 9.6) | `make clock-report`, `make handoff` |
-| Insertion delay including the controller | at most 350 ps | core 296.8, transmit 272.2 ps at SS (latest register) | `make clock-report` |
+| Setup, all modes, SS, TT and FF | slack at least 0 | +69.4 ps worst (func and capture at SS) | sign-off `slack` |
+| Hold, all modes, SS, TT and FF | slack at least 0 | +17.9 ps worst (FF) | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | core 21.0, transmit 17.4 ps at SS (TT 18.7 and 14.0, FF 19.7 and 15.0) | `make clock-report`, `make handoff` |
+| Insertion delay including the controller | at most 350 ps | core 300.9, transmit 300.0 ps at SS (latest register) | `make clock-report` |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
-| SLVT share | at most 32% of cells | 0.83% (518 of 62,243 cells, clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 1.54% VDD (10.8 mV), 1.50% VSS (10.5 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 126 sampled windows | sign-off `drc` |
+| SLVT share | at most 32% of cells | 0.70% (443 of 63,392 cells, clock tree buffers only) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 1.37% VDD (9.6 mV), 2.08% VSS (14.5 mV) | sign-off `ir` |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows | sign-off `drc` |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1 at 54% utilization | 2:1 trial die, 51.25% at placement (open) | `make check-floorplan` |
-| Die area | at most 55,800 um2 | 58,482 um2, 342 x 171 um (open) | sign-off `goals` |
+| Outline | 2:1 at 54% utilization | 2.000:1, 52.67% at placement (open) | `make check-floorplan` |
+| Die area | at most 55,800 um2 | 55,778 um2, 334 x 167 um | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 | Coverage | at least 90% of lines and branches | 98.9% lines, 96.8% branches | sign-off `coverage` |
-| Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants`, run 18 |
-| Power | (recorded) | 96.1 mW, functional, TT, workload | sign-off `power` |
-| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 17 |
+| Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
+| Power | (recorded) | 97.5 mW, functional, TT, workload | sign-off `power` |
+| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 19 |
 
 ## Hand-off views
 
@@ -136,13 +139,13 @@ included), and its sign-off is the release run 14
 area goal, so release 1.0 is **not signed off**. Chip integration can place
 it at its present size (342 x 171 um) with the views at that tag.
 
-Since the release, the layout was rebuilt (run 17): the block's size, its
-supply straps and its west and east pins are unchanged, the south pins have
-moved to the stretches of the edge under the cell areas, and the clock
-insertions and port timing changed by a few picoseconds. The views in
-[handoff/](handoff/) on this branch are those of run 17. Its release run 18
-([runs/18_release.rst](runs/18_release.rst)) fails on the die area goal alone,
-as run 14 did, and no release was tagged from it.
+Since release 1.0, the layout was rebuilt twice. Run 17 kept the trial die
+and moved the south pins; its release run 18
+([runs/18_release.rst](runs/18_release.rst)) failed on the die area goal
+alone, as run 14 did. Run 19 moved to the die of 334 x 167 um, with other pin
+positions, supply straps, clock insertions and port timing, and passed the
+whole sign-off. The views in [handoff/](handoff/) on this branch are those of
+run 19.
 
 ## What you need
 
@@ -180,7 +183,8 @@ models (2 minutes), the whole sign-off run (35 to 40 minutes at 10 to 12
 jobs) and the project's checks, about an hour and a quarter in all on this
 machine's 15 cores. The layout came out the same with 3 and with 10 threads
 (run 12), and rebuilds on a new machine matched run 09 (run 11) and run 17
-byte for byte in the hand-off views, the DEF, the netlists and the SPEF.
+byte for byte in the hand-off views, the DEF, the netlists and the SPEF. Two
+builds of run 19's layout, at 14 threads each, gave the same final database.
 
 ## Documents
 
