@@ -356,7 +356,8 @@ Hand-off build of run 19
 
 ``make handoff`` on the layout of run 19 (flow of commit ``d50abe5``,
 database checksum ``904fbfd4d1061c83``), with the sign-off reports of run 19
-(commit ``7d8c09d``), wrote these files. The small views are the ones
+(commit ``7d8c09d``), wrote these files, which are those of release 1.1
+(release run 20). The small views are the ones
 committed in ``handoff/``, and the full list, with the reports, is
 ``build/handoff/MANIFEST``. Release 1.0 was built from the layout of run 13;
 its files and checksums are in this section of these notes as tagged

@@ -212,6 +212,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,672
      - 0 sampled
+   * - 20
+     - 4490fd5
+     - release sign-off, 30 pass (SIGNOFF PASS)
+     - +69.4 (as run 19)
+     - 0
+     - +17.9
+     - none
+     - 9,672
+     - 0 sampled
 
 Records
 -------
@@ -235,3 +244,4 @@ Records
 - `Global-route overflow closed: a full route after the repairs, south pins off the SRAMs <17_full_global_route.rst>`_
 - `Release run on the layout of run 17 <18_release.rst>`_
 - `Die of 334 x 167 um with single-high banks <19_compact_die.rst>`_
+- `Release run on the layout of run 19 <20_release.rst>`_

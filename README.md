@@ -29,7 +29,9 @@ The whole sign-off run 19 at commit `7d8c09d`, on the layout of the
 PASS**: 29 checks passed, the die area goal included. RTL freeze is declared
 at commit `9cdf338` (no RTL change since). Earlier layouts on the trial die of
 342 x 171 um (58,482 um2) passed every check but the die area (runs 13 to 18).
-What stays open is the project's own utilization target, in
+The release run 20 on the same layout also ended in SIGNOFF PASS, and that
+layout is release 1.1. What stays open is the project's own utilization
+target, in
 [signoff/pending](signoff/pending):
 
 - **Utilization.** The specification's 2:1 outline at 54% utilization is
@@ -131,21 +133,19 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Release
 
+Release 1.1 is the design, layout scripts and hand-off views of commit
+`4490fd5`, with the layout of run 19, tagged `release-1.1` with the record of
+its release run 20 ([runs/20_release.rst](runs/20_release.rst)), which ends
+in **SIGNOFF PASS** under the release bars. Its size is 334 x 167 um, and the
+views are those in [handoff/](handoff/) at that tag.
+
 Release 1.0 is the design, layout scripts and hand-off views of commit
 `c604ecc`, tagged `release-1.0` with the documents and run records that
-follow it. Its layout is that of run 13 (flow of commit `354ee52`, ECO
-included), and its sign-off is the release run 14
-([runs/14_release.rst](runs/14_release.rst)): every check passes but the die
-area goal, so release 1.0 is **not signed off**. Chip integration can place
-it at its present size (342 x 171 um) with the views at that tag.
-
-Since release 1.0, the layout was rebuilt twice. Run 17 kept the trial die
-and moved the south pins; its release run 18
-([runs/18_release.rst](runs/18_release.rst)) failed on the die area goal
-alone, as run 14 did. Run 19 moved to the die of 334 x 167 um, with other pin
-positions, supply straps, clock insertions and port timing, and passed the
-whole sign-off. The views in [handoff/](handoff/) on this branch are those of
-run 19.
+follow it. Its layout is that of run 13 on the trial die of 342 x 171 um, and
+its release run 14 ([runs/14_release.rst](runs/14_release.rst)) failed on
+the die area goal, so release 1.0 is not signed off. Run 17 rebuilt that
+layout with the south pins moved, and its release run 18
+([runs/18_release.rst](runs/18_release.rst)) failed on the die area alone.
 
 ## What you need
 
