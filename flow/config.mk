@@ -36,10 +36,11 @@ export LAYER_PARASITICS_FILE = $(FGU_ROOT)/flow/layer_rc.tcl
 # floorplan
 # The smallest 2:1 die that holds an upright map macro: the 2:1 outline at
 # 54% is lower than the map macros, which cannot be turned on their side
-# (see the plan's floorplan section). The core starts at the die's south
-# edge and ends after 618 rows, so that the 166.6 um maps fit.
-export DIE_AREA        = 0 0 334 167
-export CORE_AREA       = 0.216 0 333.784 166.9
+# (see the plan's floorplan section). The core's 618 rows start one row
+# above the die's south edge, so that the edge rails stay inside the die,
+# and hold the 166.6 um maps. The ratio is 1.996:1.
+export DIE_AREA        = 0 0 333.7 167.2
+export CORE_AREA       = 0.216 0.27 333.484 167.15
 export FGU_UTILIZATION = 54
 export FGU_UTILIZATION_TOLERANCE = 0.5
 export FGU_UPRIGHT_MACROS = fakeram_256x128 fakeram7_2048x39 fakeram7_256x32

@@ -18,9 +18,9 @@ set cut_pitch 0.114
 # rails under a strap of the other net would float. The M5 stripes take
 # every rail up and meet the M8 straps, 5 um apart for each net. At 10 um the
 # thin rails between them dropped 5.5% of VDD and 6.8% of VSS.
-# The last VDD strap on M8 lies 13.5 um inside each core edge (the 20 um
-# pitch puts VSS outermost), so the rows along the edges draw their current
-# along the M5 stripes alone. At 0.12 um those dropped 3.03% of VDD in the
+# The last VDD strap on M8 lies 11 to 14 um inside the core's south and
+# north edges (the 20 um pitch puts VSS outermost), so the rows along the
+# edges draw their current along the M5 stripes alone. At 0.12 um those dropped 3.03% of VDD in the
 # north rows of the bank channels; they are as wide as the client table's
 # (0.216 um), which passed the deck.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {M9}
