@@ -21,11 +21,11 @@ Block
    * - Top module, LEF macro, Liberty cell
      - ``fgu``, ``CLASS BLOCK``, origin at the lower left
    * - Size
-     - 334 x 167 um (55,778 um2), the smallest 2:1 die that holds the map macros upright.
-       Its core is 52.67% used against the specification's 54% (an open item). Take the
-       size from ``handoff/fgu.lef``.
+     - 333.7 x 167.2 um (55,795 um2, 1.996:1), about the smallest 2:1 die that holds the
+       map macros upright. Its core is 52.70% used against the specification's 54% (an
+       open item). Take the size from ``handoff/fgu.lef``.
    * - Contents
-     - 63,392 placed cells (run 19), 12 SRAMs (``fakeram``), 40 scan chains
+     - 63,061 placed cells (run 21), 12 SRAMs (``fakeram``), 40 scan chains
    * - Layers
      - signals on M2 to M7 (M1 rails), supply straps on M8 and M9. The LEF blocks M1 to M7
        over the whole block and leaves M8 and M9 free apart from the straps.
@@ -38,7 +38,7 @@ Pins
 ----
 
 All signal pins sit on the die edge. Buses run low bit first, bottom to top on
-west and east, and left to right on south. Positions are run 19's (pin
+west and east, and left to right on south. Positions are run 21's (pin
 centres, um); ``build/handoff/reports/pins.txt`` has every pin of the layout
 that was built.
 
@@ -49,24 +49,24 @@ that was built.
    * - Edge
      - Layer
      - Order (first to last)
-     - Run 19 position
+     - Run 21 position
    * - West
      - M4
      - ``rx_valid[0]``, ``rx_slot[4:0]``, ``rx_block[65:0]`` (lane 0); ``rst_core_n``;
        ``clk_core``; ``rx_valid[1]``, ``rx_slot[9:5]``, ``rx_block[131:66]`` (lane 1)
-     - y 4.0 to 79.5; 82.0; 83.5 (mid-height); 86.5 to 163.0
+     - y 4.0 to 79.6; 82.1; 83.6 (mid-height); 86.6 to 163.2
    * - East
      - M4
      - ``tx_req_valid[0]``, ``tx_req_slot[4:0]``, ``tx_blk_valid[0]``, ``tx_blk[65:0]``;
        ``rst_tx_n``; ``clk_tx``; the same for lane 1
-     - y 4.0 to 79.5; 82.0; 83.5; 86.5 to 163.0
+     - y 4.0 to 79.6; 82.1; 83.6; 86.6 to 163.2
    * - South
      - M5
      - ``scan_in[i]``, ``scan_out[i]`` in pairs for chains 0 to 19; ``scan_clk``, ``scan_en``,
        ``test_mode``, ``test_occ_en[0]``, ``test_occ_en[1]``, ``test_occ_double``; pairs 20 to 39
-     - x 6.0 to 328.0, 1.90 um apart, only under the cell areas: 6.0 to 27.2,
+     - x 6.0 to 327.7, 1.90 um apart, only under the cell areas: 6.0 to 27.2,
        49.9 to 68.7, 91.4 to 110.1, 132.8 to 151.5, 174.3 to 193.0, 215.7 to
-       243.7 and 290.4 to 328.0 (none under an SRAM)
+       243.7 and 290.4 to 327.7 (none under an SRAM)
 
 Counts: 146 west, 148 east, 86 south (380 signal pins), from ``flow/pins.tcl``.
 
@@ -107,7 +107,7 @@ Balance the top's clock to the block's insertion, not to its
 synchronizers on the raw clock (about 26 ps at SS), not the tree.
 
 Measured insertion, port to register clock pin, mean of early and late arrival
-with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 19,
+with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 21,
 ``make handoff``):
 
 .. list-table::
@@ -123,50 +123,50 @@ with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 19
      - Max, ideal port edge
    * - core
      - SS
-     - 279.9
-     - 291.2
-     - 300.9
-     - 21.0
-     - 247.7
+     - 260.6
+     - 271.2
+     - 279.7
+     - 19.1
+     - 228.0
    * - core
      - TT
-     - 210.9
-     - 218.6
-     - 229.5
-     - 18.7
-     - 197.2
+     - 195.1
+     - 203.2
+     - 212.5
+     - 17.4
+     - 181.1
    * - core
      - FF
-     - 172.8
-     - 179.8
-     - 192.5
-     - 19.7
-     - 171.4
+     - 156.9
+     - 166.9
+     - 177.4
+     - 20.5
+     - 156.9
    * - transmit
      - SS
-     - 282.6
-     - 290.5
-     - 300.0
-     - 17.4
-     - 248.9
+     - 267.6
+     - 277.6
+     - 284.2
+     - 16.6
+     - 231.1
    * - transmit
      - TT
-     - 208.3
-     - 215.5
-     - 222.3
-     - 14.0
-     - 191.3
+     - 197.0
+     - 204.1
+     - 210.5
+     - 13.4
+     - 178.2
    * - transmit
      - FF
-     - 167.9
-     - 175.0
-     - 182.9
-     - 15.0
-     - 162.7
+     - 158.5
+     - 164.5
+     - 172.9
+     - 14.4
+     - 151.9
 
 The last column is what the Liberty models hold (no driver at the port). The
 top's own driver and slew come on top through the model's tables. The core
-SRAM clock pins arrive at 292.6 to 299.0 ps (SS, run 19). Rebuilt figures are
+SRAM clock pins arrive at 270.7 to 284.1 ps (SS, run 21). Rebuilt figures are
 in ``build/handoff/reports/clock_CORNER.rpt``.
 
 
@@ -278,33 +278,30 @@ Test
   is tested only through those pins.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
-  316 to 317 flops and 9 transmit chains of 331 to 332 (run 19, 12,801 scan
+  316 to 317 flops and 9 transmit chains of 331 to 332 (run 21, 12,801 scan
   flops). Shift at least 332 cycles. The scan flops have only an inverted
   output, so 23 chains give out the complement of what went in (parity 1 in
   ``build/handoff/reports/scan_chains.txt``, traced from the netlist as
-  ``make scan-flush`` does, whose flush passed every chain in run 19).
+  ``make scan-flush`` does, whose flush passed every chain in run 21).
 
 
 Power and supply
 ----------------
 
-- **Power** (sign-off, run 19): 97.5 mW in functional mode at TT on the
+- **Power** (sign-off, run 21): 97.3 mW in functional mode at TT on the
   testbench's workload (1 GHz and 781.25 MHz). Leakage at SS is about seven
   times that at TT. Sign-off prices no shift or capture power.
 - **Macro power in the IR analysis**: sign-off gives each SRAM its Liberty
   power from the workload plus the specification's figure (3 mW for each
   256 x 128 and 2048 x 39, 1 mW for the 256 x 32).
 - **Static IR drop** (limit 3% a rail, with ideal sources on the block's M9
-  pins, run 19): 1.37% on VDD (9.6 mV) and 2.08% on VSS (14.5 mV).
+  pins, run 21): 1.30% on VDD (9.1 mV) and 2.27% on VSS (15.9 mV).
 - **Connection**: VDD and VSS are pins on M9 (vertical straps 1.6 um wide,
   20 um pitch; VSS at x = 4.216 + 20k, VDD at x = 14.216 + 20k, from
-  y -0.009 to 166.869 in run 19) and on M8 (horizontal, 1.6 um, 20 um pitch;
-  VSS at y = 4.0 + 20k, VDD at y = 14.0 + 20k). Feed every M9 strap: the drop
-  above assumes it. Line the top's M8 and M9 grid up with these straps;
+  y 0.261 to 167.139 in run 21) and on M8 (horizontal, 1.6 um, 20 um pitch;
+  VSS at y = 4.27 + 20k, VDD at y = 14.27 + 20k). Feed every M9 strap: the
+  drop above assumes it. Line the top's M8 and M9 grid up with these straps;
   ``build/handoff/reports/straps.txt`` lists them.
-- **South edge**: the core starts at the die's south edge, so the VSS rails on
-  M1 and M2 along it and the ends of the M9 straps reach 9 nm below the die
-  (y = -0.009 um). Keep that strip clear of other metal.
 
 
 Hand-off views
@@ -351,18 +348,17 @@ and copies the small views into ``handoff/`` to be committed.
    * - ``MANIFEST``
      - size and sha256 of every file, the source layout and the commit
 
-Hand-off build of run 19
+Hand-off build of run 21
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the layout of run 19 (flow of commit ``d50abe5``,
-database checksum ``904fbfd4d1061c83``), with the sign-off reports of run 19
-(commit ``7d8c09d``), wrote these files, which are those of release 1.1
-(release run 20). The small views are the ones
+``make handoff`` on the layout of run 21 (flow of commit ``b157b35``,
+database checksum ``002e170aa3abc72a``), with the sign-off reports of run 21
+(commit ``a7c77db``), wrote these files. The small views are the ones
 committed in ``handoff/``, and the full list, with the reports, is
-``build/handoff/MANIFEST``. Release 1.0 was built from the layout of run 13;
-its files and checksums are in this section of these notes as tagged
-``release-1.0``. The GDS differs from one build to the next by the date in
-its header.
+``build/handoff/MANIFEST``. Releases 1.0 and 1.1 were built from the layouts
+of runs 13 and 19; their files and checksums are in this section of these
+notes as tagged ``release-1.0`` and ``release-1.1``. The GDS differs from one
+build to the next by the date in its header.
 
 .. list-table::
    :header-rows: 1
@@ -372,47 +368,47 @@ its header.
      - Bytes
      - SHA-256
    * - ``layout/fgu.def``
-     - 87,961,828
-     - ``012a4e811ebb284dd50f8ff358d2b25684ccbcdf68bda664e15fa71f0655ac3f``
+     - 87,387,720
+     - ``4a1da95a22e54031dde015414d44fe54031fc9bf2880002b26e44b2820b5db4c``
    * - ``layout/fgu.gds``
-     - 95,886,294
-     - ``7d8d34b6ab8bac0f2c63d53d8152f53d5630c988308984dea8fa8dc1f7df77e1``
+     - 95,008,186
+     - ``b383d17894d0679d86caf2e09a1a9956c5c73b212128576b907d2aa6cbd328c6``
    * - ``lef/fgu.lef``
-     - 62,199
-     - ``2cd0027baea3ee7f02c1ce3d99ee6b5c82bedf4315329b70fd9d6fb5f6a43866``
+     - 61,185
+     - ``9397d0dcbcf824769cacd73e123ad43c5be7a464e8436ad63a4f7174f371b0f0``
    * - ``lib/fgu_FF.lib``
-     - 954,702
-     - ``abe8e37afef1e4738f16b02e9ef490df47685d59dbbbfc8b3dcc533ba7f0ec4b``
+     - 941,831
+     - ``5e82e2ecbfe089af69a95344d1fed0356bb668f6a23dd59787f8a27d811a3935``
    * - ``lib/fgu_SS.lib``
-     - 935,553
-     - ``9c3f25fc2c9181c1c31b41e8570be0b704e523bf28bdd62a48dd2b85a22ac118``
+     - 917,842
+     - ``eb3edfdd3ee5a036c8978e7374445995f2b135a3f7f4807125802da5fb0f8354``
    * - ``lib/fgu_TT.lib``
-     - 947,797
-     - ``25f1a90b8977b50140bd3c762cda0572c4f1dd793be7045b9567d3c6200c369c``
+     - 945,170
+     - ``099e92dc5c4f374d9ff9ddb4d6bc2f1752a858a11c72e972159a02025f55ffed``
    * - ``netlist/fgu_lvs.v``
-     - 18,722,304
-     - ``e5b78f3c750d2aed4a65f1513c5925a653c5233d665370e515e4888e7470b125``
+     - 18,660,106
+     - ``4507918e48542974c7d6801dcbb1fffb7eadc6622f4698b0bbb1243088d0bd73``
    * - ``netlist/fgu_sim.v``
-     - 8,403,532
-     - ``3ce17581354bdfa8ea750598a7f68cbfa835469fc8bcaedc3c4471bf687623e8``
+     - 8,374,195
+     - ``8e0679eb9f93df986eb552506098e18a09e6a97a3c2e95852b89b1aa33285a4d``
    * - ``sdc/fgu_capture.sdc``
-     - 150,493
-     - ``4fc66485a4ce11b66b71f8141e602c8fb4692595b740c1b8821ce39d310b447f``
+     - 144,721
+     - ``442fc8867a5071dd0bc3c8d562d03f38f3db8968287309d6621fbf17f8281951``
    * - ``sdc/fgu_func.sdc``
-     - 185,206
-     - ``5be3c6b45fab1587f3f3cceb79b1bd7d91e0b511d28f3606b3e2f22ecfc60618``
+     - 174,630
+     - ``b6410efd2482a2bca4ec949cf25750ceb47ce5caf63b49fb2a508cb6c1076ed4``
    * - ``sdc/fgu_shift.sdc``
-     - 193,004
-     - ``dd95a14a40feeaa32b0e29717a19365dc3555f0cf7f937330869348a62540626``
+     - 183,207
+     - ``d9323c6204ef9bf9ba66484d2db41bbc849c117d5ee2dc43c436873b177c3549``
    * - ``spef/fgu_FF.spef``
-     - 106,997,010
-     - ``16da2cef253db0635bf7729b2eb7c763c4860b17b546b2aea2bb67b9a4e09594``
+     - 103,707,096
+     - ``241c822e5a56f7bc652060e06125177ff9383bff6c81035c6266285b512b8914``
    * - ``spef/fgu_SS.spef``
-     - 106,997,014
-     - ``5a7e14aae790f22ffb15d46ba2bd11df8477f671ed3c5a66c9eaaecc050573c1``
+     - 103,707,043
+     - ``1b0d61304e6e9f0693ec4a15cca746128e4723f267e837264aa7f5ecb81416f5``
    * - ``spef/fgu_TT.spef``
-     - 106,997,012
-     - ``c6375e7b28a591824c074d4e6a7ca4628eec006a4064c31ecf9a9f9a3e284037``
+     - 103,707,044
+     - ``18c616ccc412718d932827b5db24def97e5eaf7dc25c4b53fefcd11d6e5d312c``
 
 Limits of the views:
 
@@ -422,7 +418,7 @@ Limits of the views:
   block. Time the test modes flat with the SDC, the netlist and the SPEF; the
   SDC's reference pins name registers inside the block.
 - Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
-  in the block alone. The block keeps 17.9 ps of hold slack at FF (run 19),
+  in the block alone. The block keeps 17.2 ps of hold slack at FF (run 21),
   and its ECO stage repairs to a margin of 15 ps.
 
 
@@ -438,13 +434,13 @@ Open items and known weaknesses
    * - Utilization
      - The core is 52.67% used against the specification's 54%. The 2:1
        outline at 54% is lower than the map macros, and turned on their side
-       they cannot be connected (runs record 07), so the die of 334 x 167 um
-       is the smallest that holds them upright. The whole sign-off of this
-       layout passed (run 19, SIGNOFF PASS).
-   * - South edge metal
-     - The VSS rails on M1 and M2 along the south edge and the ends of the
-       M9 straps reach 9 nm below the die, since the core starts at the die's
-       edge.
+       they cannot be connected (runs record 07), so a die of about
+       334 x 167 um is the smallest that holds them upright. The whole
+       sign-off of this layout passed (run 21, SIGNOFF PASS).
+   * - Metal outside the die
+     - No check looks for it. In release 1.1 (run 19) the VSS rails on M1 and
+       M2 along the south edge and the ends of the M9 straps reach 9 nm below
+       the die; run 21's supply metal lies inside it.
    * - SRAM views
      - The fakerams have typical-corner Liberty only (derated by 10%) and no
        GDS. Paths through them are estimates, and DRC and LVS see them as black

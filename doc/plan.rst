@@ -769,12 +769,14 @@ in line with an M4 supply bar that ends 24 nm inside the edge, and the bar's
 width asks for 72 nm of space. The attempts and their logs are in the runs
 record of run 07.
 
-The layout therefore uses the smallest 2:1 die that holds an upright map
-macro: 334 x 167 um (55,778 um2), within the die area bound of 55,800 um2.
-The core starts at the die's south edge, since the pins stand on the die edge
-and a margin would hold nothing, and its 618 rows (166.86 um) hold the
-166.6 um maps standing from y = 0. The core is 333.558 x 166.86 um
-(55,657 um2), so the utilization is 52.7% at placement, and the 54% target
+The layout therefore uses about the smallest 2:1 die that holds an upright
+map macro: 333.7 x 167.2 um (55,794.6 um2, 1.996:1), within the die area
+bound of 55,800 um2. The pins stand on the die edge, so the core needs no
+margin for them. Its 618 rows (166.86 um) hold the 166.6 um maps and start
+one row above the die's south edge, since rows stand on the 0.27 um grid
+from the die's origin and the edge rails, centred on the core boundary,
+would otherwise reach below the die. The core is 333.234 x 166.86 um
+(55,603 um2), so the utilization is 52.7% at placement, and the 54% target
 stays an open item. That core is too low for two banks one above the other,
 so the banks stand single high.
 
@@ -852,7 +854,7 @@ Pins
 
 The 148 east pins fit along the 167 um edge at about 1.1 um spacing. The 86
 south pins keep their order but stand only where a cell area lies above
-them, 1.90 um apart over 161.7 um of the edge: a pin under an SRAM would reach
+them, 1.90 um apart over 161.4 um of the edge: a pin under an SRAM would reach
 its cells through the crowded south gcell rows (runs record of run 17).
 
 Layers and power
@@ -868,9 +870,9 @@ run.
 
 The straps on M8 and M9 are 1.6 um wide, 20 um apart for each net. M5 stripes
 of 0.216 um, 5 um apart for each net, take the cell rails up to them. VSS
-has the outermost M8 straps, and the first and last VDD straps lie 14 um and
-11.3 um inside the core's south and north edges, so the edge rows draw their
-current along these stripes alone, which at 0.12 um dropped 3.03% of VDD on
+has the outermost M8 straps, and the centres of the first and last VDD
+straps lie 14 um and 12.9 um inside the core's south and north edges, so the
+edge rows draw their current along these stripes alone, which at 0.12 um dropped 3.03% of VDD on
 the trial die (runs record of run 12). Macro grids of
 closer M5 stripes cross the macros' M4 supply bars, densest over the client
 table. M7 is widened to 0.16 um at every via from M7 to M8, because the via

@@ -195,5 +195,5 @@ Not checked
 The core starts at the die's south edge, so the VSS rails on M1 and M2 along
 that edge and the ends of the M9 straps reach 9 nm below the die. No check of
 the project or of sign-off looks for metal outside the die; this was found in
-the hand-off's strap report and LEF, and is listed in the README and the
-integration notes.
+the hand-off's strap report and LEF. Run 21 moves the core one row up to
+keep that metal inside the die.

@@ -221,6 +221,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,672
      - 0 sampled
+   * - 21
+     - a7c77db
+     - sign-off on the 333.7 x 167.2 um die, 29 pass (SIGNOFF PASS)
+     - +81.3 (worst of all modes and corners)
+     - 0
+     - +17.2
+     - none
+     - 9,597
+     - 0 sampled
 
 Records
 -------
@@ -245,3 +254,4 @@ Records
 - `Release run on the layout of run 17 <18_release.rst>`_
 - `Die of 334 x 167 um with single-high banks <19_compact_die.rst>`_
 - `Release run on the layout of run 19 <20_release.rst>`_
+- `Core one row above the die's south edge <21_core_above_edge.rst>`_

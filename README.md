@@ -11,7 +11,7 @@ shift and at-speed capture modes.
 
 ![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the routed layout of run 19 on the die of 334 x 167 um,
+The picture shows the routed layout of run 21 on the die of 333.7 x 167.2 um,
 with fill cells and wires hidden and the registers of each unit coloured:
 ingress (green, with the nine buffer banks standing single high, alternately
 at the south and the north edge), core control and reader (yellow, with the
@@ -24,24 +24,25 @@ cell areas. `make picture` draws it from the routed DEF.
 
 ## Status
 
-The whole sign-off run 19 at commit `7d8c09d`, on the layout of the
-334 x 167 um die (55,778 um2) with the banks single high, ended **SIGNOFF
-PASS**: 29 checks passed, the die area goal included. RTL freeze is declared
-at commit `9cdf338` (no RTL change since). Earlier layouts on the trial die of
-342 x 171 um (58,482 um2) passed every check but the die area (runs 13 to 18).
-The release run 20 on the same layout also ended in SIGNOFF PASS, and that
-layout is release 1.1. What stays open is the project's own utilization
-target, in
-[signoff/pending](signoff/pending):
+The whole sign-off run 21 at commit `a7c77db`, on the layout of the
+333.7 x 167.2 um die (55,795 um2), ended **SIGNOFF PASS**: 29 checks passed,
+the die area goal included. The release run 22 on the same layout is
+recorded in the release section below. RTL freeze is declared at commit
+`9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
+started at the die's edge, passed too, and so did its release run 20 (release
+1.1); that layout's edge rails reached 9 nm below the die, which run 21
+fixes. Earlier layouts on the trial die of 342 x 171 um passed every check but
+the die area (runs 13 to 18). What stays open is the project's own
+utilization target, in [signoff/pending](signoff/pending):
 
 - **Utilization.** The specification's 2:1 outline at 54% utilization is
   329 x 164.5 um for the frozen cell area, lower than the 166.6 um map
   macros. Turned on their side, the map macros cannot be connected: the kit's
   abstract covers their M4 pins with an obstruction, and even with it opened
   23 pins of each macro sit in line with wide supply bars (three arrangements
-  tried, run 07). The die of 334 x 167 um is the smallest 2:1 die that holds
-  the maps upright, and its core is 52.67% used at placement against
-  54% +- 0.5.
+  tried, run 07). A die of about 334 x 167 um is the smallest 2:1 die that
+  holds the maps upright, and the core of the 333.7 x 167.2 um die is 52.70%
+  used at placement against 54% +- 0.5.
 
 Known weaknesses, each with its reason:
 
@@ -63,7 +64,7 @@ Known weaknesses, each with its reason:
   successor is registered one cycle later and its position one cycle after
   that. A block of the successor that arrives in those two cycles is judged
   against the old position. No bench run hits that window.
-- Global routing ends with no gcell edge over capacity (run 19), with a full
+- Global routing ends with no gcell edge over capacity (runs 19 and 21), with a full
   route after the repairs, the south pins off the SRAMs and 2 um channels
   under the south banks and over the north ones. Each of the four layouts
   tried before on this die left one to five edges one track over, so the
@@ -72,15 +73,14 @@ Known weaknesses, each with its reason:
 - The placement does not follow the plan's west-to-east order everywhere.
   The placer puts most of the crossing FIFOs' storage in the free halves of
   the bank columns and the remap's logic in the reader channel, west of the
-  map macros, so the area east of the maps holds little more than the reply
-  queue, the client table and the east port registers. The transmit paths
-  that cross the maps meet timing (run 19). A guide that held the crossing
+  map macros, and much of the reply queue sits there too, so the area east of
+  the maps holds little more than the client table and the east port
+  registers. The transmit paths that cross the maps meet timing (run 21). A guide that held the crossing
   unit east of the maps gave more nets across the maps and more overflow on
   the trial die (run 15), and no guide was tried on this die.
-- The core starts at the die's south edge, so the VSS rails on M1 and M2
-  along that edge and the ends of the M9 straps reach 9 nm below the die
-  (y = -0.009 um), in the GDS and in the LEF's supply pins. Keep that strip
-  clear of other metal below the block.
+- No check looks for metal outside the die. Release 1.1 (run 19) has VSS
+  rails and M9 strap ends 9 nm below its die, found in its hand-off reports;
+  run 21's supply metal lies inside the die by the DEF's coordinates.
 - The SRAMs are `fakeram` models with a typical-corner Liberty only (derated
   by 10%) and no layout; paths through them are estimates, and DRC and LVS
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
@@ -89,9 +89,9 @@ Known weaknesses, each with its reason:
 
 ## Targets
 
-Figures come from the whole sign-off run 19 at commit `7d8c09d` (with
+Figures come from the whole sign-off run 21 at commit `a7c77db` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) and the project's checks on
-its layout, built by the flow of commit `d50abe5`, unless the row says
+its layout, built by the flow of commit `b157b35`, unless the row says
 otherwise. Bench, coverage and mutant figures come from the same run, on the
 testbench of commit `5ab6a0c` (the RTL is unchanged since `bba824b`).
 
@@ -99,25 +99,25 @@ testbench of commit `5ab6a0c` (the RTL is unchanged since `bba824b`).
 |---|---|---|---|
 | Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 (31,040 blocks in one multiframe of 49,664 cycles) | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, all modes, SS, TT and FF | slack at least 0 | +69.4 ps worst (func and capture at SS) | sign-off `slack` |
-| Hold, all modes, SS, TT and FF | slack at least 0 | +17.9 ps worst (FF) | sign-off `slack` |
-| Clock skew per domain | at most 80 ps | core 21.0, transmit 17.4 ps at SS (TT 18.7 and 14.0, FF 19.7 and 15.0) | `make clock-report`, `make handoff` |
-| Insertion delay including the controller | at most 350 ps | core 300.9, transmit 300.0 ps at SS (latest register) | `make clock-report` |
+| Setup, all modes, SS, TT and FF | slack at least 0 | +81.3 ps worst (func and capture at SS) | sign-off `slack` |
+| Hold, all modes, SS, TT and FF | slack at least 0 | +17.2 ps worst (FF) | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | core 19.1, transmit 16.6 ps at SS (TT 17.4 and 13.4, FF 20.5 and 14.4) | `make clock-report`, `make handoff` |
+| Insertion delay including the controller | at most 350 ps | core 279.7, transmit 284.2 ps at SS (latest register) | `make clock-report` |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
-| SLVT share | at most 32% of cells | 0.70% (443 of 63,392 cells, clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 1.37% VDD (9.6 mV), 2.08% VSS (14.5 mV) | sign-off `ir` |
+| SLVT share | at most 32% of cells | 0.69% (433 of 63,061 cells, clock tree buffers only) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 1.30% VDD (9.1 mV), 2.27% VSS (15.9 mV) | sign-off `ir` |
 | DRC | no marker beyond a stock block's | none in the 116 sampled windows | sign-off `drc` |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1 at 54% utilization | 2.000:1, 52.67% at placement (open) | `make check-floorplan` |
-| Die area | at most 55,800 um2 | 55,778 um2, 334 x 167 um | sign-off `goals` |
+| Outline | 2:1 at 54% utilization | 1.996:1, 52.70% at placement (open) | `make check-floorplan` |
+| Die area | at most 55,800 um2 | 55,795 um2, 333.7 x 167.2 um | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 | Coverage | at least 90% of lines and branches | 98.9% lines, 96.8% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
-| Power | (recorded) | 97.5 mW, functional, TT, workload | sign-off `power` |
-| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 19 |
+| Power | (recorded) | 97.3 mW, functional, TT, workload | sign-off `power` |
+| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 21 |
 
 ## Hand-off views
 
@@ -184,7 +184,7 @@ jobs) and the project's checks, about an hour and a quarter in all on this
 machine's 15 cores. The layout came out the same with 3 and with 10 threads
 (run 12), and rebuilds on a new machine matched run 09 (run 11) and run 17
 byte for byte in the hand-off views, the DEF, the netlists and the SPEF. Two
-builds of run 19's layout, at 14 threads each, gave the same final database.
+builds each of run 19's and run 21's layouts gave the same final database.
 
 ## Documents
 
