@@ -64,20 +64,21 @@ Known weaknesses, each with its reason:
   successor is registered one cycle later and its position one cycle after
   that. A block of the successor that arrives in those two cycles is judged
   against the old position. No bench run hits that window.
-- Global routing ends with no gcell edge over capacity (runs 19 and 21), with a full
-  route after the repairs, the south pins off the SRAMs and 2 um channels
-  under the south banks and over the north ones. Each of the four layouts
-  tried before on this die left one to five edges one track over, so the
-  margin is thin: a change of placement can bring an edge back, and the flow
-  then stops at global routing.
+- Global routing ends with no gcell edge over capacity (runs 19 and 21),
+  with a full route after the repairs, the south pins off the SRAMs and 2 um
+  channels under the south banks and over the north ones. Each of the four
+  layouts tried before on the 334 x 167 um die left one to five edges one
+  track over, so the margin is thin: a change of placement can bring an edge
+  back, and the flow then stops at global routing.
 - The placement does not follow the plan's west-to-east order everywhere.
   The placer puts most of the crossing FIFOs' storage in the free halves of
   the bank columns and the remap's logic in the reader channel, west of the
   map macros, and much of the reply queue sits there too, so the area east of
   the maps holds little more than the client table and the east port
-  registers. The transmit paths that cross the maps meet timing (run 21). A guide that held the crossing
-  unit east of the maps gave more nets across the maps and more overflow on
-  the trial die (run 15), and no guide was tried on this die.
+  registers. The transmit paths that cross the maps meet timing (run 21). A
+  guide that held the crossing unit east of the maps gave more nets across
+  the maps and more overflow on the trial die (run 15), and no guide was
+  tried on the present die.
 - No check looks for metal outside the die. Release 1.1 (run 19) has VSS
   rails and M9 strap ends 9 nm below its die, found in its hand-off reports;
   run 21's supply metal lies inside the die by the DEF's coordinates.
