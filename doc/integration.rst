@@ -353,7 +353,8 @@ Hand-off build of run 21
 
 ``make handoff`` on the layout of run 21 (flow of commit ``b157b35``,
 database checksum ``002e170aa3abc72a``), with the sign-off reports of run 21
-(commit ``a7c77db``), wrote these files. The small views are the ones
+(commit ``a7c77db``), wrote these files, which are those of release 1.2
+(release run 22). The small views are the ones
 committed in ``handoff/``, and the full list, with the reports, is
 ``build/handoff/MANIFEST``. Releases 1.0 and 1.1 were built from the layouts
 of runs 13 and 19; their files and checksums are in this section of these

@@ -230,6 +230,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,597
      - 0 sampled
+   * - 22
+     - 5811594
+     - release sign-off, 30 pass (SIGNOFF PASS)
+     - +81.3 (as run 21)
+     - 0
+     - +17.2
+     - none
+     - 9,597
+     - 0 sampled
 
 Records
 -------
@@ -255,3 +264,4 @@ Records
 - `Die of 334 x 167 um with single-high banks <19_compact_die.rst>`_
 - `Release run on the layout of run 19 <20_release.rst>`_
 - `Core one row above the die's south edge <21_core_above_edge.rst>`_
+- `Release run on the layout of run 21 <22_release.rst>`_

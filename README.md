@@ -26,8 +26,8 @@ cell areas. `make picture` draws it from the routed DEF.
 
 The whole sign-off run 21 at commit `a7c77db`, on the layout of the
 333.7 x 167.2 um die (55,795 um2), ended **SIGNOFF PASS**: 29 checks passed,
-the die area goal included. The release run 22 on the same layout is
-recorded in the release section below. RTL freeze is declared at commit
+the die area goal included, and the release run 22 on the same layout
+ended in SIGNOFF PASS under the release bars (release 1.2). RTL freeze is declared at commit
 `9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
 started at the die's edge, passed too, and so did its release run 20 (release
 1.1); that layout's edge rails reached 9 nm below the die, which run 21
@@ -134,11 +134,19 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Release
 
+Release 1.2 is the design, layout scripts and hand-off views of commit
+`5811594`, with the layout of run 21 on the 333.7 x 167.2 um die, tagged
+`release-1.2` with the record of its release run 22
+([runs/22_release.rst](runs/22_release.rst)), which ends in **SIGNOFF PASS**
+under the release bars. The views are those in [handoff/](handoff/), and
+chip integration should take this release.
+
 Release 1.1 is the design, layout scripts and hand-off views of commit
 `4490fd5`, with the layout of run 19, tagged `release-1.1` with the record of
 its release run 20 ([runs/20_release.rst](runs/20_release.rst)), which ends
 in **SIGNOFF PASS** under the release bars. Its size is 334 x 167 um, and the
-views are those in [handoff/](handoff/) at that tag.
+views are those in [handoff/](handoff/) at that tag. Its VSS rails and M9
+strap ends reach 9 nm below the die, which release 1.2 fixes.
 
 Release 1.0 is the design, layout scripts and hand-off views of commit
 `c604ecc`, tagged `release-1.0` with the documents and run records that
