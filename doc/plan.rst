@@ -822,7 +822,10 @@ most of the crossing FIFOs' storage in the free halves of the bank columns,
 beside the buffer's read-response registers, and the remap's logic beside the
 reader, west of the maps (run 19). A guide that held the whole crossing unit
 east of the maps (``FGU_XCROSS_GUIDE_WIDTH``) doubled the nets across the maps
-and left more overflow on the trial die, so it is off (runs record of run 15).
+and left more overflow on the trial die (runs record of run 15). On the
+present die it leaves no room east of the maps for the remap, which then
+moves west of them, away from the FIFOs' heads, and global routing overflowed
+on a third of the die (runs record of run 23), so the guide is off.
 
 The nets that cross the SRAM columns crowd into the gcell rows next to the
 south and north core edges. After the repairs at global routing, every net is

@@ -239,6 +239,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,597
      - 0 sampled
+   * - 23
+     - ddaedbe
+     - global route, crossing guide on the present die, not kept
+     - see record
+     - 
+     - 
+     - 148,401 edges
+     - 9,708 at placement
+     - 
 
 Records
 -------
@@ -265,3 +274,4 @@ Records
 - `Release run on the layout of run 19 <20_release.rst>`_
 - `Core one row above the die's south edge <21_core_above_edge.rst>`_
 - `Release run on the layout of run 21 <22_release.rst>`_
+- `Crossing guide on the 333.7 x 167.2 um die <23_crossing_guide_present_die.rst>`_

@@ -77,8 +77,11 @@ Known weaknesses, each with its reason:
   the maps holds little more than the client table and the east port
   registers. The transmit paths that cross the maps meet timing (run 21). A
   guide that held the crossing unit east of the maps gave more nets across
-  the maps and more overflow on the trial die (run 15), and no guide was
-  tried on the present die.
+  the maps and more overflow on the trial die (run 15). On the present die
+  it fills the whole area east of the maps, so the remap and the client
+  table's logic move west and the FIFOs' 1,152 head bits cross the maps:
+  wire length doubled and global routing overflowed on 148,401 edges
+  (run 23).
 - No check looks for metal outside the die. Release 1.1 (run 19) has VSS
   rails and M9 strap ends 9 nm below its die, found in its hand-off reports;
   run 21's supply metal lies inside the die by the DEF's coordinates.
