@@ -138,13 +138,17 @@ testbench runs (``+test=`` plusargs) or the flow step that cover the case.
        reference is invalid until the next context is aligned. In the RTL
        the new reference context is registered in the cycle after the old
        context's aligned flag falls, and its position a cycle later.
-     - ``handover``, in part. Slot table writes take out the reference
-       context (context 0, with contexts 1 to 5) and later its successor
-       (context 6). READ_STATUS shows that the other contexts stay aligned,
-       that a context starting a frame after each handover is aligned
-       against the new reference, and that the contexts enabled again align.
-       READ_PATH and every delivered payload show that the frame count runs
-       on. The run never fails the reference context's framing (frame error
-       or silence limit), and it does not show at the ports which context
-       takes over. The lowest-numbered rule is checked only in the
-       testbench's own model.
+     - ``handover``. Slot table writes take out the reference context
+       (context 0, with contexts 1 to 5) and later its successor (context
+       6). The reference context 0 then goes silent, and READ_STATUS shows
+       it in SYNC 960 cycles into the silence and in HUNT with one frame
+       error just past the limit. Context 1, next in line, sends its
+       overhead block of frame 19 in the second cycle of the handover
+       window. It is judged against the frozen position and declared, and
+       the reference passes to context 2. Context 1 aligns again at frame 0,
+       and context 0 through HUNT and PRESYNC. The reference context 2 then
+       fails on a bad block and returns where it can align only against
+       context 0, which shows at the ports that the lowest-numbered aligned
+       context took over. READ_PATH and every delivered payload show that
+       the frame count runs on, and the frames lost to each failure carry
+       idle words. Only the second cycle of the window is hit.

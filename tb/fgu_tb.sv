@@ -317,6 +317,7 @@ module fgu_tb;
   int  gen_late_seq [8];
   int  gen_late_count [8];
   int  gen_late_lane [8];
+  int  gen_blocks_left [8];
   logic [15:0] gen_crc [8];
   logic [15:0] gen_prev_crc [8];
   int  emitted_seq;
@@ -365,6 +366,31 @@ module fgu_tb;
       end
       credit += 25;
       lane = 0;
+    end
+  endfunction
+
+  // Cycles from the current one to a slot's n-th next block
+  function automatic int calendar_cycles_ahead(input int slot, input int n);
+    int credit, position, lane, seen, cycles;
+    credit = calendar_credit;
+    position = calendar_position;
+    lane = calendar_lane + 1;
+    seen = 0;
+    cycles = 0;
+    forever begin
+      while (credit >= 16 && lane < 2) begin
+        credit -= 16;
+        if (position == slot) begin
+          seen++;
+          if (seen == n)
+            return cycles;
+        end
+        position = (position + 1) % 20;
+        lane++;
+      end
+      credit += 25;
+      lane = 0;
+      cycles++;
     end
   endfunction
 
@@ -461,6 +487,16 @@ module fgu_tb;
   int  m_overflows = 0;
   bit [1:0] frame_state [8][8192];
 
+  // Reference handover
+  localparam int SILENCE_CYCLES = 1024;
+  localparam int HANDOVER_CYCLES = 2;
+  localparam int TABLE_WRITE_CYCLES = 32;
+  longint handover_edge = -(longint'(1) << 40);
+  longint handover_unknown_until = -(longint'(1) << 40);
+  bit  handover_exact = 1'b1;
+  int  frozen_number = 0;
+  int  frozen_index = 0;
+
   function automatic int saturate(input int value);
     return (value > 255) ? 255 : value;
   endfunction
@@ -472,14 +508,34 @@ module fgu_tb;
         m_ref = c;
   endfunction
 
-  function automatic void model_hunt(input int c);
+  function automatic int handover_span();
+    return handover_exact ? HANDOVER_CYCLES : TABLE_WRITE_CYCLES;
+  endfunction
+
+  // The reference context c leaves SYNC or loses alignment in this cycle. The reference keeps
+  // its last position for this cycle and the next two. A second handover inside that time
+  // leaves the cycle after it unknown, because a declared context has no frame count to copy.
+  function automatic void hand_over(input int c, input bit exact);
+    if (core_edges - handover_edge <= handover_span()) begin
+      handover_unknown_until = core_edges + HANDOVER_CYCLES;
+    end else begin
+      handover_edge = core_edges;
+      handover_exact = exact;
+      frozen_number = (m_expect[c] + 19) % 20;
+      frozen_index = m_index[c];
+    end
+    pick_reference();
+  endfunction
+
+  // A slot table write lands a few cycles after the bench sends it, so its handover is not exact
+  function automatic void model_hunt(input int c, input bit exact);
     m_state[c] = 0;
     m_aligned[c] = 0;
     m_declared[c] = 1'b0;
     m_writing[c] = 1'b0;
-    m_index[c] = 0;
     if (m_ref == c)
-      pick_reference();
+      hand_over(c, exact);
+    m_index[c] = 0;
   endfunction
 
   function automatic void model_core_reset();
@@ -505,23 +561,37 @@ module fgu_tb;
 
   // The design compares with a registered reference, so a reference block of the last
   // few cycles may not be seen yet: decide with both views and call a split unsure.
-  function automatic int align_decision(input int c, input int n);
+  function automatic int live_decision(input int n);
     bit now_ok, old_ok;
-    int result;
+    now_ok = in_window(n, (m_expect[m_ref] + 19) % 20, m_index[m_ref]);
+    old_ok = now_ok;
+    if (core_edges - m_last_edge[m_ref] <= 4)
+      old_ok = in_window(n, m_prev_number[m_ref], m_prev_index[m_ref]);
+    return (now_ok == old_ok) ? int'(now_ok) : 2;
+  endfunction
+
+  function automatic int align_decision(input int c, input int n);
+    int result, live, frozen;
+    if (m_aligned[c] == 0 && m_declared[c] && n != 0)
+      return 0;
     if (m_ref < 0) begin
       m_ref = c;
       k_origin = m_pending_seq - n;
       return 1;
     end
-    if (m_ref == c)
-      return 1;
-    if (m_aligned[c] == 0 && m_declared[c] && n != 0)
-      return 0;
-    now_ok = in_window(n, (m_expect[m_ref] + 19) % 20, m_index[m_ref]);
-    old_ok = now_ok;
-    if (core_edges - m_last_edge[m_ref] <= 4)
-      old_ok = in_window(n, m_prev_number[m_ref], m_prev_index[m_ref]);
-    result = (now_ok == old_ok) ? int'(now_ok) : 2;
+
+    // Handover window: the new reference context is judged like any other
+    if (core_edges - handover_edge <= handover_span()) begin
+      frozen = int'(in_window(n, frozen_number, frozen_index));
+      live = (m_ref == c) ? 1 : live_decision(n);
+      result = (handover_exact || live == frozen) ? frozen : 2;
+    end else if (core_edges <= handover_unknown_until) begin
+      result = 2;
+    end else if (m_ref == c) begin
+      result = 1;
+    end else begin
+      result = live_decision(n);
+    end
     if (m_aligned[c] == 2 && n != 0 && result == 1)
       result = 2;
     return result;
@@ -537,7 +607,14 @@ module fgu_tb;
 
   function automatic void model_frame_error(input int c);
     m_frame_errors[c] = saturate(m_frame_errors[c] + 1);
-    model_hunt(c);
+    model_hunt(c, 1'b1);
+  endfunction
+
+  // Silence limit, after the blocks of the cycle
+  function automatic void model_silence();
+    for (int c = 0; c < 8; c++)
+      if (m_state[c] != 0 && core_edges - m_last_edge[c] >= SILENCE_CYCLES)
+        model_frame_error(c);
   endfunction
 
   function automatic void model_block(input int c, input logic [65:0] b, input int seq);
@@ -593,6 +670,8 @@ module fgu_tb;
       m_expect[c] = (n + 1) % 20;
       m_seq[c] = seq;
       frame_state[c][seq % 8192] = 2'd0;
+      if (decision != 1 && m_ref == c)
+        hand_over(c, 1'b1);
 
       // An aligned start of frame K clears the complete flag of K-3, which shares its
       // group; words of K-3 already queued still leave, so that frame becomes unsure.
@@ -729,6 +808,10 @@ module fgu_tb;
       mask[3:2] = 2'b00;
     if (blocks_to_overhead(c) <= 2 || (m_state[c] != 0 && m_index[c] >= DATA_BLOCKS - 1))
       mask[3:0] = 4'b0000;
+    if (m_state[c] != 0 && core_edges - m_last_edge[c] >= SILENCE_CYCLES - 40) begin
+      mask[3:0] = 4'b0000;
+      mask[19:12] = 8'h00;
+    end
     if (swap_pending && newest_done >= swap_frame)
       mask[29:28] = 2'b00;
   endfunction
@@ -762,7 +845,7 @@ module fgu_tb;
           islot_en[slot] = c.operands[8];
           islot_ctx[slot] = int'(c.operands[18:16]);
           clear_recent_frames(islot_ctx[slot]);
-          model_hunt(islot_ctx[slot]);
+          model_hunt(islot_ctx[slot], 1'b0);
         end
       end
       KIND_ESLOT: begin
@@ -1044,9 +1127,13 @@ module fgu_tb;
         calendar_position = (calendar_position + 1) % 20;
         calendar_lane = lanes;
         if (slot_source[slot[lanes]] >= 0) begin
-          block[lanes] = gen_next(slot_source[slot[lanes]]);
+          // A generator with no blocks left runs on with its slot silent
+          ctx = slot_source[slot[lanes]];
+          block[lanes] = gen_next(ctx);
           seq[lanes] = emitted_seq;
-          used[lanes] = 1'b1;
+          used[lanes] = gen_blocks_left[ctx] != 0;
+          if (gen_blocks_left[ctx] > 0)
+            gen_blocks_left[ctx]--;
         end else if (slot_source[slot[lanes]] == -1) begin
           block[lanes] = junk_block();
           used[lanes] = 1'b1;
@@ -1111,6 +1198,7 @@ module fgu_tb;
         ctx0 = ctx;
       model_block(ctx, block[l], seq[l]);
     end
+    model_silence();
   endfunction
 
   always @(negedge clk_core)
@@ -1780,6 +1868,7 @@ module fgu_tb;
       gen_late_seq[c] = -1;
       gen_late_count[c] = 0;
       gen_late_lane[c] = 0;
+      gen_blocks_left[c] = -1;
       path_watched[c] = 1'b1;
       path_last_seq[c] = -1;
       path_first_low[c] = -1;
@@ -1898,7 +1987,8 @@ module fgu_tb;
   int offsets_edge [8] = '{0, 46, 46, 46, -46, -46, -46, -46};
   int offsets_wide [8] = '{0, 44, 44, 44, -44, -44, -44, -44};
   int offsets_align [8] = '{0, 5, 8, -20, 3, 10, 6, 12};
-  int offsets_handover [8] = '{0, 3, 6, 9, 12, 15, 30, 6};
+  int offsets_handover [8] = '{0, 2, 6, 9, 12, 15, 30, 6};
+  localparam int HANDOVER_FIRST_FRAME = 23;
 
   task automatic run_workload();
     int figure, transitions, back_to_back;
@@ -2226,13 +2316,102 @@ module fgu_tb;
     check_clean_status();
   endtask
 
+  // The reference context 0 goes silent in frame 18 of a multiframe. Context 1, two blocks
+  // behind it and next in line, sends its overhead block of frame 19 one or two cycles after
+  // the silence limit ends (two at these offsets), so it is judged against the frozen position,
+  // 115 blocks into frame 18, and is declared. The reference passes on to context 2. Context 0
+  // comes back 40 blocks later than before, and both align again at frame 0.
+  task automatic handover_on_silence();
+    int frame, last, lag, overhead_cycle;
+    frame = gen_seq[1] + (gen_pos[1] > 60 ? 1 : 0);
+    while (frame % 20 != 18)
+      frame++;
+    wait_gen(1, frame, 40);
+    if (m_ref != 0)
+      fail($sformatf("bench model: reference context %0d, expected 0", m_ref));
+
+    // Last block of context 0 before the silence
+    overhead_cycle = calendar_cycles_ahead(RX_SLOT[1], blocks_to_overhead(1) + 1);
+    last = 0;
+    while (calendar_cycles_ahead(RX_SLOT[0], last + 1) + SILENCE_CYCLES < overhead_cycle)
+      last++;
+    lag = overhead_cycle - calendar_cycles_ahead(RX_SLOT[0], last) - SILENCE_CYCLES;
+    if (last < 20 || lag < 1 || lag > HANDOVER_CYCLES)
+      fail($sformatf("bench: context 1's overhead block falls %0d cycles after the silence limit", lag));
+    gen_blocks_left[0] = last;
+    gen_extra_seq[0] = frame;
+    gen_extra_count[0] = 40;
+    note($sformatf("context 0 goes silent after data block %0d of frame %0d", gen_pos[0] + last - 2, frame));
+    note($sformatf("context 1's overhead block of frame %0d comes %0d cycles after the silence limit", frame + 1, lag));
+
+    // Status just inside the limit and just past it
+    while (gen_blocks_left[0] != 0)
+      @(negedge clk_core);
+    wait_core(960);
+    note("context 0 silent for 960 cycles, still in SYNC");
+    read_status_fixed(0, 2, 1'b1, 1'b0, 0, 0);
+    while (m_state[0] != 0)
+      @(negedge clk_core);
+    note("silence limit reached, context 0 in HUNT");
+    read_status_fixed(0, 0, 1'b0, 1'b0, 0, 1);
+    wait_replies(4000);
+
+    wait_gen(1, frame + 1, 8);
+    note("context 1 declared in the handover window, the reference moves to context 2");
+    if (m_ref != 2)
+      fail($sformatf("bench model: reference context %0d, expected 2", m_ref));
+    read_status_fixed(1, 2, 1'b0, 1'b1, 0, 0);
+    read_status_fixed(2, 2, 1'b1, 1'b0, 0, 0);
+    gen_blocks_left[0] = -1;
+    wait_replies(4000);
+
+    wait_gen(0, frame + 1, 10);
+    note("context 0 in PRESYNC");
+    read_status_fixed(0, 1, 1'b0, 1'b0, 0, 1);
+    wait_gen(0, frame + 2, 10);
+    note("contexts 0 and 1 aligned again at frame 0");
+    read_status_fixed(0, 2, 1'b1, 1'b0, 0, 1);
+    read_status_fixed(1, 2, 1'b1, 1'b0, 0, 0);
+    wait_replies(4000);
+  endtask
+
+  // The reference context 2 sends a bad block in mid-frame. Context 0, 34 blocks behind it, is
+  // the lowest-numbered aligned context and takes over. Context 2 comes back 78 blocks later,
+  // 44 blocks behind context 0 but 54 or more behind every other context, so it aligns only if
+  // context 0 is the reference.
+  task automatic handover_on_frame_error();
+    int frame;
+    frame = gen_seq[2] + (gen_pos[2] > 80 ? 1 : 0);
+    gen_break_seq[2] = frame;
+    gen_break_pos[2] = 100;
+    gen_extra_seq[2] = frame;
+    gen_extra_count[2] = 78;
+    wait_gen(2, frame, 110);
+    note($sformatf("context 2 left SYNC at a bad block of frame %0d, the reference moves to context 0", frame));
+    if (m_ref != 0)
+      fail($sformatf("bench model: reference context %0d, expected 0", m_ref));
+    read_status_fixed(2, 0, 1'b0, 1'b0, 0, 1);
+    for (int c = 0; c < 8; c++)
+      if (c != 2)
+        read_status(c);
+    wait_replies(4000);
+
+    wait_gen(2, frame + 1, 10);
+    note("context 2 in PRESYNC");
+    read_status_fixed(2, 1, 1'b0, 1'b0, 0, 1);
+    wait_gen(2, frame + 2, 10);
+    note("context 2 aligned against context 0");
+    read_status_fixed(2, 2, 1'b1, 1'b0, 0, 1);
+    wait_replies(4000);
+  endtask
+
   // Contexts 0 to 5 leave in mid-frame, so the reference moves to context 6. Context 7 runs
   // 24 blocks ahead of context 6 and meets the new reference at its next overhead block,
-  // before context 6 has sent one.
+  // before context 6 has sent one. Later the reference context fails by its own framing.
   task automatic run_handover();
     configure_port(0);
-    start_traffic(10, offsets_handover);
-    wait_egress(12);
+    start_traffic(HANDOVER_FIRST_FRAME, offsets_handover);
+    wait_egress(HANDOVER_FIRST_FRAME + 2);
 
     wait_gen(0, gen_seq[0] + 1, 60);
     note("slots of contexts 0 to 5 disabled, the reference moves to context 6");
@@ -2273,6 +2452,16 @@ module fgu_tb;
     wait_egress(gen_seq[6] + 3);
     check_all_status();
     check_clean_status();
+
+    handover_on_silence();
+    handover_on_frame_error();
+    wait_egress(gen_seq[2] + 1);
+    check_all_status();
+
+    note("error counts and alignment at the end");
+    for (int c = 0; c < 8; c++)
+      read_status_fixed(c, 2, 1'b1, 1'b0, 0, (c == 0 || c == 2) ? 1 : 0);
+    wait_replies(4000);
   endtask
 
   function automatic bit contexts_mid_frame();

@@ -62,8 +62,18 @@ Known weaknesses, each with its reason:
   READ_PATH's pipeline trips it.
 - When the reference context of the multiframe reference leaves, its
   successor is registered one cycle later and its position one cycle after
-  that. A block of the successor that arrives in those two cycles is judged
-  against the old position. No bench run hits that window.
+  that, and a block of the successor that arrives in those two cycles is
+  judged against the old position. The bench run `handover` puts an
+  overhead block in the second of those cycles only, so a window one cycle
+  longer would pass it.
+- The registered reference trails the reference context's own blocks by two
+  cycles (the context's count is registered, then copied). Within four
+  cycles of a block of the reference context, the bench model decides with
+  the reference both before and after that block and calls a split unsure,
+  so no run pins that lag. The specification does not say
+  what the reference holds while a context that has just been declared is
+  the reference context; the design copies that context's last frame count,
+  and the bench model calls such decisions unsure.
 - Global routing ends with no gcell edge over capacity (runs 19 and 21),
   with a full route after the repairs, the south pins off the SRAMs and 2 um
   channels under the south banks and over the north ones. Each of the four
