@@ -264,7 +264,9 @@ number 0, and stays not aligned until then. An aligned decision there clears the
 declared flag. HUNT clears the declared flag, so a
 context that enters SYNC afresh is evaluated at any frame number. The decision
 uses the reference as registered in the previous cycle, which keeps each
-context's decision within one core cycle.
+context's decision within one core cycle. The reference register is loaded
+from the reference context's own registered position, so a decision sees the
+reference context's blocks up to the one that arrived two cycles earlier.
 
 Window
 ~~~~~~

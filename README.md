@@ -67,7 +67,8 @@ Known weaknesses, each with its reason:
   overhead block in the second of those cycles only, so a window one cycle
   longer would pass it.
 - The registered reference trails the reference context's own blocks by two
-  cycles (the context's count is registered, then copied). Within four
+  cycles (the context's count is registered, then copied), as the
+  specification's alignment section states. Within four
   cycles of a block of the reference context, the bench model decides with
   the reference both before and after that block and calls a split unsure,
   so no run pins that lag. The specification does not say
