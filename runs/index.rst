@@ -248,6 +248,15 @@ taps, without the SRAMs (19,765 um2).
      - 148,401 edges
      - 9,708 at placement
      - 
+   * - 24
+     - a9e711a
+     - sign-off of run 21's layout with the extended handover run, 29 pass (SIGNOFF PASS)
+     - +81.3 (as run 21)
+     - 0
+     - +17.2
+     - none
+     - 9,597
+     - 0 in six draws
 
 Records
 -------
@@ -275,3 +284,4 @@ Records
 - `Core one row above the die's south edge <21_core_above_edge.rst>`_
 - `Release run on the layout of run 21 <22_release.rst>`_
 - `Crossing guide on the 333.7 x 167.2 um die <23_crossing_guide_present_die.rst>`_
+- `Whole sign-off run with the extended handover run, and more DRC windows <24_handover_bench.rst>`_

@@ -27,7 +27,9 @@ cell areas. `make picture` draws it from the routed DEF.
 The whole sign-off run 21 at commit `a7c77db`, on the layout of the
 333.7 x 167.2 um die (55,795 um2), ended **SIGNOFF PASS**: 29 checks passed,
 the die area goal included, and the release run 22 on the same layout
-ended in SIGNOFF PASS under the release bars (release 1.2). RTL freeze is declared at commit
+ended in SIGNOFF PASS under the release bars (release 1.2). The whole run 24
+at commit `a9e711a` judged the same layout with the extended `handover`
+bench run and passed with the same figures. RTL freeze is declared at commit
 `9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
 started at the die's edge, passed too, and so did its release run 20 (release
 1.1); that layout's edge rails reached 9 nm below the die, which run 21
@@ -100,15 +102,19 @@ Known weaknesses, each with its reason:
   by 10%) and no layout; paths through them are estimates, and DRC and LVS
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
-- The DRC deck runs on a sample of 116 of the die's 578 windows.
+- Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows. Six
+  draws on the final layout passed and together cover about 275 windows
+  (run 24), so about half of the die has not been through the deck.
 
 ## Targets
 
-Figures come from the whole sign-off run 21 at commit `a7c77db` (with
-`--record`, [runs/signoff.csv](runs/signoff.csv)) and the project's checks on
-its layout, built by the flow of commit `b157b35`, unless the row says
-otherwise. Bench, coverage and mutant figures come from the same run, on the
-testbench of commit `5ab6a0c` (the RTL is unchanged since `bba824b`).
+Figures come from the whole sign-off run 24 at commit `a9e711a` (with
+`--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout of run 21,
+built by the flow of commit `b157b35`, and from the project's checks on that
+layout (run 21), unless the row says otherwise. Run 24's figures equal run
+21's but for branch coverage. Bench, coverage and mutant figures are run
+24's, on the testbench of commit `a9e711a` (the RTL is unchanged since
+`bba824b`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -123,13 +129,13 @@ testbench of commit `5ab6a0c` (the RTL is unchanged since `bba824b`).
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
 | SLVT share | at most 32% of cells | 0.69% (433 of 63,061 cells, clock tree buffers only) | `make check-slvt-final` |
 | Static IR drop | at most 3% per rail | 1.30% VDD (9.1 mV), 2.27% VSS (15.9 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 116 sampled windows | sign-off `drc` |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in five more draws (about 275 of 578 windows in all) | sign-off `drc`, run 24 |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
 | Outline | 2:1 at 54% utilization | 1.996:1, 52.70% at placement (open) | `make check-floorplan` |
 | Die area | at most 55,800 um2 | 55,795 um2, 333.7 x 167.2 um | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
-| Coverage | at least 90% of lines and branches | 98.9% lines, 96.8% branches | sign-off `coverage` |
+| Coverage | at least 90% of lines and branches | 98.9% lines, 97.0% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
 | Power | (recorded) | 97.3 mW, functional, TT, workload | sign-off `power` |
 | Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 21 |
