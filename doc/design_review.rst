@@ -151,4 +151,9 @@ testbench runs (``+test=`` plusargs) or the flow step that cover the case.
        context 0, which shows at the ports that the lowest-numbered aligned
        context took over. READ_PATH and every delivered payload show that
        the frame count runs on, and the frames lost to each failure carry
-       idle words. Only the second cycle of the window is hit.
+       idle words. The other contexts then pause into a new order, and
+       contexts 0 and 2 go silent in turn. Context 2's overhead block comes
+       one cycle after the window and is aligned as the reference context,
+       and context 3's comes in the first cycle and is declared against the
+       frozen position, so both cycles of the window and the cycle after it
+       are hit.

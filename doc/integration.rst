@@ -459,5 +459,5 @@ Open items and known weaknesses
      - Sign-off prices the functional workload only.
    * - Reference handover
      - A block of the new reference context that arrives in the two cycles of a
-       handover is judged against the old position. The testbench hits the
-       second of those cycles only.
+       handover is judged against the old position. The testbench hits both
+       cycles and the cycle after them.

@@ -936,13 +936,14 @@ scenario below, and each run ends with BENCH PASS or fails.
        slot 31 not requested and a path requested every five cycles.
    * - ``handover``
      - Slot table writes take the reference context out twice. The reference
-       context then goes silent past the limit, and later its successor
-       sends a bad block. Each time the reference moves to the
+       context then goes silent past the limit three times, and once a
+       successor sends a bad block. Each time the reference moves to the
        lowest-numbered aligned context, the frame count runs on, and the
        failed context returns through HUNT and PRESYNC. The next context's
-       overhead block of frame 19 arrives two cycles after the silence
-       limit, is judged against the frozen position and declared, and that
-       context aligns again at frame 0.
+       overhead block lands one, two and three cycles after a silence limit.
+       In the first and second cycles of the handover window it is judged
+       against the frozen position and declared, and one cycle later it is
+       aligned as the reference context.
    * - ``capture``
      - Both clock controllers in test mode, with one, two or no capture pulses
        counted through pipeline timing at the ports.

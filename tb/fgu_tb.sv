@@ -480,6 +480,7 @@ module fgu_tb;
   int  m_prev_number [8];
   int  m_prev_index [8];
   longint m_last_edge [8];
+  longint m_overhead_edge [8];
   int  m_pending_seq = 0;
   int  m_ref = -1;
   int  k_origin = 0;
@@ -657,6 +658,7 @@ module fgu_tb;
       if (b[31:16] != m_crc[c])
         m_crc_errors[c] = saturate(m_crc_errors[c] + 1);
       m_state[c] = 2;
+      m_overhead_edge[c] = core_edges;
       m_pending_seq = seq;
       decision = align_decision(c, n);
       m_aligned[c] = decision;
@@ -1797,6 +1799,7 @@ module fgu_tb;
       m_prev_number[c] = 0;
       m_prev_index[c] = 0;
       m_last_edge[c] = 0;
+      m_overhead_edge[c] = 0;
       gen_wait[c] = 0;
       gen_seq[c] = 0;
       gen_pos[c] = 0;
@@ -1988,6 +1991,7 @@ module fgu_tb;
   int offsets_wide [8] = '{0, 44, 44, 44, -44, -44, -44, -44};
   int offsets_align [8] = '{0, 5, 8, -20, 3, 10, 6, 12};
   int offsets_handover [8] = '{0, 2, 6, 9, 12, 15, 30, 6};
+  int offsets_lineup [8] = '{0, 3, 5, 10, 18, 21, 36, 24};
   localparam int HANDOVER_FIRST_FRAME = 23;
 
   task automatic run_workload();
@@ -2316,13 +2320,27 @@ module fgu_tb;
     check_clean_status();
   endtask
 
+  // Blocks that context c still sends so that its silence limit falls just before the next
+  // overhead block of context next, held back by extra idle blocks. Returns the cycles from
+  // the limit to that block.
+  function automatic int silence_lag(input int c, input int next, input int extra, output int last);
+    int overhead_cycle;
+    overhead_cycle = calendar_cycles_ahead(RX_SLOT[next], blocks_to_overhead(next) + extra + 1);
+    last = 0;
+    while (calendar_cycles_ahead(RX_SLOT[c], last + 1) + SILENCE_CYCLES < overhead_cycle)
+      last++;
+    if (last == 0)
+      return -1;
+    return overhead_cycle - calendar_cycles_ahead(RX_SLOT[c], last) - SILENCE_CYCLES;
+  endfunction
+
   // The reference context 0 goes silent in frame 18 of a multiframe. Context 1, two blocks
   // behind it and next in line, sends its overhead block of frame 19 one or two cycles after
   // the silence limit ends (two at these offsets), so it is judged against the frozen position,
   // 115 blocks into frame 18, and is declared. The reference passes on to context 2. Context 0
   // comes back 40 blocks later than before, and both align again at frame 0.
   task automatic handover_on_silence();
-    int frame, last, lag, overhead_cycle;
+    int frame, last, lag;
     frame = gen_seq[1] + (gen_pos[1] > 60 ? 1 : 0);
     while (frame % 20 != 18)
       frame++;
@@ -2331,11 +2349,7 @@ module fgu_tb;
       fail($sformatf("bench model: reference context %0d, expected 0", m_ref));
 
     // Last block of context 0 before the silence
-    overhead_cycle = calendar_cycles_ahead(RX_SLOT[1], blocks_to_overhead(1) + 1);
-    last = 0;
-    while (calendar_cycles_ahead(RX_SLOT[0], last + 1) + SILENCE_CYCLES < overhead_cycle)
-      last++;
-    lag = overhead_cycle - calendar_cycles_ahead(RX_SLOT[0], last) - SILENCE_CYCLES;
+    lag = silence_lag(0, 1, 0, last);
     if (last < 20 || lag < 1 || lag > HANDOVER_CYCLES)
       fail($sformatf("bench: context 1's overhead block falls %0d cycles after the silence limit", lag));
     gen_blocks_left[0] = last;
@@ -2357,6 +2371,9 @@ module fgu_tb;
     wait_replies(4000);
 
     wait_gen(1, frame + 1, 8);
+    if (m_overhead_edge[1] - handover_edge != lag)
+      fail($sformatf("bench: context 1's overhead block came %0d cycles after the silence limit, planned %0d",
+                     m_overhead_edge[1] - handover_edge, lag));
     note("context 1 declared in the handover window, the reference moves to context 2");
     if (m_ref != 2)
       fail($sformatf("bench model: reference context %0d, expected 2", m_ref));
@@ -2402,6 +2419,133 @@ module fgu_tb;
     wait_gen(2, frame + 2, 10);
     note("context 2 aligned against context 0");
     read_status_fixed(2, 2, 1'b1, 1'b0, 0, 1);
+    wait_replies(4000);
+  endtask
+
+  // Contexts 0 and 2 go silent in turn, so that the next overhead block of the new reference
+  // context comes one cycle after the handover window and then in its first cycle. The other
+  // contexts first pause into offsets_lineup behind context 0, which leaves no aligned context
+  // inside either silence. Context 1 is disabled meanwhile, or it would be next in line.
+  task automatic handover_window_ends();
+    int frame, last, lag, extra, base;
+    string pauses;
+
+    note("slot of context 1 disabled");
+    write_islot_when_safe(1, 1'b0);
+    wait_replies(4000);
+
+    // Line up behind the latest context
+    frame = gen_seq[2] + (gen_pos[2] > 40 ? 1 : 0);
+    wait_gen(2, frame, 10);
+    base = 0;
+    for (int c = 0; c < 8; c++) begin
+      if (gen_seq[c] != frame || gen_pos[c] > DATA_BLOCKS)
+        fail($sformatf("bench: context %0d at block %0d of frame %0d, too late to pause after frame %0d",
+                       c, gen_pos[c], gen_seq[c], frame));
+      if (blocks_to_overhead(c) - offsets_lineup[c] > base)
+        base = blocks_to_overhead(c) - offsets_lineup[c];
+    end
+    pauses = "";
+    for (int c = 0; c < 8; c++) begin
+      gen_extra_seq[c] = frame;
+      gen_extra_count[c] = base + offsets_lineup[c] - blocks_to_overhead(c);
+      pauses = {pauses, $sformatf(" %0d", gen_extra_count[c])};
+    end
+    note($sformatf("contexts 0 to 7 pause after frame %0d for%0s blocks", frame, pauses));
+    wait_gen(6, frame + 1, 4);
+    note("contexts lined up behind context 0");
+    if (m_ref != 0)
+      fail($sformatf("bench model: reference context %0d, expected 0", m_ref));
+    for (int c = 0; c < 8; c++)
+      if (c != 1)
+        read_status_fixed(c, 2, 1'b1, 1'b0, 0, (c == 0 || c == 2) ? 1 : 0);
+    wait_replies(4000);
+
+    // One cycle after the window
+    extra = 0;
+    lag = silence_lag(0, 2, extra, last);
+    while (lag != HANDOVER_CYCLES + 1 && extra < 4) begin
+      extra++;
+      lag = silence_lag(0, 2, extra, last);
+    end
+    if (last < 20 || lag != HANDOVER_CYCLES + 1)
+      fail($sformatf("bench: context 2's overhead block falls %0d cycles after the silence limit", lag));
+    gen_extra_seq[2] = frame + 1;
+    gen_extra_count[2] = extra;
+    gen_blocks_left[0] = last;
+    note($sformatf("context 0 goes silent after data block %0d of frame %0d", gen_pos[0] + last - 2, frame + 1));
+    note($sformatf("context 2's overhead block of frame %0d comes %0d cycles after the silence limit", frame + 2, lag));
+
+    wait_gen(2, frame + 2, 8);
+    lag = int'(m_overhead_edge[2] - handover_edge);
+    note($sformatf("context 2's overhead block came %0d cycles after the silence limit", lag));
+    if (lag != HANDOVER_CYCLES + 1)
+      fail($sformatf("bench: context 2's overhead block came %0d cycles after the silence limit, planned %0d",
+                     lag, HANDOVER_CYCLES + 1));
+    if (in_window((frame + 2) % 20, frozen_number, frozen_index))
+      fail("bench: the frozen position would align context 2 as well");
+    note($sformatf("context 2 aligned as the reference context, the frozen position (%0d blocks into frame %0d) would declare it",
+                   frozen_index, frame + 1));
+    if (m_ref != 2)
+      fail($sformatf("bench model: reference context %0d, expected 2", m_ref));
+    read_status_fixed(0, 0, 1'b0, 1'b0, 0, 2);
+    read_status_fixed(2, 2, 1'b1, 1'b0, 0, 1);
+    wait_replies(4000);
+
+    // First cycle of the window
+    // Wait a frame, so that context 2 completes the frame it aligned in and egress shows it.
+    wait_gen(3, frame + 3, 4);
+    extra = 0;
+    lag = silence_lag(2, 3, extra, last);
+    while (lag != 1 && extra < 4) begin
+      extra++;
+      lag = silence_lag(2, 3, extra, last);
+    end
+    if (last < 20 || lag != 1)
+      fail($sformatf("bench: context 3's overhead block falls %0d cycles after the silence limit", lag));
+    gen_extra_seq[3] = frame + 3;
+    gen_extra_count[3] = extra;
+    gen_blocks_left[2] = last;
+    note($sformatf("context 2 goes silent after data block %0d of frame %0d", gen_pos[2] + last - 2, frame + 3));
+    note($sformatf("context 3's overhead block of frame %0d comes %0d cycle after the silence limit", frame + 4, lag));
+
+    wait_gen(3, frame + 4, 8);
+    lag = int'(m_overhead_edge[3] - handover_edge);
+    note($sformatf("context 3's overhead block came %0d cycle after the silence limit", lag));
+    if (lag != 1)
+      fail($sformatf("bench: context 3's overhead block came %0d cycles after the silence limit, planned 1", lag));
+    if (in_window((frame + 4) % 20, frozen_number, frozen_index))
+      fail("bench: the frozen position would align context 3 as well");
+    note($sformatf("context 3 declared against the frozen position (%0d blocks into frame %0d), the reference moves to context 4",
+                   frozen_index, frame + 3));
+    if (m_ref != 4)
+      fail($sformatf("bench model: reference context %0d, expected 4", m_ref));
+    read_status_fixed(2, 0, 1'b0, 1'b0, 0, 2);
+    read_status_fixed(3, 2, 1'b0, 1'b1, 0, 0);
+    read_status_fixed(4, 2, 1'b1, 1'b0, 0, 0);
+    wait_replies(4000);
+
+    // A bad block in the next frame takes context 3 through HUNT, which clears its declared flag.
+    // A slot table write would do the same but may also clear the complete flags that show
+    // whether the declared frame was written.
+    note("contexts 0 and 2 send again, context 1 enabled");
+    gen_blocks_left[0] = -1;
+    gen_blocks_left[2] = -1;
+    gen_break_seq[3] = frame + 5;
+    gen_break_pos[3] = 50;
+    write_islot_when_safe(1, 1'b1);
+    wait_replies(4000);
+    wait_gen(3, frame + 5, 60);
+    note($sformatf("context 3 left SYNC at a bad block of frame %0d", frame + 5));
+    read_status_fixed(3, 0, 1'b0, 1'b0, 0, 1);
+    wait_replies(4000);
+
+    wait_gen(3, frame + 7, 10);
+    note("contexts 0 to 3 aligned again behind context 4");
+    read_status_fixed(0, 2, 1'b1, 1'b0, 0, 2);
+    read_status_fixed(1, 2, 1'b1, 1'b0, 0, 0);
+    read_status_fixed(2, 2, 1'b1, 1'b0, 0, 2);
+    read_status_fixed(3, 2, 1'b1, 1'b0, 0, 1);
     wait_replies(4000);
   endtask
 
@@ -2458,9 +2602,18 @@ module fgu_tb;
     wait_egress(gen_seq[2] + 1);
     check_all_status();
 
-    note("error counts and alignment at the end");
+    note("error counts and alignment after the framing failures");
     for (int c = 0; c < 8; c++)
       read_status_fixed(c, 2, 1'b1, 1'b0, 0, (c == 0 || c == 2) ? 1 : 0);
+    wait_replies(4000);
+
+    handover_window_ends();
+    wait_egress(gen_seq[3] + 1);
+    check_all_status();
+
+    note("error counts and alignment at the end");
+    for (int c = 0; c < 8; c++)
+      read_status_fixed(c, 2, 1'b1, 1'b0, 0, (c == 0 || c == 2) ? 2 : (c == 3) ? 1 : 0);
     wait_replies(4000);
   endtask
 

@@ -66,8 +66,10 @@ Known weaknesses, each with its reason:
   successor is registered one cycle later and its position one cycle after
   that, and a block of the successor that arrives in those two cycles is
   judged against the old position. The bench run `handover` puts an
-  overhead block in the second of those cycles only, so a window one cycle
-  longer would pass it.
+  overhead block of the successor in each of those cycles and in the cycle
+  after them, which pins the window's length, but only after a silence
+  limit. A block in the very cycle of the leaving cannot be told apart at
+  the ports.
 - The registered reference trails the reference context's own blocks by two
   cycles (the context's count is registered, then copied), as the
   specification's alignment section states. Within four
@@ -77,6 +79,11 @@ Known weaknesses, each with its reason:
   what the reference holds while a context that has just been declared is
   the reference context; the design copies that context's last frame count,
   and the bench model calls such decisions unsure.
+- The specification says that a slot table write clears the context's
+  alignment state, but not whether the complete flags of its frames still
+  to be read go with it. The design clears them in every group, and the
+  bench model treats only the context's last two frames as unsure, so a
+  bench run whose reader lags further behind a slot table write fails.
 - Global routing ends with no gcell edge over capacity (runs 19 and 21),
   with a full route after the repairs, the south pins off the SRAMs and 2 um
   channels under the south banks and over the north ones. Each of the four
