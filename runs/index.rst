@@ -257,6 +257,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,597
      - 0 in six draws
+   * - 25
+     - ba6c60c
+     - sign-off of run 21's layout with the handover window pinned, 29 pass (SIGNOFF PASS)
+     - +81.3 (as run 21)
+     - 0
+     - +17.2
+     - none
+     - 9,597
+     - 0 in eight draws
 
 Records
 -------
@@ -285,3 +294,4 @@ Records
 - `Release run on the layout of run 21 <22_release.rst>`_
 - `Crossing guide on the 333.7 x 167.2 um die <23_crossing_guide_present_die.rst>`_
 - `Whole sign-off run with the extended handover run, and more DRC windows <24_handover_bench.rst>`_
+- `Whole sign-off run with the handover window pinned <25_handover_window.rst>`_

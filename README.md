@@ -27,9 +27,9 @@ cell areas. `make picture` draws it from the routed DEF.
 The whole sign-off run 21 at commit `a7c77db`, on the layout of the
 333.7 x 167.2 um die (55,795 um2), ended **SIGNOFF PASS**: 29 checks passed,
 the die area goal included, and the release run 22 on the same layout
-ended in SIGNOFF PASS under the release bars (release 1.2). The whole run 24
-at commit `a9e711a` judged the same layout with the extended `handover`
-bench run and passed with the same figures. RTL freeze is declared at commit
+ended in SIGNOFF PASS under the release bars (release 1.2). The whole runs
+24 and 25 (commits `a9e711a` and `ba6c60c`) judged the same layout with the
+extended `handover` bench run and passed with the same figures. RTL freeze is declared at commit
 `9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
 started at the die's edge, passed too, and so did its release run 20 (release
 1.1); that layout's edge rails reached 9 nm below the die, which run 21
@@ -44,7 +44,8 @@ utilization target, in [signoff/pending](signoff/pending):
   23 pins of each macro sit in line with wide supply bars (three arrangements
   tried, run 07). A die of about 334 x 167 um is the smallest 2:1 die that
   holds the maps upright, and the core of the 333.7 x 167.2 um die is 52.70%
-  used at placement against 54% +- 0.5.
+  used at placement against 54% +- 0.5. Even at the 1% tolerance on the
+  ratio, a die of 331.1 x 167.2 um (1.98:1) would give only about 53.1%.
 
 Known weaknesses, each with its reason:
 
@@ -54,7 +55,10 @@ Known weaknesses, each with its reason:
   capture. Scan test controls them only through `rst_core_n` and `rst_tx_n`.
 - Equivalence and ATPG: the equivalence check compares functional mode only
   (`scan_en` = `test_mode` = 0); shift and capture are covered by the scan
-  flush and the capture bench run, and no ATPG was run.
+  flush and the capture bench run, and no ATPG was run. Sign-off's `rtl`
+  check settles 139 of its 39,949 compare points (reader map and queue
+  addresses) by 20,000 random cycles, not by proof (run 25); the project's
+  own equivalence check proves the placed netlist equal to the RTL.
 - The reader's shared checker is timed at the ports only through the skip of
   a stale frame, which READ_PATH shows to the cycle (run `reset_tx`, bound of
   12 core cycles). Frame starts and the swap frame's check wait for the
@@ -109,18 +113,19 @@ Known weaknesses, each with its reason:
   by 10%) and no layout; paths through them are estimates, and DRC and LVS
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
-- Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows. Six
-  draws on the final layout passed and together cover about 275 windows
-  (run 24), so about half of the die has not been through the deck.
+- Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows.
+  Eight draws on the final layout passed and together cover about 297
+  windows (runs 24 and 25), so about half of the die has not been through
+  the deck, and each further draw adds only about a dozen windows.
 
 ## Targets
 
-Figures come from the whole sign-off run 24 at commit `a9e711a` (with
+Figures come from the whole sign-off run 25 at commit `ba6c60c` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout of run 21,
 built by the flow of commit `b157b35`, and from the project's checks on that
-layout (run 21), unless the row says otherwise. Run 24's figures equal run
+layout (run 21), unless the row says otherwise. Run 25's figures equal run
 21's but for branch coverage. Bench, coverage and mutant figures are run
-24's, on the testbench of commit `a9e711a` (the RTL is unchanged since
+25's, on the testbench of commit `ba6c60c` (the RTL is unchanged since
 `bba824b`).
 
 | Target (specification) | Limit | Measured | Source |
@@ -136,7 +141,7 @@ layout (run 21), unless the row says otherwise. Run 24's figures equal run
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
 | SLVT share | at most 32% of cells | 0.69% (433 of 63,061 cells, clock tree buffers only) | `make check-slvt-final` |
 | Static IR drop | at most 3% per rail | 1.30% VDD (9.1 mV), 2.27% VSS (15.9 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in five more draws (about 275 of 578 windows in all) | sign-off `drc`, run 24 |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in seven more draws (about 297 of 578 windows in all) | sign-off `drc`, runs 24 and 25 |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
 | Outline | 2:1 at 54% utilization | 1.996:1, 52.70% at placement (open) | `make check-floorplan` |
