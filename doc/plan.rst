@@ -200,7 +200,9 @@ defined in the interface specification, section *Block formats*.
 Every frame error counts in the context's frame error counter. A context in
 HUNT or PRESYNC is not aligned and writes nothing to the buffer. Writing the
 ingress slot table entry that names a context returns that context to HUNT and
-clears its alignment state.
+clears its alignment state, the frame-complete flags of all three groups
+included. Words of its frames that the reader has already queued still
+leave, and the rest of those frames leave as idle words.
 
 The silence limit exists because the reader waits for every aligned context.
 A slot whose blocks stop would otherwise hold up every egress path. At the slot

@@ -598,10 +598,10 @@ module fgu_tb;
     return result;
   endfunction
 
-  // A slot table write clears the context's alignment state, which may or may not take the
-  // complete flags of its last frames with it, so frames still to be read become unsure.
+  // A slot table write clears the complete flags of all three groups, but words already
+  // queued still leave, so every frame of the context still in the buffer becomes unsure.
   function automatic void clear_recent_frames(input int c);
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < 3; k++)
       if (m_seq[c] - k >= 0 && frame_state[c][(m_seq[c] - k) % 8192] == 2'd1)
         frame_state[c][(m_seq[c] - k) % 8192] = 2'd2;
   endfunction

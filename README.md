@@ -83,11 +83,11 @@ Known weaknesses, each with its reason:
   what the reference holds while a context that has just been declared is
   the reference context; the design copies that context's last frame count,
   and the bench model calls such decisions unsure.
-- The specification says that a slot table write clears the context's
-  alignment state, but not whether the complete flags of its frames still
-  to be read go with it. The design clears them in every group, and the
-  bench model treats only the context's last two frames as unsure, so a
-  bench run whose reader lags further behind a slot table write fails.
+- A slot table write clears the context's frame-complete flags in all three
+  groups, and words that the reader has already queued still leave. The
+  bench model calls every frame of that context still in the buffer unsure
+  at the write, so no run checks which of its words leave as payload and
+  which as idle.
 - Global routing ends with no gcell edge over capacity (runs 19 and 21),
   with a full route after the repairs, the south pins off the SRAMs and 2 um
   channels under the south banks and over the north ones. Each of the four
