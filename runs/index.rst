@@ -266,6 +266,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,597
      - 0 in eight draws
+   * - 26
+     - fb10efc
+     - sign-off of run 21's layout after the slot-write flags were specified, 29 pass (SIGNOFF PASS)
+     - +81.3 (as run 21)
+     - 0
+     - +17.2
+     - none
+     - 9,597
+     - 0 sampled
 
 Records
 -------
@@ -295,3 +304,4 @@ Records
 - `Crossing guide on the 333.7 x 167.2 um die <23_crossing_guide_present_die.rst>`_
 - `Whole sign-off run with the extended handover run, and more DRC windows <24_handover_bench.rst>`_
 - `Whole sign-off run with the handover window pinned <25_handover_window.rst>`_
+- `Whole sign-off run after the slot-write flags were specified <26_slot_write_flags.rst>`_

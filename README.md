@@ -28,8 +28,8 @@ The whole sign-off run 21 at commit `a7c77db`, on the layout of the
 333.7 x 167.2 um die (55,795 um2), ended **SIGNOFF PASS**: 29 checks passed,
 the die area goal included, and the release run 22 on the same layout
 ended in SIGNOFF PASS under the release bars (release 1.2). The whole runs
-24 and 25 (commits `a9e711a` and `ba6c60c`) judged the same layout with the
-extended `handover` bench run and passed with the same figures. RTL freeze is declared at commit
+24 to 26 (commits `a9e711a`, `ba6c60c` and `fb10efc`) judged the same layout
+with the extended `handover` bench run and passed with the same figures. RTL freeze is declared at commit
 `9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
 started at the die's edge, passed too, and so did its release run 20 (release
 1.1); that layout's edge rails reached 9 nm below the die, which run 21
@@ -57,8 +57,9 @@ Known weaknesses, each with its reason:
   (`scan_en` = `test_mode` = 0); shift and capture are covered by the scan
   flush and the capture bench run, and no ATPG was run. Sign-off's `rtl`
   check settles 139 of its 39,949 compare points (reader map and queue
-  addresses) by 20,000 random cycles, not by proof (run 25); the project's
-  own equivalence check proves the placed netlist equal to the RTL.
+  addresses) by 20,000 random cycles, not by proof (runs 25 and 26); the
+  project's own equivalence check proves the placed netlist equal to the
+  RTL.
 - The reader's shared checker is timed at the ports only through the skip of
   a stale frame, which READ_PATH shows to the cycle (run `reset_tx`, bound of
   12 core cycles). Frame starts and the swap frame's check wait for the
@@ -120,12 +121,12 @@ Known weaknesses, each with its reason:
 
 ## Targets
 
-Figures come from the whole sign-off run 25 at commit `ba6c60c` (with
+Figures come from the whole sign-off run 26 at commit `fb10efc` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout of run 21,
 built by the flow of commit `b157b35`, and from the project's checks on that
-layout (run 21), unless the row says otherwise. Run 25's figures equal run
+layout (run 21), unless the row says otherwise. Run 26's figures equal run
 21's but for branch coverage. Bench, coverage and mutant figures are run
-25's, on the testbench of commit `ba6c60c` (the RTL is unchanged since
+26's, on the testbench of commit `fb10efc` (the RTL is unchanged since
 `bba824b`).
 
 | Target (specification) | Limit | Measured | Source |
