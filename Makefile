@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: scan-flush scan-flush-fault check-slvt check-slvt-final check-slvt-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: scan-flush scan-flush-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -93,14 +93,22 @@ check-slvt-final: $(SIGNED_RESULTS)/6_final.def
 check-slvt-cases:
 	tests/cases/slvt/run_cases.sh
 
+# Every layer of the final GDS inside the die, and the check's cases
+check-die-bounds: $(SIGNED_RESULTS)/6_final.gds $(SIGNED_RESULTS)/6_final.def
+	python3 scripts/check_die_bounds.py --gds $(SIGNED_RESULTS)/6_final.gds --def $(SIGNED_RESULTS)/6_final.def \
+	  --layers $(FLOW_PLATFORM)/KLayout/asap7.lyp
+
+check-die-bounds-cases:
+	tests/cases/die_bounds/run_cases.sh
+
 # Continuous integration
-ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases clock-report-cases equiv early
+ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases check-die-bounds-cases clock-report-cases equiv early
 
 # Whole sign-off from the routed layout, then the project's own checks
 signoff: $(SIGNED_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-models
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
-	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final clock-report scan-flush scan-flush-fault equiv
+	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final check-die-bounds clock-report scan-flush scan-flush-fault equiv
 	$(MAKE) --no-print-directory handoff
 
 clean:

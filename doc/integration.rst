@@ -433,15 +433,18 @@ Open items and known weaknesses
    * - Item
      - Reason
    * - Utilization
-     - The core is 52.67% used against the specification's 54%. The 2:1
-       outline at 54% is lower than the map macros, and turned on their side
-       they cannot be connected (runs record 07), so a die of about
-       334 x 167 um is the smallest that holds them upright. The whole
+     - The core of the 333.7 x 167.2 um die is 52.70% used at placement
+       against the specification's 54%. The 2:1 outline at 54% is lower than
+       the map macros, and turned on their side they cannot be connected (runs
+       record 07), so a die of about 334 x 167 um is the smallest that holds
+       them upright. The whole
        sign-off of this layout passed (run 21, SIGNOFF PASS).
    * - Metal outside the die
-     - No check looks for it. In release 1.1 (run 19) the VSS rails on M1 and
-       M2 along the south edge and the ends of the M9 straps reach 9 nm below
-       the die; run 21's supply metal lies inside it.
+     - Sign-off does not look for it. ``make check-die-bounds`` holds every
+       layer of the final GDS inside the die, and all 44 layers of run 21's
+       layout are inside (run 27). In release 1.1 (run 19), built before the
+       check, the VSS rails on M1 and M2 along the south edge and the ends of
+       the M9 straps reach 9 nm below the die.
    * - SRAM views
      - The fakerams have typical-corner Liberty only (derated by 10%) and no
        GDS. Paths through them are estimates, and DRC and LVS see them as black

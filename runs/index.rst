@@ -275,6 +275,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,597
      - 0 sampled
+   * - 27
+     - (as run 21)
+     - the die-bounds check on run 21's final GDS, 44 layers inside the die
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -305,3 +314,4 @@ Records
 - `Whole sign-off run with the extended handover run, and more DRC windows <24_handover_bench.rst>`_
 - `Whole sign-off run with the handover window pinned <25_handover_window.rst>`_
 - `Whole sign-off run after the slot-write flags were specified <26_slot_write_flags.rst>`_
+- `Layout inside the die <27_die_bounds.rst>`_

@@ -107,9 +107,10 @@ Known weaknesses, each with its reason:
   table's logic move west and the FIFOs' 1,152 head bits cross the maps:
   wire length doubled and global routing overflowed on 148,401 edges
   (run 23).
-- No check looks for metal outside the die. Release 1.1 (run 19) has VSS
-  rails and M9 strap ends 9 nm below its die, found in its hand-off reports;
-  run 21's supply metal lies inside the die by the DEF's coordinates.
+- Metal outside the die is checked only on the GDS of the final layout
+  (`make check-die-bounds`, run 27), not by sign-off. Release 1.1 (run 19),
+  built before the check, has VSS rails and M9 strap ends 9 nm below its
+  die, found in its hand-off reports.
 - The SRAMs are `fakeram` models with a typical-corner Liberty only (derated
   by 10%) and no layout; paths through them are estimates, and DRC and LVS
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
@@ -148,6 +149,7 @@ layout (run 21), unless the row says otherwise. Run 26's figures equal run
 | Outline | 2:1 at 54% utilization | 1.996:1, 52.70% at placement (open) | `make check-floorplan` |
 | Die area | at most 55,800 um2 | 55,795 um2, 333.7 x 167.2 um | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
+| Layout inside the die | (project) | all 44 GDS layers inside the 333.7 x 167.2 um die | `make check-die-bounds`, run 27 |
 | Coverage | at least 90% of lines and branches | 98.9% lines, 97.0% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
 | Power | (recorded) | 97.3 mW, functional, TT, workload | sign-off `power` |
@@ -202,7 +204,7 @@ layout with the south pins moved, and its release run 18
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: sign-off's lock, design, bench, mutants and coverage groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan and SLVT checks and their cases, the clock report's cases, equivalence of the placed netlist, and sign-off's early run |
+| `make ci` | the CI checks: sign-off's lock, design, bench, mutants and coverage groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan and SLVT checks and their cases, the die-bounds check's cases, the clock report's cases, equivalence of the placed netlist, and sign-off's early run |
 | `make signoff` | the flow to GDS, the timing ECO, the hand-off models, the whole sign-off run, the project's own checks on the routed layout, then the whole hand-off folder |
 | `make place`, `make final`, `make eco` | the flow through placement, on to the routed layout and GDS, or the timing ECO on the routed layout |
 | `make handoff`, `make handoff-views` | the hand-off views into `build/handoff/`, or the small views into `handoff/` |
@@ -212,6 +214,7 @@ layout with the south pins moved, and its release run 18
 | `make scan-flush` | the scan shift flush of every chain of the routed netlist |
 | `make clock-report` | skew and insertion delay per domain and corner |
 | `make check-floorplan`, `make check-slvt-final` | outline, utilization, SRAMs, pins, chains and layers; SLVT share |
+| `make check-die-bounds` | every layer of the final GDS inside the die |
 | `make turned-macro-access` | pin access of the map macro upright and turned |
 | `make equiv`, `make early` | equivalence of the placed netlist; sign-off's early run on the placed DEF |
 | `make picture` | the layout picture above |
