@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: scan-flush scan-flush-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: scan-flush scan-flush-fault shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -83,6 +83,34 @@ scan-flush-fault: $(SIGNED_RESULTS)/6_final.v
 	    esac; \
 	done
 
+# Scan shift power at the typical corner, from a flush that records the
+# design's activity once every chain is full
+POWER_THREADS ?= 4
+POWER_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+             $(foreach lef,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(lef)_1x_220121a.lef) \
+             $(foreach memory,$(FLOW_MEMORIES),$(FLOW_PLATFORM)/lef/$(memory).lef)
+
+shift-power: $(SIGNED_RESULTS)/6_final.v $(HANDOFF_DIR)/spef/fgu_TT.spef
+	SCAN_SIM="$(SCAN_SIM)" SCAN_WORK=$(CURDIR)/$(BUILD)/scan tests/scan/run.sh --netlist $< \
+	  --platform $(FLOW_PLATFORM) --vcd $(BUILD)/scan/power/shift.vcd
+	POWER_STA="$(STA_EXE) -no_splash -no_init -exit -threads $(POWER_THREADS)" tests/scan/shift_power.sh \
+	  --netlist $< --spef $(HANDOFF_DIR)/spef/fgu_TT.spef --vcd $(BUILD)/scan/power/shift.vcd \
+	  --lefs "$(POWER_LEFS)" --libs "$(call handoff_libs,TT)" --log $(BUILD)/scan/power/power.log
+
+# The pricing must fail on a recording whose span outlasts its activity
+shift-power-fault: $(SIGNED_RESULTS)/6_final.v $(HANDOFF_DIR)/spef/fgu_TT.spef
+	@test -s $(BUILD)/scan/power/shift.vcd || { echo "shift-power-fault: run make shift-power first"; exit 1; }
+	@last=$$(grep '^#[0-9]' $(BUILD)/scan/power/shift.vcd | tail -1 | cut -c2-); \
+	  { cat $(BUILD)/scan/power/shift.vcd; echo "#$$((last + 200000))"; } > $(BUILD)/scan/power/shift_long.vcd
+	@status=0; POWER_STA="$(STA_EXE) -no_splash -no_init -exit -threads $(POWER_THREADS)" tests/scan/shift_power.sh \
+	  --netlist $< --spef $(HANDOFF_DIR)/spef/fgu_TT.spef --vcd $(BUILD)/scan/power/shift_long.vcd \
+	  --lefs "$(POWER_LEFS)" --libs "$(call handoff_libs,TT)" --log $(BUILD)/scan/power/power_long.log || status=$$?; \
+	case $$status in \
+	  1) echo "shift-power-fault: the stretched recording failed as it must";; \
+	  0) echo "shift-power-fault: the stretched recording passed"; exit 1;; \
+	  *) echo "shift-power-fault: no verdict on the stretched recording (exit $$status)"; exit 1;; \
+	esac
+
 # SLVT share of the placed and of the routed layout, and the check's cases
 check-slvt: $(PLACED_DEF)
 	python3 scripts/check_slvt.py $(PLACED_DEF)
@@ -108,7 +136,7 @@ ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place che
 signoff: $(SIGNED_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-models
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
-	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final check-die-bounds clock-report scan-flush scan-flush-fault equiv
+	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final check-die-bounds clock-report scan-flush scan-flush-fault shift-power equiv
 	$(MAKE) --no-print-directory handoff
 
 clean:

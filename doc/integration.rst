@@ -290,7 +290,11 @@ Power and supply
 
 - **Power** (sign-off, run 21): 97.3 mW in functional mode at TT on the
   testbench's workload (1 GHz and 781.25 MHz). Leakage at SS is about seven
-  times that at TT. Sign-off prices no shift or capture power.
+  times that at TT. Sign-off prices the functional mode only.
+- **Shift power** (``make shift-power``, run 28): 10.8 mW at TT with
+  ``scan_clk`` at 100 MHz and both fast clocks running, from the flush's
+  pseudo-random bits, of which 4.8 mW is the SRAMs' (their clocks run in
+  shift). Capture power and the IR drop in shift were not analysed.
 - **Macro power in the IR analysis**: sign-off gives each SRAM its Liberty
   power from the workload plus the specification's figure (3 mW for each
   256 x 128 and 2048 x 39, 1 mW for the 256 x 32).

@@ -284,6 +284,15 @@ taps, without the SRAMs (19,765 um2).
      - 
      - 
      - 
+   * - 28
+     - (as run 21)
+     - scan shift power of run 21's netlist at TT, 10.8 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -315,3 +324,4 @@ Records
 - `Whole sign-off run with the handover window pinned <25_handover_window.rst>`_
 - `Whole sign-off run after the slot-write flags were specified <26_slot_write_flags.rst>`_
 - `Layout inside the die <27_die_bounds.rst>`_
+- `Scan shift power <28_shift_power.rst>`_

@@ -2,11 +2,13 @@
 # Scan shift flush of the routed netlist
 #
 # Usage: SCAN_SIM="<simulator command>" tests/scan/run.sh --netlist FILE
-#            [--platform DIR] [--fault tie_si|swap] [--cycles N]
+#            [--platform DIR] [--fault tie_si|swap] [--cycles N] [--vcd FILE]
 # The simulator command compiles and runs at once; it takes the sources,
 # --top and plusargs. With --fault the run simulates a copy of the netlist
 # with one chain broken, against the chains traced in the original, and
-# must fail. The work goes to $SCAN_WORK (default build/scan).
+# must fail. With --vcd the flush also records the design's activity once
+# every chain is full, for the shift power. The work goes to $SCAN_WORK
+# (default build/scan).
 # Exit 0 on a pass, 1 on a failed chain, 2 where the run gave no verdict.
 
 set -u
@@ -23,9 +25,10 @@ netlist=""
 platform=${FLOW_HOME:+$FLOW_HOME/platforms/asap7}
 fault=""
 cycles=""
+vcd=""
 while [ $# -gt 0 ]; do
     case "$1" in
-        --netlist|--platform|--fault|--cycles)
+        --netlist|--platform|--fault|--cycles|--vcd)
             [ $# -ge 2 ] || { echo "run.sh: $1 needs a value" >&2; exit 2; } ;;
     esac
     case "$1" in
@@ -33,6 +36,7 @@ while [ $# -gt 0 ]; do
         --platform) platform=$2; shift ;;
         --fault) fault=$2; shift ;;
         --cycles) cycles=$2; shift ;;
+        --vcd) vcd=$2; shift ;;
         *) echo "run.sh: unknown argument $1" >&2; exit 2 ;;
     esac
     shift
@@ -46,6 +50,14 @@ if [ -z "$platform" ] || [ ! -d "$platform/lib/NLDM" ]; then
     exit 2
 fi
 netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
+if [ -n "$vcd" ]; then
+    if [ -n "$fault" ]; then
+        echo "run.sh: --vcd records a clean flush only, not with --fault" >&2
+        exit 2
+    fi
+    mkdir -p "$(dirname "$vcd")" && vcd=$(cd "$(dirname "$vcd")" && pwd)/$(basename "$vcd") || exit 2
+    rm -f "$vcd"
+fi
 mkdir -p "$work" && work=$(cd "$work" && pwd) || exit 2
 started=$(date +%s)
 
@@ -74,6 +86,7 @@ fi
 
 # Trace the chains in the netlist: the lengths and parities to expect
 variant=${fault:+fault_$fault}
+variant=${variant:-${vcd:+power}}
 variant=${variant:-flush}
 run="$work/$variant"
 mkdir -p "$run" || exit 2
@@ -99,7 +112,7 @@ cd "$run" || exit 2
 rm -f "$log.status"
 { $SCAN_SIM "$cells" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$here/sram_stubs.v" \
       "$simulated" "$here/scan_flush_tb.sv" --top scan_flush_tb \
-      "+chains=$run/chains.txt" ${cycles:+"+cycles=$cycles"} 2>&1
+      "+chains=$run/chains.txt" ${cycles:+"+cycles=$cycles"} ${vcd:+"+vcd=$vcd"} 2>&1
   echo $? >"$log.status"; } | tee "$log"
 status=$(cat "$log.status" 2>/dev/null || echo 1)
 seconds=$(($(date +%s) - started))

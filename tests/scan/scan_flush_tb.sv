@@ -7,6 +7,8 @@
 //
 // Plusargs: +chains=FILE  the tracer's table (index length parity domain head tail)
 //           +cycles=N     shift cycles, at least the longest chain + 20
+//           +vcd=FILE     record the design's activity from cycle +vcd_from=N
+//                         (default: the longest chain + 8) to the end
 module scan_flush_tb;
 
   timeunit 1ns;
@@ -36,6 +38,8 @@ module scan_flush_tb;
 
   int    cycles;
   string chains_file;
+  string vcd_file;
+  int    vcd_from;
 
   fgu u_dut (
     .clk_core        (clk_core),
@@ -169,6 +173,19 @@ module scan_flush_tb;
       $fatal(1, "scan: FAIL");
     end
 
+    // The power tools divide toggles by the file's whole span, so the
+    // recording runs to the last cycle and starts once every chain is full.
+    if ($value$plusargs("vcd=%s", vcd_file)) begin
+      if (!$value$plusargs("vcd_from=%d", vcd_from)) begin
+        vcd_from = longest + 8;
+      end
+      if (vcd_from < longest || cycles - vcd_from < MIN_COMPARED) begin
+        $display("scan: recording from cycle %0d leaves too short a window in %0d cycles",
+                 vcd_from, cycles);
+        $fatal(1, "scan: FAIL");
+      end
+    end
+
     // seed every chain differently so that crossed chains show
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h9E37_79B9 * (chain + 1) ^ 32'h5A5A_0F0F;
@@ -183,6 +200,11 @@ module scan_flush_tb;
         seen[chain][cycle] = scan_out[chain];
         sent[chain][cycle] = next_bit(chain);
         scan_in[chain] = sent[chain][cycle];
+      end
+      if (vcd_file != "" && cycle == vcd_from) begin
+        $display("scan: recording activity to %s for %0d cycles", vcd_file, cycles - vcd_from);
+        $dumpfile(vcd_file);
+        $dumpvars(0, u_dut);
       end
       if (cycle > 0 && cycle % 100 == 0) begin
         $display("scan: cycle %0d of %0d at %0.0f ns", cycle, cycles, $realtime);

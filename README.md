@@ -153,6 +153,7 @@ layout (run 21), unless the row says otherwise. Run 26's figures equal run
 | Coverage | at least 90% of lines and branches | 98.9% lines, 97.0% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
 | Power | (recorded) | 97.3 mW, functional, TT, workload | sign-off `power` |
+| Shift power | (recorded) | 10.8 mW, scan shift at 100 MHz, TT | `make shift-power`, run 28 |
 | Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 21 |
 
 ## Hand-off views
@@ -212,6 +213,7 @@ layout with the south pins moved, and its release run 18
 | `make model-test` | the reference model's self-test |
 | `make occ-sim`, `make xprop` | the clock controller simulation, and the four-state run after reset |
 | `make scan-flush` | the scan shift flush of every chain of the routed netlist |
+| `make shift-power` | the scan shift power at TT, from a flush that records the activity |
 | `make clock-report` | skew and insertion delay per domain and corner |
 | `make check-floorplan`, `make check-slvt-final` | outline, utilization, SRAMs, pins, chains and layers; SLVT share |
 | `make check-die-bounds` | every layer of the final GDS inside the die |
