@@ -29,6 +29,9 @@ handoff_libs = $(foreach vt,$(FLOW_VT),$(addprefix $(HANDOFF_NLDM)/asap7sc7p5t_,
                $(foreach memory,$(FLOW_MEMORIES),$(HANDOFF_NLDM)/$(memory).lib)
 
 HANDOFF_LIBS     := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/fgu_$(corner).lib)
+HANDOFF_TEST_MODES := shift capture
+HANDOFF_MODE_LIBS := $(foreach mode,$(HANDOFF_TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                       $(HANDOFF_DIR)/lib/fgu_$(mode)_$(corner).lib))
 HANDOFF_SPEFS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/fgu_$(corner).spef)
 HANDOFF_CLOCKS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/reports/clock_$(corner).rpt)
 HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/fgu_$(mode).sdc)
@@ -36,7 +39,7 @@ HANDOFF_LEF      := $(HANDOFF_DIR)/lef/fgu.lef
 HANDOFF_LAYOUT   := $(HANDOFF_LEF) $(HANDOFF_DIR)/netlist/fgu_lvs.v $(HANDOFF_DIR)/netlist/fgu_sim.v \
                     $(HANDOFF_DIR)/reports/pins.txt $(HANDOFF_DIR)/reports/straps.txt
 HANDOFF_COPIES   := $(HANDOFF_DIR)/layout/fgu.gds $(HANDOFF_DIR)/layout/fgu.def
-HANDOFF_BUILT    := $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_CLOCKS) $(HANDOFF_SDCS) $(HANDOFF_LAYOUT) \
+HANDOFF_BUILT    := $(HANDOFF_LIBS) $(HANDOFF_MODE_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_CLOCKS) $(HANDOFF_SDCS) $(HANDOFF_LAYOUT) \
                     $(HANDOFF_COPIES) $(HANDOFF_DIR)/reports/scan_chains.txt \
                     $(HANDOFF_DIR)/signoff/summary.txt $(HANDOFF_DIR)/signoff/occ_sim.txt
 
@@ -63,7 +66,7 @@ handoff-models:
 	@test -f $(HANDOFF_ODB) || { echo "handoff: no final layout at $(HANDOFF_ODB); run 'make final' or set HANDOFF_RESULTS"; exit 1; }
 	@$(MAKE) --no-print-directory -j$(HANDOFF_JOBS) handoff-models-build
 
-handoff-models-build: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
+handoff-models-build: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_MODE_LIBS) $(HANDOFF_SDCS) $(HANDOFF_SPEFS)
 
 # The layout is only read, never made here: no rule below names a file of
 # the flow's results as a prerequisite, since the flow's own rules would then
@@ -76,16 +79,16 @@ $(HANDOFF_WORK)/source.txt: FORCE
 	   sha256sum $(HANDOFF_ODB) | cut -c1-16 | tr -d '\n'; echo ')'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: source $$(cat $@)"; fi
 
-# The functional SDC flattened, without set_driving_cell, for the models
-$(HANDOFF_WORK)/func_nodrive.sdc: $(FLOW_SDC_FILES) $(FGU_ROOT)/scripts/handoff_sdc.py
+# Each mode's SDC flattened, without set_driving_cell, for the models
+$(HANDOFF_WORK)/%_nodrive.sdc: $(FLOW_SDC_FILES) $(FGU_ROOT)/scripts/handoff_sdc.py
 	@mkdir -p $(@D)
-	python3 $(FGU_ROOT)/scripts/handoff_sdc.py --root $(FGU_ROOT) --sdc constraints/fgu_func.sdc \
+	python3 $(FGU_ROOT)/scripts/handoff_sdc.py --root $(FGU_ROOT) --sdc constraints/fgu_$*.sdc \
 	  --drop set_driving_cell --out $@
 
 # One session a corner: its SPEF, its Liberty model and its clock insertion
 $(HANDOFF_DIR)/lib/fgu_%.lib $(HANDOFF_DIR)/spef/fgu_%.spef $(HANDOFF_DIR)/reports/clock_%.rpt: \
     $(HANDOFF_WORK)/func_nodrive.sdc $(HANDOFF_WORK)/source.txt \
-    $(FGU_ROOT)/flow/handoff_corner.tcl $(FGU_ROOT)/flow/layer_rc.tcl
+    $(FGU_ROOT)/flow/handoff_corner.tcl $(FGU_ROOT)/flow/handoff_model.tcl $(FGU_ROOT)/flow/layer_rc.tcl
 	@mkdir -p $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/reports
 	@echo "handoff: corner $* (log $(HANDOFF_WORK)/corner_$*.log)"
 	@$(HANDOFF_PNR) HANDOFF_CORNER=$* HANDOFF_LIBS="$(call handoff_libs,$*)" \
@@ -96,6 +99,22 @@ $(HANDOFF_DIR)/lib/fgu_%.lib $(HANDOFF_DIR)/spef/fgu_%.spef $(HANDOFF_DIR)/repor
 	  || { grep -i -m5 "error" $(HANDOFF_WORK)/corner_$*.log; echo "handoff: corner $* failed"; exit 1; }
 	@test -s $(HANDOFF_DIR)/lib/fgu_$*.lib && test -s $(HANDOFF_DIR)/spef/fgu_$*.spef
 	@$(HANDOFF_UNSTAMP) $(HANDOFF_DIR)/lib/fgu_$*.lib
+
+# One session a test mode and corner: its Liberty model, on the corner's SPEF
+define handoff_mode_model
+$(HANDOFF_DIR)/lib/fgu_$(1)_$(2).lib: $(HANDOFF_DIR)/spef/fgu_$(2).spef $(HANDOFF_WORK)/$(1)_nodrive.sdc \
+    $(HANDOFF_WORK)/source.txt $(FGU_ROOT)/flow/handoff_mode.tcl $(FGU_ROOT)/flow/handoff_model.tcl \
+    $(FGU_ROOT)/flow/layer_rc.tcl
+	@echo "handoff: $(1) model at $(2) (log $(HANDOFF_WORK)/$(1)_$(2).log)"
+	@$$(HANDOFF_PNR) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_LIBS="$$(call handoff_libs,$(2))" \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/$(1)_nodrive.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/spef/fgu_$(2).spef \
+	  HANDOFF_LIB=$$@ $$(HANDOFF_RUN) $(FGU_ROOT)/flow/handoff_mode.tcl > $(HANDOFF_WORK)/$(1)_$(2).log 2>&1 \
+	  || { grep -i -m5 "error" $(HANDOFF_WORK)/$(1)_$(2).log; echo "handoff: $(1) model at $(2) failed"; exit 1; }
+	@test -s $$@
+	@$$(HANDOFF_UNSTAMP) $$@
+endef
+$(foreach mode,$(HANDOFF_TEST_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_mode_model,$(mode),$(corner)))))
 
 # One session a mode, on the slow corner's parasitics: the SDC standing alone
 $(HANDOFF_DIR)/sdc/fgu_%.sdc: $(HANDOFF_DIR)/spef/fgu_SS.spef $(FLOW_SDC_FILES) /opt/signoff/sdc.tcl \
@@ -160,7 +179,7 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_BUILT) FORCE
 # Read the views back in OpenROAD; HANDOFF_CHECK_LEF and HANDOFF_CHECK_LIBS
 # point the check at other copies
 HANDOFF_CHECK_LEF  ?= $(HANDOFF_LEF)
-HANDOFF_CHECK_LIBS ?= $(HANDOFF_LIBS)
+HANDOFF_CHECK_LIBS ?= $(HANDOFF_LIBS) $(HANDOFF_MODE_LIBS)
 handoff-check:
 	@test -f $(HANDOFF_CHECK_LEF) || { echo "handoff-check: no $(HANDOFF_CHECK_LEF); run make handoff first"; exit 1; }
 	@test -n "$(HANDOFF_CHECK_EXE)" || { echo "handoff-check: tools/tools.mk names no STA_EXE (OpenROAD, to read the views back)"; exit 1; }
@@ -190,8 +209,8 @@ handoff-check-cases:
 handoff-views: handoff-models
 	@$(MAKE) --no-print-directory handoff-check
 	@mkdir -p $(HANDOFF_VIEWS)
-	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_VIEWS)/
-	@grep -h -m1 "written by" $(addprefix $(HANDOFF_VIEWS)/,fgu.lef $(notdir $(HANDOFF_LIBS) $(HANDOFF_SDCS)))
+	cp $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_MODE_LIBS) $(HANDOFF_SDCS) $(HANDOFF_VIEWS)/
+	@grep -h -m1 "written by" $(addprefix $(HANDOFF_VIEWS)/,fgu.lef $(notdir $(HANDOFF_LIBS) $(HANDOFF_MODE_LIBS) $(HANDOFF_SDCS)))
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)

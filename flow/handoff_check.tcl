@@ -11,6 +11,7 @@ proc verdict {ok view text} {
 
 # LEF: it must read, and give the block its size, pins and supply layers
 set lef $::env(HANDOFF_CHECK_LEF)
+set footprint ""
 if {[catch {read_lef $::env(HANDOFF_TECH_LEF); read_lef $lef} error]} {
   verdict 0 $lef "read_lef: $error"
 } else {
@@ -53,13 +54,24 @@ if {[catch {read_lef $::env(HANDOFF_TECH_LEF); read_lef $lef} error]} {
       lappend problems "no signal pins"
     }
     set size [format "%.3f x %.3f um" [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+    set footprint [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     verdict [expr {![llength $problems]}] $lef \
       "[$master getType] $size, $signals signal pins, supplies [dict keys $supply] on [lsort -unique [concat {*}[lmap {net layers} $supply {dict keys $layers}]]][expr {[llength $problems] ? "; [join $problems {, }]" : ""}]"
   }
 }
 
-# Liberty: each model must read, and hold the cell fgu with its clocks
+# Liberty: each model must read, and hold the cell fgu with its mode's
+# clocks and the LEF's footprint as its area
 foreach lib $::env(HANDOFF_CHECK_LIBS) {
+  if {[catch {open $lib r} in]} {
+    verdict 0 $lib "cannot open: $in"
+    continue
+  }
+  set text [read $in]
+  close $in
+  if {![regexp {cell \("fgu"\) \{\s*area : ([0-9.]+);} $text -> area]} {
+    set area ""
+  }
   set before [lmap one [get_libs -quiet *] {get_name $one}]
   if {[catch {read_liberty $lib} error]} {
     verdict 0 $lib "read_liberty: $error"
@@ -83,13 +95,19 @@ foreach lib $::env(HANDOFF_CHECK_LIBS) {
     }
   }
   set problems {}
-  foreach clock {clk_core clk_tx} {
+  set expected [expr {[string match fgu_shift_* [file tail $lib]] ? {scan_clk} : {clk_core clk_tx}}]
+  foreach clock $expected {
     if {$clock ni $clocks} {
       lappend problems "$clock is no clock pin"
     }
   }
+  if {$area eq ""} {
+    lappend problems "no area under cell fgu"
+  } elseif {$footprint eq "" || abs($area - $footprint) > 0.01} {
+    lappend problems "area $area um2, not the LEF's footprint of [expr {$footprint eq "" ? "(no LEF)" : [format %.3f $footprint]}] um2"
+  }
   verdict [expr {![llength $problems]}] $lib \
-    "cell [get_name $cell] of [lindex $added 0], [llength $pins] pins, clocks [lsort $clocks][expr {[llength $problems] ? "; [join $problems {, }]" : ""}]"
+    "cell [get_name $cell] of [lindex $added 0], [llength $pins] pins, area $area, clocks [lsort $clocks][expr {[llength $problems] ? "; [join $problems {, }]" : ""}]"
 }
 
 if {$faults} {

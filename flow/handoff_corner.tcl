@@ -27,18 +27,9 @@ set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
-# Liberty model of the block, with a header naming its maker and source
-set raw $::env(HANDOFF_LIB).raw
-write_timing_model -library_name fgu_$corner -cell_name fgu $raw
-set in [open $raw r]
-set body [read $in]
-close $in
-set out [open $::env(HANDOFF_LIB) w]
-puts $out "/* fgu_$corner.lib: written by flow/handoff_corner.tcl (make handoff) from $source_line */"
-puts $out "/* corner $corner alone, functional mode (constraints/fgu_func.sdc without set_driving_cell), propagated clocks, extracted parasitics */"
-puts -nonewline $out $body
-close $out
-file delete $raw
+# Liberty model of the functional mode
+source $::env(FGU_ROOT)/flow/handoff_model.tcl
+write_block_model flow/handoff_corner.tcl fgu_$corner func $corner $::env(HANDOFF_LIB)
 
 # Clock insertion and skew per domain: the mean of the early and late
 # rising arrival at each register clock pin, SRAMs apart

@@ -5,10 +5,13 @@ The layout tool's write_abstract_lef -bloat_occupied_layers covers every
 layer in use with one obstruction, M8 and M9 too, where the block has
 nothing but its VDD and VSS straps (flow/handoff_layout.tcl fails the build
 if anything else is there). This script drops the M8 and M9 obstructions so
-that the straps stand as pins the top can reach, puts a header line on the
-file, and checks the result against the layout:
+that the straps stand as pins the top can reach, allows mirrored copies
+(SYMMETRY X Y; a turn would lay the M9 straps across the top's own), marks
+the clock pins USE CLOCK, puts a header line on the file, and checks the
+result against the layout:
 
-- MACRO fgu, CLASS BLOCK, SIZE equal to the die;
+- MACRO fgu, CLASS BLOCK, SIZE equal to the die, SYMMETRY X Y;
+- the clock pins with USE CLOCK;
 - every signal pin of the layout, on its layer;
 - VDD and VSS with ports on M8 and M9, one for each strap;
 - obstructions over M1 to M7 and none over M8 or M9.
@@ -24,6 +27,7 @@ import sys
 
 ROUTING = [f"M{index}" for index in range(1, 8)]
 SUPPLY_LAYERS = ["M8", "M9"]
+CLOCK_PINS = ["clk_core", "clk_tx", "scan_clk"]
 
 
 def read_rows(path):
@@ -65,10 +69,25 @@ def drop_supply_obstructions(text):
     return text[:start] + "\n".join(kept) + text[end:], dropped
 
 
+def add_symmetry_and_clocks(text):
+    """SYMMETRY X Y after SIZE, and USE CLOCK on the clock pins."""
+    text, count = re.subn(r"^(  SIZE [\d.]+ BY [\d.]+ ;\n)(?!  SYMMETRY)", r"\1  SYMMETRY X Y ;\n", text,
+                          count=1, flags=re.M)
+    if count != 1:
+        sys.exit("handoff_lef: the abstract has no SIZE line to put SYMMETRY after")
+    for name in CLOCK_PINS:
+        pattern = r"(^  PIN %s\n(?:(?!^  END %s\n).)*?USE )SIGNAL( ;)" % (re.escape(name), re.escape(name))
+        text, count = re.subn(pattern, r"\1CLOCK\2", text, count=1, flags=re.M | re.S)
+        if count != 1:
+            sys.exit(f"handoff_lef: clock pin {name} has no USE SIGNAL line to mark")
+    return text
+
+
 def parse(text):
     """Pins with their layers and port counts, obstruction layers, size."""
     macro = re.search(r"^MACRO\s+(\S+)", text, re.M)
     size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.M)
+    symmetry = re.search(r"^\s*SYMMETRY\s+([^;]*);", text, re.M)
     klass = re.search(r"^\s*CLASS\s+(\S+)\s*;", text, re.M)
     pins = {}
     for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
@@ -92,6 +111,7 @@ def parse(text):
         "macro": macro.group(1) if macro else None,
         "class": klass.group(1) if klass else None,
         "size": (float(size.group(1)), float(size.group(2))) if size else None,
+        "symmetry": set(symmetry.group(1).split()) if symmetry else set(),
         "pins": pins,
         "obs": obs_layers,
         "ends": text.rstrip().endswith("END LIBRARY"),
@@ -107,6 +127,12 @@ def check(text, pins_rows, die, strap_rows):
         faults.append(f"CLASS is {lef['class']}, not BLOCK")
     if die and (lef["size"] is None or any(abs(a - b) > 0.0005 for a, b in zip(lef["size"], die))):
         faults.append(f"SIZE {lef['size']} differs from the die {die}")
+    if lef["symmetry"] != {"X", "Y"}:
+        faults.append(f"SYMMETRY is {' '.join(sorted(lef['symmetry'])) or 'missing'}, not X Y")
+    for name in CLOCK_PINS:
+        pin = lef["pins"].get(name)
+        if pin is not None and pin["use"] != "CLOCK":
+            faults.append(f"clock pin {name} has USE {pin['use'] or 'missing'}, not CLOCK")
     if not lef["ends"]:
         faults.append("the file does not end with END LIBRARY")
     for edge, _order, name, layer, *_ in pins_rows:
@@ -157,6 +183,7 @@ def main():
     else:
         raw = open(args.raw).read()
         text, dropped = drop_supply_obstructions(raw)
+        text = add_symmetry_and_clocks(text)
         lines = text.split("\n")
         # The tool's own first line is a comment; keep it below ours
         header = f"# fgu.lef: written by flow/handoff_layout.tcl and scripts/handoff_lef.py (make handoff) from {args.source}"

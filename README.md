@@ -160,8 +160,10 @@ layout (run 21), unless the row says otherwise. Run 26's figures equal run
 
 `make handoff` builds every view of the final layout into
 `build/handoff/` from committed files: the GDS and DEF, the LVS and
-simulation netlists, the LEF abstract, a Liberty model at SS, TT and FF (one
-tool session a corner), SPEF at each corner, each mode's SDC standing alone,
+simulation netlists, the LEF abstract (mirroring allowed, clock pins marked), a Liberty model of
+each mode (functional, scan shift and at-speed capture) at SS, TT and FF (one
+tool session a mode and corner, the die's footprint as the cell's area), SPEF
+at each corner, each mode's SDC standing alone,
 the sign-off's worst paths and IR drop reports, the controller simulation's
 summary and a manifest with sizes and checksums. The small views (LEF,
 Liberty, SDC) are committed in [handoff/](handoff/), and sign-off's `rebuilt`
