@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: scan-flush scan-flush-fault shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: integration-trial integration-timing scan-flush scan-flush-fault shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -129,8 +129,15 @@ check-die-bounds: $(SIGNED_RESULTS)/6_final.gds $(SIGNED_RESULTS)/6_final.def
 check-die-bounds-cases:
 	tests/cases/die_bounds/run_cases.sh
 
+# Integration trial of four blocks at a top, from the committed hand-off views
+integration-trial:
+	$(MAKE) --no-print-directory -f tests/integration/trial.mk trial
+
+integration-timing:
+	$(MAKE) --no-print-directory -f tests/integration/trial.mk -j4 QUAD_THREADS=1 timing
+
 # Continuous integration
-ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases check-die-bounds-cases clock-report-cases equiv early
+ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases check-die-bounds-cases integration-trial integration-timing clock-report-cases equiv early
 
 # Whole sign-off from the routed layout, then the project's own checks
 signoff: $(SIGNED_RESULTS)/6_final.gds

@@ -31,7 +31,8 @@ Block
        over the whole block and leaves M8 and M9 free apart from the straps.
    * - Orientation
      - the west edge faces the receive shim and the east edge the transmit shim. MX keeps
-       that; MY swaps the edges.
+       that; MY swaps the edges. The LEF allows MX and MY (``SYMMETRY X Y``), not turns,
+       which would lay the M9 straps across the top's own.
 
 
 Pins
@@ -69,6 +70,62 @@ that was built.
        243.7 and 290.4 to 327.7 (none under an SRAM)
 
 Counts: 146 west, 148 east, 86 south (380 signal pins), from ``flow/pins.tcl``.
+
+
+Placing copies
+--------------
+
+The block's width (333.7 um) and height (167.2 um) are not multiples of the
+48 nm M4 and M5 track pitch, so a mirrored copy needs another origin to put
+its pins on the platform's tracks (offset 12 nm, pitch 48 nm from the top's
+origin), and its supply straps fall on other lines. The table gives, for a
+copy whose lower left corner is at (X, Y), where its origin must lie modulo
+48 nm and where its straps lie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Orientation
+     - X modulo 48 nm
+     - Y modulo 48 nm
+     - M9 straps (vertical)
+     - M8 straps (horizontal)
+   * - R0
+     - 0
+     - 0
+     - VSS X + 4.216 + 20k, VDD X + 14.216 + 20k
+     - VSS Y + 4.27 + 20k, VDD Y + 14.27 + 20k
+   * - MY
+     - 20 nm
+     - 0
+     - VSS X + 9.484 + 20k, VDD X + 19.484 + 20k
+     - as R0
+   * - MX
+     - 0
+     - 8 nm
+     - as R0
+     - VSS Y + 2.93 + 20k, VDD Y + 12.93 + 20k
+
+.. image:: images/fgu_quad_layout.png
+   :width: 100%
+
+The picture shows the four-block trial of run 29 (``make integration-trial``,
+drawn from its final DEF), built from the committed views alone: the west
+column mirrored so that every west edge faces the receive shims in the middle
+channel, routed with no violation and every block pin reached.
+
+A top grid with one strap pattern cannot meet both an upright and a mirrored
+column, so give each column its own M9 pattern (the four-block trial of run
+29 does). Lay the top's M9 straps on the block's M9 pins themselves: the grid
+generator's core grid stops short of a block, and in the trial only straps
+laid over each pin joined the 16 VDD and 17 VSS pins of every copy.
+
+Route the shared test pins (``scan_clk``, ``scan_en``, ``test_mode``,
+``test_occ_en``, ``test_occ_double``) through a buffer near each row of
+blocks. Held by case analysis, they get no port buffer from the flow, and
+the router then ran them across the blocks' obstructions in the trial
+(1,172 M3 edges over capacity before the buffers).
 
 
 
@@ -164,10 +221,22 @@ with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 21
      - 14.4
      - 151.9
 
-The last column is what the Liberty models hold (no driver at the port). The
-top's own driver and slew come on top through the model's tables. The core
-SRAM clock pins arrive at 270.7 to 284.1 ps (SS, run 21). Rebuilt figures are
-in ``build/handoff/reports/clock_CORNER.rpt``.
+The last column has no driver at the port, as the Liberty models are written.
+The models' ``max_clock_tree_path`` is the late arrival at the latest register,
+with the 5% late derate, so it lies above that column: 237.4 ps (core) and
+235.8 ps (transmit) at SS, 186.3 and 181.7 at TT, 160.8 and 154.6 at FF, at
+the smallest clock slew. In capture the fast clock passes the controller's
+pulse gate and scan multiplexer as well, and the capture models give 296.4
+and 286.1 ps at SS. The top's own driver and slew come on top through the
+models' tables. The core SRAM clock pins arrive at 270.7 to 284.1 ps (SS, run
+21). Rebuilt figures are in ``build/handoff/reports/clock_CORNER.rpt``.
+
+The block's own insertion at SS (about 280 ps with a BUFx2 driver) leaves
+about 70 ps of the 350 ps target for the top's tree to the clock pin. A top
+whose tree takes longer balances its shims against the block's registers
+instead: in the four-block trial of run 29 the tree builder read the models'
+clock tree paths and brought the shim registers to within a few ps of the
+blocks' own mean arrival at SS.
 
 
 Port budgets
@@ -265,7 +334,11 @@ Test
 ----
 
 - **Shift**: ``test_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` at 100 MHz. The
-  fast clocks keep running: the controllers' synchronizers use them.
+  fast clocks keep running: the controllers' synchronizers use them. Drive
+  ``scan_in`` and sample ``scan_out`` at the falling edge of ``scan_clk``, as
+  the scan flush does. ``scan_clk`` reaches the registers 338 to 375 ps
+  after the block's pin at SS (``fgu_shift_SS.lib``), so a ``scan_in`` that
+  changes at the rising edge misses hold unless the top delays it.
 - **Capture**: set ``test_occ_en[1:0]`` (bit 0 core, bit 1 transmit) and
   ``test_occ_double`` before the window and hold them through it. Drop
   ``scan_en`` while ``scan_clk`` is low; each enabled controller then passes
@@ -338,6 +411,9 @@ and copies the small views into ``handoff/`` to be committed.
    * - ``lib/fgu_SS.lib``, ``TT``, ``FF``
      - ``write_timing_model``, one session a corner with that corner's Liberty alone,
        functional SDC without ``set_driving_cell``, propagated clocks, that corner's SPEF
+   * - ``lib/fgu_shift_SS.lib``, ``fgu_capture_SS.lib``, ``TT``, ``FF``
+     - the same for scan shift and at-speed capture, one session a mode and corner, on
+       the corner's SPEF
    * - ``spef/fgu_SS.spef``, ``TT``, ``FF``
      - extracted in each corner's session with the platform's RC rules. ASAP7 has one
        RC model, so the three hold the same wires
@@ -351,6 +427,30 @@ and copies the small views into ``handoff/`` to be committed.
        (slack, power, macro powers), ``report.json``, the controller simulation's summary
    * - ``MANIFEST``
      - size and sha256 of every file, the source layout and the commit
+
+Timing models
+~~~~~~~~~~~~~
+
+Time each mode of the top with that mode's model: ``fgu_CORNER.lib`` for
+functional mode, ``fgu_shift_CORNER.lib`` and ``fgu_capture_CORNER.lib`` for
+the test modes, one corner loaded at a time. The functional model has no arc
+on ``scan_clk`` and times the scan pins against the fast clocks, so it
+cannot serve shift. Each model gives the cell ``fgu`` the block's footprint
+as its area (55,794.6 um2).
+
+- The models hold the early (hold) times in a second timing group of each arc
+  with ``sdf_cond : "1'b1"``. OpenSTA reads them; check that your timer does,
+  or it takes the late tables for hold as well.
+- ``rst_core_n`` and ``rst_tx_n`` appear as setup checks against their
+  domain's clock, with no recovery, removal or hold arc. Bound them at the
+  top as the block's constraints do (1 ns maximum delay, no hold).
+- The SDCs in ``sdc/`` are the block's own. They name its internal pins
+  (``-reference_pin`` on registers, generated clocks on the controllers'
+  multiplexers, derates on the SRAMs), so they do not apply to the models:
+  write the top's constraints for the block's ports, with the port budgets
+  of the table above.
+- The models carry no power, so a top's IR analysis sees no current in the
+  block. Use the block's own figures below.
 
 Hand-off build of run 21
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -293,6 +293,15 @@ taps, without the SRAMs (19,765 um2).
      - 
      - 
      - 
+   * - 29
+     - (as run 21)
+     - four blocks at a top from the views of ``ebbbd87``: routed clean, timed in every mode
+     - 
+     - 
+     - +31.9 (top, FF)
+     - none
+     - 
+     - 0 (router)
 
 Records
 -------
@@ -325,3 +334,4 @@ Records
 - `Whole sign-off run after the slot-write flags were specified <26_slot_write_flags.rst>`_
 - `Layout inside the die <27_die_bounds.rst>`_
 - `Scan shift power <28_shift_power.rst>`_
+- `Four-block integration trial <29_integration_trial.rst>`_

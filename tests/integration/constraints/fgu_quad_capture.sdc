@@ -1,0 +1,13 @@
+# At-speed capture mode of the four-port top
+
+set timing_mode capture
+set here $::env(FGU_ROOT)/tests/integration/constraints
+source $here/clocks.sdc
+
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_clk]
+
+source $here/environment.sdc
+source $here/shims.sdc
+source $here/test.sdc
