@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: integration-trial integration-timing scan-flush scan-flush-fault shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: integration-trial integration-timing scan-flush scan-flush-fault atpg atpg-fault atpg-cases shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -111,6 +111,31 @@ shift-power-fault: $(SIGNED_RESULTS)/6_final.v $(HANDOFF_DIR)/spef/fgu_TT.spef
 	  *) echo "shift-power-fault: no verdict on the stretched recording (exit $$status)"; exit 1;; \
 	esac
 
+# Stuck-at ATPG of the routed netlist with its simulation check, the check
+# run on patterns with one expected bit flipped, which must fail, and the cases
+ATPG_THREADS ?= 4
+# seconds of test generation for each of the two runs; 0 for no limit, so
+# that the figures repeat exactly
+ATPG_BUDGET ?= 0
+ATPG_CHAINS ?=
+ATPG_RUN = SCAN_SIM="$(SCAN_SIM)" ATPG_WORK=$(CURDIR)/$(BUILD)/atpg tests/atpg/run.sh \
+           --platform $(FLOW_PLATFORM) --threads $(ATPG_THREADS) --budget $(ATPG_BUDGET) \
+           $(if $(ATPG_CHAINS),--chains $(ATPG_CHAINS))
+
+atpg: $(SIGNED_RESULTS)/6_final.v
+	$(ATPG_RUN) --netlist $<
+
+atpg-fault: $(SIGNED_RESULTS)/6_final.v
+	@status=0; $(ATPG_RUN) --netlist $< --fault flip || status=$$?; \
+	case $$status in \
+	  1) echo "atpg-fault: the flipped bit failed the check as it must";; \
+	  0) echo "atpg-fault: the flipped bit passed the check"; exit 1;; \
+	  *) echo "atpg-fault: the check gave no verdict (exit $$status)"; exit 1;; \
+	esac
+
+atpg-cases:
+	FLOW_HOME=$(FLOW_HOME) ATPG_CASES_WORK=$(CURDIR)/$(BUILD)/atpg/cases tests/cases/atpg/run_cases.sh
+
 # SLVT share of the placed and of the routed layout, and the check's cases
 check-slvt: $(PLACED_DEF)
 	python3 scripts/check_slvt.py $(PLACED_DEF)
@@ -137,13 +162,13 @@ integration-timing:
 	$(MAKE) --no-print-directory -f tests/integration/trial.mk -j4 QUAD_THREADS=1 timing
 
 # Continuous integration
-ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases check-die-bounds-cases integration-trial integration-timing clock-report-cases equiv early
+ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases check-die-bounds-cases atpg-cases integration-trial integration-timing clock-report-cases equiv early
 
 # Whole sign-off from the routed layout, then the project's own checks
 signoff: $(SIGNED_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-models
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
-	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final check-die-bounds clock-report scan-flush scan-flush-fault shift-power equiv
+	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final check-die-bounds clock-report scan-flush scan-flush-fault shift-power atpg atpg-fault equiv
 	$(MAKE) --no-print-directory handoff
 
 clean:

@@ -349,6 +349,15 @@ Test
   the chains, so the synchronized resets cannot be controlled in capture. Hold
   ``rst_core_n`` and ``rst_tx_n`` high through shift and capture; reset logic
   is tested only through those pins.
+- **Patterns**: ``make atpg`` writes stuck-at patterns for this protocol,
+  one fast pulse in one domain per pattern, to
+  ``build/atpg/run/patterns_a.txt`` (functional inputs driven, outputs
+  observed) and ``patterns_b.txt`` (inputs held, outputs not observed), with
+  every chain's load and expected unload. In run 31 the 2,343 patterns of the
+  first set detect 87.17% of the 431,888 modelled pin faults, a test coverage
+  of 92.84% (99.87% with the 28,535 faults that only the SRAMs reach left
+  out); the second set gives 86.17% with 2,327 patterns. The block has no
+  memory BIST, and 24 of the patterns were simulated on the gate netlist.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
   316 to 317 flops and 9 transmit chains of 331 to 332 (run 21, 12,801 scan

@@ -302,6 +302,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 
      - 0 (router)
+   * - 31
+     - (as run 21)
+     - stuck-at ATPG of run 21's netlist: 87.17% fault coverage, 2,343 patterns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -335,3 +344,4 @@ Records
 - `Layout inside the die <27_die_bounds.rst>`_
 - `Scan shift power <28_shift_power.rst>`_
 - `Four-block integration trial <29_integration_trial.rst>`_
+- `Stuck-at ATPG <31_stuck_at_atpg.rst>`_

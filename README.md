@@ -53,13 +53,23 @@ Known weaknesses, each with its reason:
   its pin-to-register path could not meet the 1 ns bound), and their flops
   are not in the chains, so the synchronized resets cannot be controlled in
   capture. Scan test controls them only through `rst_core_n` and `rst_tx_n`.
-- Equivalence and ATPG: the equivalence check compares functional mode only
+- Equivalence: the equivalence check compares functional mode only
   (`scan_en` = `test_mode` = 0); shift and capture are covered by the scan
-  flush and the capture bench run, and no ATPG was run. Sign-off's `rtl`
+  flush, the capture bench run and the stuck-at patterns. Sign-off's `rtl`
   check settles 139 of its 39,949 compare points (reader map and queue
   addresses) by 20,000 random cycles, not by proof (runs 25 and 26); the
   project's own equivalence check proves the placed netlist equal to the
   RTL.
+- Stuck-at test (`make atpg`, run 31): the project's own ATPG detects 87.17%
+  of the 431,888 modelled pin faults. 28,535 faults lie where only the SRAMs'
+  unknown outputs or unobserved inputs reach them, and the block has no
+  memory BIST or pattern through the SRAMs to test them; 24,448 are
+  redundant, most on cells whose two inputs synthesis tied to one net; 505
+  stay aborted. Each pattern pulses one domain once, so the double pulse and
+  transition faults are unused, and only 24 of the 2,343 patterns were
+  simulated on the gate netlist. The scan path, the clock network, the SRAM
+  pins and the reset synchronizers' inputs are counted but not modelled
+  (94,018 faults); the flush covers the scan path.
 - The reader's shared checker is timed at the ports only through the skip of
   a stale frame, which READ_PATH shows to the cycle (run `reset_tx`, bound of
   12 core cycles). Frame starts and the swap frame's check wait for the
@@ -154,6 +164,7 @@ layout (run 21), unless the row says otherwise. Run 26's figures equal run
 | Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
 | Power | (recorded) | 97.3 mW, functional, TT, workload | sign-off `power` |
 | Shift power | (recorded) | 10.8 mW, scan shift at 100 MHz, TT | `make shift-power`, run 28 |
+| Stuck-at faults | (recorded) | 87.17% of 431,888 modelled pin faults detected; test coverage 92.84%, or 99.87% with the SRAM-blocked faults left out; 2,343 patterns | `make atpg`, run 31 |
 | Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 21 |
 
 ## Hand-off views
@@ -207,7 +218,7 @@ layout with the south pins moved, and its release run 18
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: sign-off's lock, design, bench, mutants and coverage groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan and SLVT checks and their cases, the die-bounds check's cases, the four-block integration trial on the committed views, the clock report's cases, equivalence of the placed netlist, and sign-off's early run |
+| `make ci` | the CI checks: sign-off's lock, design, bench, mutants and coverage groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan and SLVT checks and their cases, the die-bounds check's and the ATPG's cases, the four-block integration trial on the committed views, the clock report's cases, equivalence of the placed netlist, and sign-off's early run |
 | `make signoff` | the flow to GDS, the timing ECO, the hand-off models, the whole sign-off run, the project's own checks on the routed layout, then the whole hand-off folder |
 | `make place`, `make final`, `make eco` | the flow through placement, on to the routed layout and GDS, or the timing ECO on the routed layout |
 | `make handoff`, `make handoff-views` | the hand-off views into `build/handoff/`, or the small views into `handoff/` |
@@ -216,6 +227,7 @@ layout with the south pins moved, and its release run 18
 | `make occ-sim`, `make xprop` | the clock controller simulation, and the four-state run after reset |
 | `make scan-flush` | the scan shift flush of every chain of the routed netlist |
 | `make shift-power` | the scan shift power at TT, from a flush that records the activity |
+| `make atpg`, `make atpg-cases` | stuck-at ATPG of the routed netlist with a gate-level check of its patterns; the ATPG's cases |
 | `make clock-report` | skew and insertion delay per domain and corner |
 | `make check-floorplan`, `make check-slvt-final` | outline, utilization, SRAMs, pins, chains and layers; SLVT share |
 | `make check-die-bounds` | every layer of the final GDS inside the die |
@@ -229,8 +241,9 @@ The test command that CI runs is `.ci/run`, which calls `make ci`. Make
 from the committed files. To reproduce the release, run
 `make signoff FLOW_THREADS=10 JOBS=12` from a clean checkout. It runs
 synthesis, the flow to GDS and the ECO (about 20 minutes), the hand-off
-models (2 minutes), the whole sign-off run (35 to 40 minutes at 10 to 12
-jobs) and the project's checks, about an hour and a quarter in all on this
+models (5 minutes), the whole sign-off run (35 to 40 minutes at 10 to 12
+jobs) and the project's checks (about 25 minutes, most of it the ATPG and
+the shift power), about an hour and three quarters in all on this
 machine's 15 cores. The layout came out the same with 3 and with 10 threads
 (run 12), and rebuilds on a new machine matched run 09 (run 11) and run 17
 byte for byte in the hand-off views, the DEF, the netlists and the SPEF. Two
