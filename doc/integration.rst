@@ -461,18 +461,19 @@ as its area (55,794.6 um2).
 - The models carry no power, so a top's IR analysis sees no current in the
   block. Use the block's own figures below.
 
-Hand-off build of run 21
-~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off build of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` on the layout of run 21 (flow of commit ``b157b35``,
-database checksum ``002e170aa3abc72a``), with the sign-off reports of run 21
-(commit ``a7c77db``), wrote these files, which are those of release 1.2
-(release run 22). The small views are the ones
-committed in ``handoff/``, and the full list, with the reports, is
-``build/handoff/MANIFEST``. Releases 1.0 and 1.1 were built from the layouts
-of runs 13 and 19; their files and checksums are in this section of these
-notes as tagged ``release-1.0`` and ``release-1.1``. The GDS differs from one
-build to the next by the date in its header.
+database checksum ``002e170aa3abc72a``), with the sign-off reports of the
+release run 30 (commit ``a3ac6fd``), wrote these files, which are those of
+release 1.3. The layout, netlists and SPEF equal release 1.2's; the LEF and
+the functional models differ from it only in the LEF's ``SYMMETRY`` and
+``USE CLOCK`` lines and the models' area, and the test-mode models are new.
+The small views are the ones committed in ``handoff/``, and the full list,
+with the reports, is ``build/handoff/MANIFEST``. Releases 1.0 to 1.2 have
+their files and checksums in this section of these notes as tagged. The
+GDS differs from one build to the next by the date in its header.
 
 .. list-table::
    :header-rows: 1
@@ -488,17 +489,35 @@ build to the next by the date in its header.
      - 95,008,186
      - ``b383d17894d0679d86caf2e09a1a9956c5c73b212128576b907d2aa6cbd328c6``
    * - ``lef/fgu.lef``
-     - 61,185
-     - ``9397d0dcbcf824769cacd73e123ad43c5be7a464e8436ad63a4f7174f371b0f0``
+     - 61,199
+     - ``446974f5270ac72580d2089b050f22244ac31421b7affad3502e73bc478db6eb``
    * - ``lib/fgu_FF.lib``
-     - 941,831
-     - ``5e82e2ecbfe089af69a95344d1fed0356bb668f6a23dd59787f8a27d811a3935``
+     - 941,848
+     - ``f775c0204f26033363b764ff4da33afdf36ceeec51f3575b5a4aabf9f0f025ca``
    * - ``lib/fgu_SS.lib``
-     - 917,842
-     - ``eb3edfdd3ee5a036c8978e7374445995f2b135a3f7f4807125802da5fb0f8354``
+     - 917,859
+     - ``d0a5b758d07acc4ac6b5da9b6ec160e07b522e7c4b2f826a1eb736dc02e6ef11``
    * - ``lib/fgu_TT.lib``
-     - 945,170
-     - ``099e92dc5c4f374d9ff9ddb4d6bc2f1752a858a11c72e972159a02025f55ffed``
+     - 945,187
+     - ``5a4f86b373dfa1c7456dee82c2fa2079d8686570f465f66288ce9ba5df404f39``
+   * - ``lib/fgu_capture_FF.lib``
+     - 791,097
+     - ``c7dffbc388466575dec8367084c2058bcb64db6ce8a957ac4e70da1fb46dc7a4``
+   * - ``lib/fgu_capture_SS.lib``
+     - 777,020
+     - ``71f11db1f653da0b46a5e4dfcf6d3534dfcd30184ed8c1f29ee992af14fc4436``
+   * - ``lib/fgu_capture_TT.lib``
+     - 797,688
+     - ``e49d572ea0c3566a4817316f12be2e6b0f729265f74279b8230979314e1d7189``
+   * - ``lib/fgu_shift_FF.lib``
+     - 822,054
+     - ``3fe0ba22a5c6069c6490ee8e85947657270e4f7c28f20b4d51d63702ac0ec89f``
+   * - ``lib/fgu_shift_SS.lib``
+     - 808,107
+     - ``56729f76b51627ab825763f8628c6b652dc8dc32646442523ecaa2b144e3b0d1``
+   * - ``lib/fgu_shift_TT.lib``
+     - 812,276
+     - ``5b5073c0480f6020ded05e2e92fb24198fedbbb576917ca9b5383947064e837e``
    * - ``netlist/fgu_lvs.v``
      - 18,660,106
      - ``4507918e48542974c7d6801dcbb1fffb7eadc6622f4698b0bbb1243088d0bd73``
@@ -526,11 +545,12 @@ build to the next by the date in its header.
 
 Limits of the views:
 
-- The Liberty models are of **functional mode** only, with the block's
-  derates (0.95 / 1.05, SRAMs 0.90 / 1.10) inside. The tool leaves out
-  exceptions with ``-through`` or ``-to``, so a model may be tighter than the
-  block. Time the test modes flat with the SDC, the netlist and the SPEF; the
-  SDC's reference pins name registers inside the block.
+- The Liberty models hold the block's derates (0.95 / 1.05, SRAMs
+  0.90 / 1.10) inside, so take the block out of the top's cell derates. The
+  writer leaves out exceptions with ``-through`` or ``-to``, so a model may be
+  tighter than the block. For flat timing of any mode, use the SDC, the
+  netlist and the SPEF; the SDC's reference pins name registers inside the
+  block.
 - Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
   in the block alone. The block keeps 17.2 ps of hold slack at FF (run 21),
   and its ECO stage repairs to a margin of 15 ps.

@@ -302,6 +302,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 
      - 0 (router)
+   * - 30
+     - a3ac6fd
+     - release run of run 21's layout with the corrected views, 30 pass (SIGNOFF PASS)
+     - +81.3 (as run 21)
+     - 0
+     - +17.2
+     - none
+     - 9,597
+     - 0 in ten draws
    * - 31
      - (as run 21)
      - stuck-at ATPG of run 21's netlist: 87.17% fault coverage, 2,343 patterns
@@ -344,4 +353,5 @@ Records
 - `Layout inside the die <27_die_bounds.rst>`_
 - `Scan shift power <28_shift_power.rst>`_
 - `Four-block integration trial <29_integration_trial.rst>`_
+- `Release run with the corrected views <30_release.rst>`_
 - `Stuck-at ATPG <31_stuck_at_atpg.rst>`_

@@ -29,7 +29,12 @@ The whole sign-off run 21 at commit `a7c77db`, on the layout of the
 the die area goal included, and the release run 22 on the same layout
 ended in SIGNOFF PASS under the release bars (release 1.2). The whole runs
 24 to 26 (commits `a9e711a`, `ba6c60c` and `fb10efc`) judged the same layout
-with the extended `handover` bench run and passed with the same figures. RTL freeze is declared at commit
+with the extended `handover` bench run and passed with the same figures, and
+the release run 30 (commit `a3ac6fd`) judged it with the hand-off views that
+a four-block integration trial (run 29) led to correct, and ended in SIGNOFF
+PASS under the release bars (release 1.3). Runs 27 to 31 also add the
+project's checks of metal inside the die, scan shift power and stuck-at
+ATPG on that layout. RTL freeze is declared at commit
 `9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
 started at the die's edge, passed too, and so did its release run 20 (release
 1.1); that layout's edge rails reached 9 nm below the die, which run 21
@@ -126,9 +131,9 @@ Known weaknesses, each with its reason:
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
 - Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows.
-  Eight draws on the final layout passed and together cover about 297
-  windows (runs 24 and 25), so about half of the die has not been through
-  the deck, and each further draw adds only about a dozen windows.
+  Ten draws on the final layout passed and together cover about 325
+  windows (runs 24, 25 and 30), so about 44% of the die has not been
+  through the deck, and each further draw adds only about a dozen windows.
 
 ## Targets
 
@@ -136,7 +141,8 @@ Figures come from the whole sign-off run 26 at commit `fb10efc` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout of run 21,
 built by the flow of commit `b157b35`, and from the project's checks on that
 layout (run 21), unless the row says otherwise. Run 26's figures equal run
-21's but for branch coverage. Bench, coverage and mutant figures are run
+21's but for branch coverage, and the release run 30 at commit `a3ac6fd`
+found every recorded figure within 2% of them. Bench, coverage and mutant figures are run
 26's, on the testbench of commit `fb10efc` (the RTL is unchanged since
 `bba824b`).
 
@@ -153,7 +159,7 @@ layout (run 21), unless the row says otherwise. Run 26's figures equal run
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
 | SLVT share | at most 32% of cells | 0.69% (433 of 63,061 cells, clock tree buffers only) | `make check-slvt-final` |
 | Static IR drop | at most 3% per rail | 1.30% VDD (9.1 mV), 2.27% VSS (15.9 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in seven more draws (about 297 of 578 windows in all) | sign-off `drc`, runs 24 and 25 |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in nine more draws (about 325 of 578 windows in all) | sign-off `drc`, runs 24, 25 and 30 |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
 | Outline | 2:1 at 54% utilization | 1.996:1, 52.70% at placement (open) | `make check-floorplan` |
@@ -183,12 +189,22 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Release
 
+Release 1.3 is the design, layout scripts, hand-off views and integration
+notes of commit `a3ac6fd`, with the layout of run 21 on the 333.7 x 167.2 um
+die, tagged `release-1.3` with the records of its release run 30
+([runs/30_release.rst](runs/30_release.rst)), which ends in **SIGNOFF PASS**
+under the release bars, and of the stuck-at ATPG (run 31). Its layout,
+netlists and SPEF equal release 1.2's. Its LEF allows mirrored copies and
+marks the clock pins, its Liberty models give the block's footprint as the
+area, and it adds models of scan shift and capture, so that a top can time
+its test modes (run 29). Chip integration should take this release.
+
 Release 1.2 is the design, layout scripts and hand-off views of commit
 `5811594`, with the layout of run 21 on the 333.7 x 167.2 um die, tagged
 `release-1.2` with the record of its release run 22
 ([runs/22_release.rst](runs/22_release.rst)), which ends in **SIGNOFF PASS**
-under the release bars. The views are those in [handoff/](handoff/), and
-chip integration should take this release.
+under the release bars. Its views are those in [handoff/](handoff/) at that
+tag, which a four-block trial later found wanting (run 29).
 
 Release 1.1 is the design, layout scripts and hand-off views of commit
 `4490fd5`, with the layout of run 19, tagged `release-1.1` with the record of
