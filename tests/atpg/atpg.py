@@ -1011,7 +1011,7 @@ def command_run(arguments):
         f"undriven nets taken as X: {len(design.undriven)}",
         f"fill and tap cells, which have no pins and so no faults: {design.physical}",
         f"threads {arguments.threads}, conflict limit {arguments.conflicts} a fault, seed {arguments.seed}, "
-        (f"time budget {arguments.budget:.0f} s a run" if arguments.budget else "no time budget"),
+        + (f"time budget {arguments.budget:.0f} s a run" if arguments.budget else "no time budget"),
     ]
     say(f"{len(sites)} modelled pins, {sum(left.values())} pin faults not modelled")
     binary = build_engine(arguments.engine or os.path.join(work, "atpg_engine"))
