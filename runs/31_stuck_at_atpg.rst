@@ -17,7 +17,9 @@ Result
 ------
 
 On run 21's netlist, 4 threads, no time budget, 944 s for both sets and
-953 s with the simulation:
+953 s with the simulation. A second run at commit ``84bee52``, after a fault
+in the report's header line had been mended, gave the same classes, counts
+and patterns in 854 s:
 
 .. list-table::
    :header-rows: 1
