@@ -169,6 +169,7 @@ signoff: $(SIGNED_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory handoff-models
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
 	$(MAKE) --no-print-directory occ-sim xprop check-floorplan check-slvt-final check-die-bounds clock-report scan-flush scan-flush-fault shift-power atpg atpg-fault equiv
+	$(MAKE) --no-print-directory clock-report CLOCK_MODE=capture
 	$(MAKE) --no-print-directory handoff
 
 clean:

@@ -226,8 +226,10 @@ The models' ``max_clock_tree_path`` is the late arrival at the latest register,
 with the 5% late derate, so it lies above that column: 237.4 ps (core) and
 235.8 ps (transmit) at SS, 186.3 and 181.7 at TT, 160.8 and 154.6 at FF, at
 the smallest clock slew. In capture the fast clock passes the controller's
-pulse gate and scan multiplexer as well, and the capture models give 296.4
-and 286.1 ps at SS. The top's own driver and slew come on top through the
+pulse gate and scan multiplexer as well: with the BUFx2 driver the latest
+register sees it at 334.5 ps (core) and 330.3 ps (transmit) at SS, 15 ps
+inside the 350 ps target (run 32), and the capture models give 296.4 and
+286.1 ps. The top's own driver and slew come on top through the
 models' tables. The core SRAM clock pins arrive at 270.7 to 284.1 ps (SS, run
 21). Rebuilt figures are in ``build/handoff/reports/clock_CORNER.rpt``.
 

@@ -145,8 +145,16 @@ cd $(FGU_ROOT) && $(ORFS) run RUN_SCRIPT=$(FGU_ROOT)/scripts/clock_report.tcl \
   CLOCK_SPEF=$(3) CLOCK_TOP=$(4) CLOCK_REPORT=$(5)
 endef
 
+# CLOCK_MODE=capture reads that mode's constraints instead of the layout's
+# functional ones. Shift is left out: its registers are clocked from
+# scan_clk, not from the ports that the report names.
+CLOCK_MODE ?= func
+CLOCK_SDC_FILE = $(FGU_ROOT)/constraints/$(if $(filter func,$(CLOCK_MODE)),fgu.sdc,fgu_$(CLOCK_MODE).sdc)
+CLOCK_SUFFIX = $(if $(filter func,$(CLOCK_MODE)),,_$(CLOCK_MODE))
+
 clock-report: $(CLOCK_RESULTS)/$(CLOCK_STAGE).odb
-	$(call clock_report,$<,$(FGU_ROOT)/constraints/fgu.sdc,$(CLOCK_SPEF),fgu,$(FLOW_REPORTS)/clock_$(CLOCK_STAGE).rpt)
+	@case "$(CLOCK_MODE)" in func|capture) ;; *) echo "clock-report: CLOCK_MODE is func or capture, not $(CLOCK_MODE)"; exit 1;; esac
+	$(call clock_report,$<,$(CLOCK_SDC_FILE),$(CLOCK_SPEF),fgu,$(FLOW_REPORTS)/clock_$(CLOCK_STAGE)$(CLOCK_SUFFIX).rpt)
 
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef: $(FLOW_RESULTS)/6_final.gds
 

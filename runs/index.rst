@@ -320,6 +320,15 @@ taps, without the SRAMs (19,765 um2).
      - 
      - 
      - 
+   * - 32
+     - (as run 21)
+     - clock insertion in capture: 334.5 ps core, 330.3 ps transmit at SS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -355,3 +364,4 @@ Records
 - `Four-block integration trial <29_integration_trial.rst>`_
 - `Release run with the corrected views <30_release.rst>`_
 - `Stuck-at ATPG <31_stuck_at_atpg.rst>`_
+- `Clock insertion in capture <32_capture_clocks.rst>`_

@@ -153,7 +153,7 @@ found every recorded figure within 2% of them. Bench, coverage and mutant figure
 | Setup, all modes, SS, TT and FF | slack at least 0 | +81.3 ps worst (func and capture at SS) | sign-off `slack` |
 | Hold, all modes, SS, TT and FF | slack at least 0 | +17.2 ps worst (FF) | sign-off `slack` |
 | Clock skew per domain | at most 80 ps | core 19.1, transmit 16.6 ps at SS (TT 17.4 and 13.4, FF 20.5 and 14.4) | `make clock-report`, `make handoff` |
-| Insertion delay including the controller | at most 350 ps | core 279.7, transmit 284.2 ps at SS (latest register) | `make clock-report` |
+| Insertion delay including the controller | at most 350 ps | core 279.7, transmit 284.2 ps at SS (latest register); in capture, through the pulse gate, 334.5 and 330.3 ps | `make clock-report`, `CLOCK_MODE=capture` (run 32) |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
@@ -244,7 +244,7 @@ layout with the south pins moved, and its release run 18
 | `make scan-flush` | the scan shift flush of every chain of the routed netlist |
 | `make shift-power` | the scan shift power at TT, from a flush that records the activity |
 | `make atpg`, `make atpg-cases` | stuck-at ATPG of the routed netlist with a gate-level check of its patterns; the ATPG's cases |
-| `make clock-report` | skew and insertion delay per domain and corner |
+| `make clock-report` | skew and insertion delay per domain and corner (`CLOCK_MODE=capture` for the capture clocks) |
 | `make check-floorplan`, `make check-slvt-final` | outline, utilization, SRAMs, pins, chains and layers; SLVT share |
 | `make check-die-bounds` | every layer of the final GDS inside the die |
 | `make integration-trial`, `make integration-timing` | four blocks at a top from the committed views: placed, supplied, routed and timed in every mode and corner |
