@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: integration-trial integration-timing scan-flush scan-flush-fault atpg atpg-fault atpg-cases shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: integration-trial integration-timing scan-flush scan-flush-fault atpg atpg-fault atpg-check-all atpg-cases shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -123,7 +123,7 @@ ATPG_RUN = SCAN_SIM="$(SCAN_SIM)" ATPG_WORK=$(CURDIR)/$(BUILD)/atpg tests/atpg/r
            $(if $(ATPG_CHAINS),--chains $(ATPG_CHAINS))
 
 atpg: $(SIGNED_RESULTS)/6_final.v
-	$(ATPG_RUN) --netlist $<
+	$(ATPG_RUN) --netlist $< --simulate all
 
 atpg-fault: $(SIGNED_RESULTS)/6_final.v
 	@status=0; $(ATPG_RUN) --netlist $< --fault flip || status=$$?; \
@@ -132,6 +132,11 @@ atpg-fault: $(SIGNED_RESULTS)/6_final.v
 	  0) echo "atpg-fault: the flipped bit passed the check"; exit 1;; \
 	  *) echo "atpg-fault: the check gave no verdict (exit $$status)"; exit 1;; \
 	esac
+
+# Every pattern through the gate-level simulation again, on the patterns
+# that make atpg wrote
+atpg-check-all: $(SIGNED_RESULTS)/6_final.v
+	$(ATPG_RUN) --netlist $< --reuse --simulate all
 
 atpg-cases:
 	FLOW_HOME=$(FLOW_HOME) ATPG_CASES_WORK=$(CURDIR)/$(BUILD)/atpg/cases tests/cases/atpg/run_cases.sh

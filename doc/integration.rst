@@ -359,7 +359,8 @@ Test
   first set detect 87.17% of the 431,888 modelled pin faults, a test coverage
   of 92.84% (99.87% with the 28,535 faults that only the SRAMs reach left
   out); the second set gives 86.17% with 2,327 patterns. The block has no
-  memory BIST, and 24 of the patterns were simulated on the gate netlist.
+  memory BIST. Every pattern of the first set passed a zero-delay simulation
+  of the gate netlist through this protocol (run 33).
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
   316 to 317 flops and 9 transmit chains of 331 to 332 (run 21, 12,801 scan

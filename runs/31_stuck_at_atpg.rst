@@ -113,7 +113,7 @@ Not covered
 -----------
 
 Only 24 of the 2,343 patterns were simulated on the gate netlist, with zero
-delays. The double capture pulse and transition faults are not used. X is
+delays, in this run (run 33 simulated all of the first set). The double capture pulse and transition faults are not used. X is
 resolved per Liberty expression, so X that reconverges stays X. The QN
 pins' faults are judged on the capture logic only; the scan path is left to
 the flush. The engine's test search runs on one thread. The patterns are in

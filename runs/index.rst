@@ -329,6 +329,15 @@ taps, without the SRAMs (19,765 um2).
      - 
      - 
      - 
+   * - 33
+     - (as run 21)
+     - all 2,343 ATPG patterns simulated on run 21's netlist, no mismatch
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -365,3 +374,4 @@ Records
 - `Release run with the corrected views <30_release.rst>`_
 - `Stuck-at ATPG <31_stuck_at_atpg.rst>`_
 - `Clock insertion in capture <32_capture_clocks.rst>`_
+- `Every ATPG pattern through the gate netlist <33_every_pattern.rst>`_

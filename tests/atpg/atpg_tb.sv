@@ -5,7 +5,7 @@ module atpg_tb;
   timeprecision 1ps;
 
   localparam int CHAINS = 40;
-  localparam int MAX_PATTERNS = 256;
+  localparam int MAX_PATTERNS = 4096;
   localparam int INPUT_BITS = 156;
   localparam int OUTPUT_BITS = 134;
   localparam string INPUT_ORDER = "rx_block rx_slot rx_valid tx_req_slot tx_req_valid";

@@ -14,6 +14,7 @@ threads=1
 budget=0
 per_domain=12
 fault=""
+reuse=""
 while [ $# -gt 0 ]; do
     case "$1" in
         --netlist|--platform|--protocol|--chains|--threads|--budget|--simulate|--fault)
@@ -28,6 +29,7 @@ while [ $# -gt 0 ]; do
         --budget) budget=$2; shift ;;
         --simulate) per_domain=$2; shift ;;
         --fault) fault=$2; shift ;;
+        --reuse) reuse=1 ;;
         *) echo "atpg: unknown argument $1" >&2; exit 2 ;;
     esac
     shift
@@ -40,6 +42,11 @@ if [ -z "$platform" ] || [ ! -d "$platform/lib/NLDM" ]; then
     echo "atpg: no ASAP7 platform at '${platform}'; give --platform or set FLOW_HOME" >&2
     exit 2
 fi
+case "$per_domain" in
+    all) per_domain=1000000; every=1 ;;
+    *[!0-9]*|"") echo "atpg: --simulate takes a count or all" >&2; exit 2 ;;
+    *) every="" ;;
+esac
 case "$fault" in
     ""|flip) ;;
     *) echo "atpg: unknown fault '$fault'; flip is the one there is" >&2; exit 2 ;;
@@ -52,9 +59,10 @@ netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 mkdir -p "$work" && work=$(cd "$work" && pwd) || exit 2
 started=$(date +%s)
 
-# Generate the patterns; a fault run reuses those of the netlist
+# Generate the patterns; a fault run, or one with --reuse, takes those
+# already made from the same netlist
 generated="$work/run/patterns_a.txt"
-if [ -z "$fault" ] || [ ! -s "$generated" ] || [ "$generated" -ot "$netlist" ]; then
+if { [ -z "$fault" ] && [ -z "$reuse" ]; } || [ ! -s "$generated" ] || [ "$generated" -ot "$netlist" ]; then
     rm -f "$generated"
     python3 "$here/atpg.py" run --netlist "$netlist" --protocol "$protocol" --platform "$platform" \
         --work "$work/run" --threads "$threads" --budget "$budget" ${chains:+--chains "$chains"}
@@ -68,6 +76,7 @@ fi
 
 # Pick patterns of both domains for the simulation
 variant=${fault:+fault_$fault}
+variant=${variant:-${every:+check_all}}
 variant=${variant:-check}
 run="$work/$variant"
 mkdir -p "$run" || exit 2

@@ -71,8 +71,8 @@ Known weaknesses, each with its reason:
   memory BIST or pattern through the SRAMs to test them; 24,448 are
   redundant, most on cells whose two inputs synthesis tied to one net; 505
   stay aborted. Each pattern pulses one domain once, so the double pulse and
-  transition faults are unused, and only 24 of the 2,343 patterns were
-  simulated on the gate netlist. The scan path, the clock network, the SRAM
+  transition faults are unused. All 2,343 patterns passed a zero-delay
+  simulation of the gate netlist (run 33). The scan path, the clock network, the SRAM
   pins and the reset synchronizers' inputs are counted but not modelled
   (94,018 faults); the flush covers the scan path.
 - The reader's shared checker is timed at the ports only through the skip of
@@ -243,7 +243,7 @@ layout with the south pins moved, and its release run 18
 | `make occ-sim`, `make xprop` | the clock controller simulation, and the four-state run after reset |
 | `make scan-flush` | the scan shift flush of every chain of the routed netlist |
 | `make shift-power` | the scan shift power at TT, from a flush that records the activity |
-| `make atpg`, `make atpg-cases` | stuck-at ATPG of the routed netlist with a gate-level check of its patterns; the ATPG's cases |
+| `make atpg`, `make atpg-cases` | stuck-at ATPG of the routed netlist with a gate-level simulation of every pattern; the ATPG's cases |
 | `make clock-report` | skew and insertion delay per domain and corner (`CLOCK_MODE=capture` for the capture clocks) |
 | `make check-floorplan`, `make check-slvt-final` | outline, utilization, SRAMs, pins, chains and layers; SLVT share |
 | `make check-die-bounds` | every layer of the final GDS inside the die |
