@@ -32,9 +32,11 @@ ended in SIGNOFF PASS under the release bars (release 1.2). The whole runs
 with the extended `handover` bench run and passed with the same figures, and
 the release run 30 (commit `a3ac6fd`) judged it with the hand-off views that
 a four-block integration trial (run 29) led to correct, and ended in SIGNOFF
-PASS under the release bars (release 1.3). Runs 27 to 31 also add the
-project's checks of metal inside the die, scan shift power and stuck-at
-ATPG on that layout. RTL freeze is declared at commit
+PASS under the release bars (release 1.3). Runs 27 to 33 add the project's
+checks of metal inside the die, the scan shift power, the stuck-at ATPG with
+every pattern simulated and the capture clocks' insertion on that layout, and
+CI now places, routes and times four blocks from the committed views. RTL
+freeze is declared at commit
 `9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
 started at the die's edge, passed too, and so did its release run 20 (release
 1.1); that layout's edge rails reached 9 nm below the die, which run 21
@@ -171,6 +173,7 @@ found every recorded figure within 2% of them. Bench, coverage and mutant figure
 | Power | (recorded) | 97.3 mW, functional, TT, workload | sign-off `power` |
 | Shift power | (recorded) | 10.8 mW, scan shift at 100 MHz, TT | `make shift-power`, run 28 |
 | Stuck-at faults | (recorded) | 87.17% of 431,888 modelled pin faults detected; test coverage 92.84%, or 99.87% with the SRAM-blocked faults left out; 2,343 patterns | `make atpg`, run 31 |
+| Four blocks at a top from the views | (project) | 1,520 of 1,520 block pins reached, no router violation, both supplies joined, worst slack +31.9 ps (hold, FF) in every mode and corner | `make integration-trial`, `make integration-timing`, run 29 |
 | Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 21 |
 
 ## Hand-off views
