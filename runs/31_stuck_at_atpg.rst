@@ -88,7 +88,10 @@ Where the faults stay
 - The faults blocked by test-mode constants are mostly the reset logic
   behind the synchronizers, whose outputs stay deasserted in test.
 - The aborted faults are mostly in the CRC's XOR trees and wide egress
-  cones.
+  cones. A trial with 20,000 conflicts a fault (``atpg.py run --conflicts
+  20000``, 4 threads, 455 s for set a) settled 66 of the 505, all as
+  untestable, so 439 stayed aborted and the fault coverage did not move;
+  the make target keeps 1,000.
 
 Checks
 ------
