@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: integration-trial integration-timing scan-flush scan-flush-fault atpg atpg-fault atpg-check-all atpg-cases shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: integration-trial integration-timing scan-flush scan-flush-fault atpg atpg-fault atpg-check-all atpg-cases atpg-transition atpg-transition-fault atpg-transition-check-all shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -140,6 +140,28 @@ atpg-check-all: $(SIGNED_RESULTS)/6_final.v
 
 atpg-cases:
 	FLOW_HOME=$(FLOW_HOME) ATPG_CASES_WORK=$(CURDIR)/$(BUILD)/atpg/cases tests/cases/atpg/run_cases.sh
+
+# Transition ATPG, launch on capture with the double pulse, in a folder of
+# its own: every pattern through the simulation, the check with one expected
+# bit flipped, which must fail, and the simulation again without generating
+ATPG_TRANSITION_BUDGET ?= 0
+ATPG_TRANSITION_RUN = SCAN_SIM="$(SCAN_SIM)" ATPG_WORK=$(CURDIR)/$(BUILD)/atpg_transition tests/atpg/run.sh \
+           --model transition --platform $(FLOW_PLATFORM) --threads $(ATPG_THREADS) \
+           --budget $(ATPG_TRANSITION_BUDGET) $(if $(ATPG_CHAINS),--chains $(ATPG_CHAINS))
+
+atpg-transition: $(SIGNED_RESULTS)/6_final.v
+	$(ATPG_TRANSITION_RUN) --netlist $< --simulate all
+
+atpg-transition-fault: $(SIGNED_RESULTS)/6_final.v
+	@status=0; $(ATPG_TRANSITION_RUN) --netlist $< --fault flip || status=$$?; \
+	case $$status in \
+	  1) echo "atpg-transition-fault: the flipped bit failed the check as it must";; \
+	  0) echo "atpg-transition-fault: the flipped bit passed the check"; exit 1;; \
+	  *) echo "atpg-transition-fault: the check gave no verdict (exit $$status)"; exit 1;; \
+	esac
+
+atpg-transition-check-all: $(SIGNED_RESULTS)/6_final.v
+	$(ATPG_TRANSITION_RUN) --netlist $< --reuse --simulate all
 
 # SLVT share of the placed and of the routed layout, and the check's cases
 check-slvt: $(PLACED_DEF)

@@ -360,7 +360,12 @@ Test
   of 92.84% (99.87% with the 28,535 faults that only the SRAMs reach left
   out); the second set gives 86.17% with 2,327 patterns. The block has no
   memory BIST. Every pattern of the first set passed a zero-delay simulation
-  of the gate netlist through this protocol (run 33).
+  of the gate netlist through this protocol (run 33). ``make
+  atpg-transition`` writes launch-on-capture transition patterns with
+  ``test_occ_double`` set (``build/atpg_transition/run/patterns_t.txt``,
+  inputs held over both pulses, outputs not observed): 7,728 patterns detect
+  76.12% of the transition faults (run 34), and all passed a zero-delay
+  simulation with two pulses. No pattern was simulated with delays.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
   316 to 317 flops and 9 transmit chains of 331 to 332 (run 21, 12,801 scan

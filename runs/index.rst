@@ -338,6 +338,15 @@ taps, without the SRAMs (19,765 um2).
      - 
      - 
      - 
+   * - 34
+     - (as run 21)
+     - transition ATPG of run 21's netlist: 76.12% fault coverage, 7,728 patterns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -375,3 +384,4 @@ Records
 - `Stuck-at ATPG <31_stuck_at_atpg.rst>`_
 - `Clock insertion in capture <32_capture_clocks.rst>`_
 - `Every ATPG pattern through the gate netlist <33_every_pattern.rst>`_
+- `Transition-delay ATPG <34_transition_atpg.rst>`_

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stuck-at ATPG of a scan netlist"""
+"""Stuck-at and transition ATPG of a scan netlist"""
 
 import argparse
 import collections
@@ -587,8 +587,9 @@ class Design:
 class EngineModel:
     """The netlist in the engine's terms, for one way of treating the ports."""
 
-    def __init__(self, design, inputs_free, outputs_observed):
+    def __init__(self, design, inputs_free, outputs_observed, frames=1):
         self.design = design
+        self.frames = frames
         d = design
         protocol = d.protocol
         self.types = []
@@ -598,6 +599,7 @@ class EngineModel:
         self.observe = []
         self.nets = len(d.net_names)
         self.cell_of_pin = {}  # (instance, pin) -> (engine cell, pin index)
+        self.launch_net = {}   # (instance, pin) -> its net in the launch frame
 
         # free sources: the scan states in chain order, then the inputs
         self.state_net = {}
@@ -653,12 +655,13 @@ class EngineModel:
                                      [self.output_net(pins, p) for p in model.outputs])
                 for k, pin in enumerate(model.inputs + model.outputs):
                     self.cell_of_pin[(index, pin)] = (cell, k)
+                    self.launch_net[(index, pin)] = self.pin_of_cell(cell, k)
             elif model.kind == "macro":
                 for pin, nets in pins.items():
                     if model.direction(pin) == "output":
                         for n in nets:
                             self.sources.append((n, "X"))
-                    elif pin not in model.clock_pins:
+                    elif pin not in model.clock_pins and frames == 1:
                         for n in nets:
                             self.observe.append((n, -1, 1))
             elif model.kind == "gate":
@@ -671,6 +674,7 @@ class EngineModel:
                                          [pins[p][0] for p in program.inputs], [n])
                     for k, pin in enumerate(program.inputs):
                         self.cell_of_pin[(index, pin)] = (cell, k)
+                        self.launch_net[(index, pin)] = self.pin_of_cell(cell, k)
                     self.enable_net[index] = n
                 for pin in model.outputs:
                     for n in pins.get(pin, []):
@@ -687,6 +691,7 @@ class EngineModel:
                                      [self.output_net(pins, p) for p in model.outputs])
                 for k, pin in enumerate(model.outputs):
                     self.cell_of_pin[(index, pin)] = (cell, 1 + k)
+                    self.launch_net[(index, pin)] = self.pin_of_cell(cell, 1 + k)
 
         # capture of each scan flop: next state where its clock is enabled, else hold
         self.capture_net = {}
@@ -699,6 +704,7 @@ class EngineModel:
                                  [pins[p][0] for p in program.inputs], [next_net])
             for k, pin in enumerate(program.inputs):
                 self.cell_of_pin[(flop, pin)] = (cell, k)
+                self.launch_net[(flop, pin)] = self.pin_of_cell(cell, k)
             _pin, domain, gates = d.clock_of[flop]
             terms = [self.domain_net[domain]]
             for gate in gates:
@@ -713,13 +719,121 @@ class EngineModel:
             self.add_cell(self.program_of("hold", lambda: self.hold_program()),
                           [enable, next_net, self.state_net[flop]], [captured])
             self.capture_net[flop] = captured
-            self.observe.append((captured, protocol.domains.index(domain), 0))
+            if frames == 1:
+                self.observe.append((captured, protocol.domains.index(domain), 0))
 
         self.output_bits = []
         for name in protocol.outputs:
             self.output_bits.extend(d.netlist.bits(name))
+        if frames == 1:
+            for bit in self.output_bits:
+                self.observe.append((d.net(bit), -1, 0 if outputs_observed else 1))
+            return
+
+        # The launch frame's outputs are compared only as a check of the
+        # load, before either pulse; they detect no transition fault.
+        self.capture_frame()
         for bit in self.output_bits:
-            self.observe.append((d.net(bit), -1, 0 if outputs_observed else 1))
+            self.observe.append((d.net(bit), -1, 0))
+        for bit in self.output_bits:
+            self.observe.append((self.frame_net(d.net(bit)), -1, 1))
+
+    def pin_of_cell(self, cell, k):
+        _type_index, inputs, outputs = self.cells[cell]
+        return inputs[k] if k < len(inputs) else outputs[k - len(inputs)]
+
+    def frame_net(self, n):
+        """Net n of the design in the capture frame: ports, constants and undriven nets are shared."""
+        if n not in self.second:
+            owner = self.design.driver.get(n)
+            self.second[n] = n if owner is None or owner[0] in ("port", "const") else self.new_net()
+        return self.second[n]
+
+    def capture_frame(self):
+        """Second copy of the logic, from the state after the launch pulse to the capture."""
+        d = self.design
+        protocol = d.protocol
+        self.second = {}
+        self.launch_capture = dict(self.capture_net)
+        self.cell_of_pin = {}
+
+        def output_nets(pins, pin):
+            nets = pins.get(pin)
+            return self.frame_net(nets[0]) if nets else self.new_net()
+
+        # copy the cells; the black boxes and clock gate outputs are X again
+        enable_net = {}
+        for index, item in enumerate(d.instances):
+            model = d.models[item.cell]
+            pins = d.pin_nets[index]
+            if model.kind == "comb":
+                program = d.comb_program[model.name]
+                cell = self.add_cell(self.program_of(model.name, lambda: program),
+                                     [self.frame_net(pins[p][0]) for p in model.inputs],
+                                     [output_nets(pins, p) for p in model.outputs])
+                for k, pin in enumerate(model.inputs + model.outputs):
+                    self.cell_of_pin[(index, pin)] = (cell, k)
+            elif model.kind == "macro":
+                for pin, nets in pins.items():
+                    if model.direction(pin) == "output":
+                        for n in nets:
+                            self.sources.append((self.frame_net(n), "X"))
+                    elif pin not in model.clock_pins:
+                        for n in nets:
+                            self.observe.append((self.frame_net(n), -1, 1))
+            elif model.kind == "gate":
+                if d.gate_domain[index]:
+                    enable_net[index] = self.domain_net[d.gate_domain[index]]
+                else:
+                    program = d.enable_program[model.name]
+                    n = self.new_net()
+                    cell = self.add_cell(self.program_of("enable " + model.name, lambda: program),
+                                         [self.frame_net(pins[p][0]) for p in program.inputs], [n])
+                    for k, pin in enumerate(program.inputs):
+                        self.cell_of_pin[(index, pin)] = (cell, k)
+                    enable_net[index] = n
+                for pin in model.outputs:
+                    for n in pins.get(pin, []):
+                        self.sources.append((self.frame_net(n), "X"))
+            else:
+                if index in d.on_chain:
+                    state = self.launch_capture[index]
+                else:
+                    state = self.new_net()
+                    value = d.settled.get(index)
+                    self.sources.append((state, "X" if value is None else f"C {value}"))
+                program = d.output_program[model.name]
+                cell = self.add_cell(self.program_of("output " + model.name, lambda: program), [state],
+                                     [output_nets(pins, p) for p in model.outputs])
+                for k, pin in enumerate(model.outputs):
+                    self.cell_of_pin[(index, pin)] = (cell, 1 + k)
+
+        # capture from the launched state where the clock is enabled again
+        self.capture_net = {}
+        for flop in self.flop_order:
+            model = d.model_of(flop)
+            pins = d.pin_nets[flop]
+            program = d.next_program[model.name]
+            next_net = self.new_net()
+            cell = self.add_cell(self.program_of("next " + model.name, lambda: program),
+                                 [self.frame_net(pins[p][0]) for p in program.inputs], [next_net])
+            for k, pin in enumerate(program.inputs):
+                self.cell_of_pin[(flop, pin)] = (cell, k)
+            _pin, domain, gates = d.clock_of[flop]
+            terms = [self.domain_net[domain]]
+            for gate in gates:
+                if enable_net[gate] not in terms:
+                    terms.append(enable_net[gate])
+            enable = terms[0]
+            for term in terms[1:]:
+                combined = self.new_net()
+                self.add_cell(self.program_of("and2", lambda: self.and_program()), [enable, term], [combined])
+                enable = combined
+            captured = self.new_net()
+            self.add_cell(self.program_of("hold", lambda: self.hold_program()),
+                          [enable, next_net, self.launch_capture[flop]], [captured])
+            self.capture_net[flop] = captured
+            self.observe.append((captured, protocol.domains.index(domain), 0))
 
     def new_net(self):
         self.nets += 1
@@ -759,7 +873,7 @@ class EngineModel:
 
     def write(self, path, faults):
         with open(path, "w") as out:
-            out.write(f"model 1\ndomains {len(self.design.protocol.domains)}\ntypes {len(self.types)}\n")
+            out.write(f"model {self.frames}\ndomains {len(self.design.protocol.domains)}\ntypes {len(self.types)}\n")
             for program in self.types:
                 code = " ".join(f"{op} {a} {b}" for op, a, b in program.code)
                 result = " ".join(str(r) for r in program.result)
@@ -774,8 +888,8 @@ class EngineModel:
             for n, domain, relaxed in self.observe:
                 out.write(f"{n} {domain} {relaxed}\n")
             out.write(f"faults {len(faults)}\n")
-            for cell, pin, stuck in faults:
-                out.write(f"{cell} {pin} {stuck}\n")
+            for fault in faults:
+                out.write(" ".join(map(str, fault)) + "\n")
             out.write("end\n")
 
 
@@ -822,7 +936,7 @@ def read_results(path, count):
     return found, mismatches, untried
 
 
-def write_patterns(design, model, engine_patterns, path, tag):
+def write_patterns(design, model, engine_patterns, path, tag, kind="stuck-at"):
     """Pattern file: per pattern the domain, inputs, chain loads and unloads, outputs."""
     protocol = design.protocol
     flop_count = len(model.flop_order)
@@ -832,8 +946,10 @@ def write_patterns(design, model, engine_patterns, path, tag):
     with open(engine_patterns) as handle, open(path, "w") as out:
         header = handle.readline().split()
         total = int(header[1])
-        out.write(f"# stuck-at patterns of {design.netlist.module}, {tag}\n")
+        out.write(f"# {kind} patterns of {design.netlist.module}, {tag}\n")
         out.write(f"design {design.netlist.module}\n")
+        if model.frames == 2:
+            out.write("pulses 2\n")
         out.write(f"domains {' '.join(protocol.domains)}\n")
         out.write(f"inputs {' '.join(protocol.inputs)}\n")
         out.write(f"outputs {' '.join(protocol.outputs)}\n")
@@ -935,18 +1051,22 @@ def undetected_groups(design, faults, results, limit=15):
     return groups.most_common(limit)
 
 
+def fault_label(kind):
+    return f"stuck-at-{kind}" if kind in (0, 1) else f"slow-to-{kind}"
+
+
 def cause_examples(design, faults, results, limit=3):
     examples = collections.defaultdict(list)
-    for (index, pin, stuck), (name, _p) in zip(faults, results):
+    for (index, pin, kind), (name, _p) in zip(faults, results):
         if name != "DT" and len(examples[name]) < limit:
             item = design.instances[index]
-            examples[name].append(f"{item.name}/{pin} stuck-at-{stuck} ({item.cell})")
+            examples[name].append(f"{item.name}/{pin} {fault_label(kind)} ({item.cell})")
     return examples
 
 
-def write_report(path, design, runs, left, fault_rows, total_pins, notes):
+def write_report(path, design, runs, left, fault_rows, total_pins, notes, title="Stuck-at ATPG"):
     with open(path, "w") as out:
-        out.write(f"Stuck-at ATPG of {design.netlist.module}\n\n")
+        out.write(f"{title} of {design.netlist.module}\n\n")
         for line in notes:
             out.write(line + "\n")
         out.write("\nFault list\n")
@@ -1018,16 +1138,29 @@ def command_run(arguments):
 
     runs = []
     fault_rows = []
-    for tag, inputs_free, title in (("a", True, "functional inputs controlled, outputs observed"),
-                                    ("b", False, "functional inputs held at X, outputs not observed")):
-        model = EngineModel(design, inputs_free, inputs_free)
+    if arguments.fault_model == "transition":
+        figures = (("t", True, "launch on capture, two pulses; functional inputs controlled and held, "
+                    "outputs not observed", 2),)
+    else:
+        figures = (("a", True, "functional inputs controlled, outputs observed", 1),
+                   ("b", False, "functional inputs held at X, outputs not observed", 1))
+    for tag, inputs_free, title, frames in figures:
+        model = EngineModel(design, inputs_free, inputs_free and frames == 1, frames)
         faults = []
         descriptors = []
         for index, pin in sites:
             cell, k = model.cell_of_pin[(index, pin)]
-            for stuck in (0, 1):
-                faults.append((cell, k, stuck))
-                descriptors.append((index, pin, stuck))
+            if frames == 1:
+                for stuck in (0, 1):
+                    faults.append((cell, k, stuck))
+                    descriptors.append((index, pin, stuck))
+                continue
+
+            # slow to rise: 0 in the launch frame, stuck at 0 in the capture frame
+            launch = model.launch_net[(index, pin)]
+            for kind, value in (("rise", 0), ("fall", 1)):
+                faults.append((cell, k, value, launch, value))
+                descriptors.append((index, pin, kind))
         model_path = os.path.join(work, f"model_{tag}.txt")
         model.write(model_path, faults)
         say(f"run {tag}: {title}; model of {len(model.cells)} cells and {len(faults)} faults in {model_path}")
@@ -1036,7 +1169,8 @@ def command_run(arguments):
         if mismatches:
             raise AtpgError(f"run {tag}: {mismatches} engine patterns failed to detect their faults")
         pattern_path = os.path.join(work, f"patterns_{tag}.txt")
-        count = write_patterns(design, model, engine_patterns, pattern_path, title)
+        count = write_patterns(design, model, engine_patterns, pattern_path, title,
+                               "transition" if frames == 2 else "stuck-at")
         domain_counts = collections.Counter()
         with open(pattern_path) as handle:
             for line in handle:
@@ -1057,7 +1191,8 @@ def command_run(arguments):
     total_pins = 2 * len(sites) + sum(left.values())
     notes.append(f"total time {time.time() - started:.1f} s")
     report = os.path.join(work, "report.txt")
-    write_report(report, design, runs, left, fault_rows, total_pins, notes)
+    write_report(report, design, runs, left, fault_rows, total_pins, notes,
+                 "Transition ATPG" if arguments.fault_model == "transition" else "Stuck-at ATPG")
     say(f"report in {report}")
     for run in runs:
         if run["summary"]["counts"]["AB"] or run["summary"]["counts"]["UT_CAUSE_UNDECIDED"]:
@@ -1148,8 +1283,8 @@ def command_check(arguments):
     found = {}
     with open(arguments.faults) as handle:
         for line in handle:
-            instance, pin, stuck, name, _pattern = line.split()
-            found[(instance, pin, int(stuck))] = name
+            instance, pin, kind, name, _pattern = line.split()
+            found[(instance, pin, kind)] = name
     counts = collections.Counter(found.values())
     failures = 0
     checked = 0
@@ -1160,7 +1295,7 @@ def command_check(arguments):
                 continue
             checked += 1
             if line[0] == "fault" and len(line) == 5:
-                key = (line[1], line[2], int(line[3]))
+                key = (line[1], line[2], line[3])
                 got = found.get(key, "missing")
                 if got != line[4]:
                     failures += 1
@@ -1199,6 +1334,7 @@ def main():
     run.add_argument("--random-blocks", type=int, default=128)
     run.add_argument("--budget", type=float, default=0, help="seconds for the deterministic phase of each run")
     run.add_argument("--engine", help="where the compiled engine lives")
+    run.add_argument("--fault-model", choices=["stuck-at", "transition"], default="stuck-at")
     select = commands.add_parser("select")
     select.add_argument("--patterns", required=True)
     select.add_argument("--out", required=True)

@@ -1,11 +1,11 @@
-// Stuck-at pattern testbench
+// ATPG pattern testbench
 module atpg_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
   localparam int CHAINS = 40;
-  localparam int MAX_PATTERNS = 4096;
+  localparam int MAX_PATTERNS = 16384;
   localparam int INPUT_BITS = 156;
   localparam int OUTPUT_BITS = 134;
   localparam string INPUT_ORDER = "rx_block rx_slot rx_valid tx_req_slot tx_req_valid";
@@ -17,6 +17,7 @@ module atpg_tb;
   logic              scan_clk;
   logic              scan_en;
   logic [1:0]        test_occ_en;
+  logic              test_occ_double;
   logic [CHAINS-1:0] scan_in;
   logic [CHAINS-1:0] scan_out;
 
@@ -35,6 +36,7 @@ module atpg_tb;
   string unload_of [MAX_PATTERNS][CHAINS];
   int    length [CHAINS];
   int    patterns;
+  int    pulses;
   int    compared;
   int    mismatches;
   int    format_errors;
@@ -47,7 +49,7 @@ module atpg_tb;
     .scan_clk        (scan_clk),
     .scan_en         (scan_en),
     .test_mode       (1'b1),
-    .test_occ_double (1'b0),
+    .test_occ_double (test_occ_double),
     .rx_block        (rx_block),
     .rx_slot         (rx_slot),
     .rx_valid        (rx_valid),
@@ -87,6 +89,7 @@ module atpg_tb;
       $fatal(1, "atpg-sim: FAIL");
     end
     patterns = 0;
+    pulses = 1;
     current = -1;
     for (int c = 0; c < CHAINS; c++) length[c] = -1;
     while ($fgets(line, file) > 0) begin
@@ -102,6 +105,11 @@ module atpg_tb;
         rest = line.substr(8, line.len() - 2);
         if (rest != OUTPUT_ORDER) begin
           $display("atpg-sim: the file orders the outputs as '%s'", rest);
+          format_errors++;
+        end
+      end else if (key == "pulses" && current < 0) begin
+        if ($sscanf(line, "pulses %d", pulses) != 1 || pulses < 1 || pulses > 2) begin
+          $display("atpg-sim: bad pulses line: %s", line);
           format_errors++;
         end
       end else if (key == "chain") begin
@@ -186,11 +194,13 @@ module atpg_tb;
       $display("atpg-sim: %0d format errors in %s, %0d patterns", format_errors, path, patterns);
       $fatal(1, "atpg-sim: FAIL");
     end
-    $display("atpg-sim: %0d patterns, %0d chains, %0d shift cycles a load", patterns, CHAINS, longest);
+    $display("atpg-sim: %0d patterns, %0d chains, %0d shift cycles a load, %0d capture pulses",
+             patterns, CHAINS, longest, pulses);
 
     scan_clk = 1'b0;
     scan_en = 1'b1;
     test_occ_en = 2'b00;
+    test_occ_double = pulses == 2;
     scan_in = '0;
     apply_inputs({INPUT_BITS{"0"}});
     compared = 0;

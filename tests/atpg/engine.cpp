@@ -1,4 +1,4 @@
-// Stuck-at fault simulator and test generator
+// Stuck-at and transition fault simulator and test generator
 #include <algorithm>
 #include <chrono>
 #include <cstdint>
@@ -62,10 +62,14 @@ struct Observe {
   int relaxed; // 1: observed only when X sources are set free
 };
 
+// A transition fault is a stuck-at fault in the capture frame that counts
+// only where the launch frame's copy of the pin holds the initial value.
 struct Fault {
   int cell;
   int pin;  // inputs first, then outputs
   int stuck;
+  int launch_net = -1;
+  int launch_value = 0;
 };
 
 enum FaultClass {
@@ -122,6 +126,7 @@ class Rng {
 
 class Model {
  public:
+  int version = 1;
   int domains = 0;
   std::vector<Type> types;
   int nets = 0;
@@ -163,7 +168,8 @@ void Model::read(const std::string& path) {
     return static_cast<int>(v);
   };
   expect("model");
-  if (number() != 1) fail("model: unknown version");
+  version = number();
+  if (version != 1 && version != 2) fail("model: unknown version");
   expect("domains");
   domains = number();
   expect("types");
@@ -233,6 +239,10 @@ void Model::read(const std::string& path) {
     f.cell = number();
     f.pin = number();
     f.stuck = number();
+    if (version == 2) {
+      f.launch_net = number();
+      f.launch_value = number();
+    }
   }
   expect("end");
 }
@@ -324,6 +334,7 @@ void Model::derive() {
     if (f.cell < 0 || f.cell >= static_cast<int>(cells.size())) fail("model: fault on a missing cell");
     const Type& t = type_of(f.cell);
     if (f.pin < 0 || f.pin >= t.inputs + t.outputs) fail("model: fault on a missing pin");
+    if (f.launch_net >= nets || (version == 2 && f.launch_net < 0)) fail("model: launch net out of range");
   }
 }
 
@@ -423,6 +434,11 @@ class FaultPropagator {
     }
     uint32_t domain_bit = 1u << sim.domain();
     Word valid = sim.valid();
+    if (fault.launch_net >= 0) {
+      const Value& launch = good[fault.launch_net];
+      valid &= fault.launch_value ? launch.one : launch.zero;
+      if (!valid) return 0;
+    }
     Word found = 0;
     const Type& site_type = model_.type_of(fault.cell);
     Value forced = fault.stuck ? kOne : kZero;
@@ -568,6 +584,7 @@ class Generator {
     } else {
       stack.push_back(model_.output(fault.cell, fault.pin - site_type.inputs));
     }
+    if (fault.launch_net >= 0) stack.push_back(fault.launch_net);
     std::vector<int> sources_used;
     while (!stack.empty()) {
       int n = stack.back();
@@ -659,6 +676,12 @@ class Generator {
     }
     if (any.empty()) return capped ? kGaveUp : kNoTest;
     solver.add_clause(any);
+
+    // set up the launch value in the first frame
+    if (fault.launch_net >= 0) {
+      const Rails& launch = good_[fault.launch_net];
+      solver.add_clause({fault.launch_value ? launch.one : launch.zero});
+    }
 
     std::vector<int> assumptions;
     if (fixed) {
@@ -972,6 +995,7 @@ void Run::deterministic_phase() {
   std::vector<std::vector<int>> promised(model_.domains);
   std::vector<uint8_t> tried(model_.faults.size(), 0);
   std::vector<uint8_t> claimed(model_.faults.size(), 0);
+  std::vector<uint8_t> skipped(model_.faults.size(), 0);
   Rng rng(options_.seed ^ 0xA5A5A5A5ull);
   size_t done = 0;
   int found = 0;
@@ -1030,7 +1054,7 @@ void Run::deterministic_phase() {
       if (!over_budget) std::printf("atpg: the time budget of %.0f s is spent; the faults left count as aborted\n",
                                     options_.budget);
       over_budget = true;
-      untried_++;
+      skipped[f] = 1;
       continue;
     }
     tried[f] = 1;
@@ -1042,6 +1066,15 @@ void Run::deterministic_phase() {
                                             : model_.output(fault.cell, fault.pin - site_type.inputs);
     if (constant_[site] == fault.stuck) {
       classes_[f] = constant_free_[site] == fault.stuck ? kRedundant : kBlockedConstant;
+      untestable++;
+      tied++;
+      done++;
+      continue;
+    }
+
+    // so is a transition whose launch value can never be set up
+    if (fault.launch_net >= 0 && constant_[fault.launch_net] == 1 - fault.launch_value) {
+      classes_[f] = constant_free_[fault.launch_net] == 1 - fault.launch_value ? kRedundant : kBlockedConstant;
       untestable++;
       tied++;
       done++;
@@ -1124,12 +1157,14 @@ void Run::deterministic_phase() {
   for (int d = 0; d < model_.domains; d++) flush(d);
   if (log) std::fclose(log);
 
-  // every target ends with a class; one left open is counted as aborted
+  // every target ends with a class; one left open is counted as aborted.
+  // Count as untried only the skipped faults that no later pattern caught.
   for (size_t f = 0; f < model_.faults.size(); f++) {
     if (classes_[f] == kUndetected) {
       classes_[f] = kAborted;
       aborted++;
     }
+    if (skipped[f] && classes_[f] == kAborted) untried_++;
   }
   std::printf("atpg: deterministic phase: %zu targets, %d tests, %d untestable (%d held at the stuck value), "
               "%d aborted, %ld solver calls, %ld conflicts, %.1f s\n",

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Stuck-at ATPG and its gate-level check
+# Stuck-at or transition ATPG and its gate-level check
 
 set -u
 
@@ -15,9 +15,10 @@ budget=0
 per_domain=12
 fault=""
 reuse=""
+fault_model=stuck-at
 while [ $# -gt 0 ]; do
     case "$1" in
-        --netlist|--platform|--protocol|--chains|--threads|--budget|--simulate|--fault)
+        --netlist|--platform|--protocol|--chains|--threads|--budget|--simulate|--fault|--model)
             [ $# -ge 2 ] || { echo "atpg: $1 needs a value" >&2; exit 2; } ;;
     esac
     case "$1" in
@@ -29,6 +30,7 @@ while [ $# -gt 0 ]; do
         --budget) budget=$2; shift ;;
         --simulate) per_domain=$2; shift ;;
         --fault) fault=$2; shift ;;
+        --model) fault_model=$2; shift ;;
         --reuse) reuse=1 ;;
         *) echo "atpg: unknown argument $1" >&2; exit 2 ;;
     esac
@@ -47,6 +49,11 @@ case "$per_domain" in
     *[!0-9]*|"") echo "atpg: --simulate takes a count or all" >&2; exit 2 ;;
     *) every="" ;;
 esac
+case "$fault_model" in
+    stuck-at) figure=a ;;
+    transition) figure=t ;;
+    *) echo "atpg: unknown fault model '$fault_model'; stuck-at or transition" >&2; exit 2 ;;
+esac
 case "$fault" in
     ""|flip) ;;
     *) echo "atpg: unknown fault '$fault'; flip is the one there is" >&2; exit 2 ;;
@@ -61,11 +68,12 @@ started=$(date +%s)
 
 # Generate the patterns; a fault run, or one with --reuse, takes those
 # already made from the same netlist
-generated="$work/run/patterns_a.txt"
+generated="$work/run/patterns_$figure.txt"
 if { [ -z "$fault" ] && [ -z "$reuse" ]; } || [ ! -s "$generated" ] || [ "$generated" -ot "$netlist" ]; then
     rm -f "$generated"
     python3 "$here/atpg.py" run --netlist "$netlist" --protocol "$protocol" --platform "$platform" \
-        --work "$work/run" --threads "$threads" --budget "$budget" ${chains:+--chains "$chains"}
+        --work "$work/run" --threads "$threads" --budget "$budget" --fault-model "$fault_model" \
+        ${chains:+--chains "$chains"}
     status=$?
     if [ $status -ne 0 ]; then
         echo "atpg: FAIL: the ATPG run gave no result (exit $status)"

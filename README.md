@@ -32,9 +32,10 @@ ended in SIGNOFF PASS under the release bars (release 1.2). The whole runs
 with the extended `handover` bench run and passed with the same figures, and
 the release run 30 (commit `a3ac6fd`) judged it with the hand-off views that
 a four-block integration trial (run 29) led to correct, and ended in SIGNOFF
-PASS under the release bars (release 1.3). Runs 27 to 33 add the project's
+PASS under the release bars (release 1.3). Runs 27 to 34 add the project's
 checks of metal inside the die, the scan shift power, the stuck-at ATPG with
-every pattern simulated and the capture clocks' insertion on that layout, and
+every pattern simulated, the capture clocks' insertion and transition ATPG
+on that layout, and
 CI now places, routes and times four blocks from the committed views. RTL
 freeze is declared at commit
 `9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
@@ -72,9 +73,11 @@ Known weaknesses, each with its reason:
   unknown outputs or unobserved inputs reach them, and the block has no
   memory BIST or pattern through the SRAMs to test them; 24,448 are
   redundant, most on cells whose two inputs synthesis tied to one net; 505
-  stay aborted. Each pattern pulses one domain once, so the double pulse and
-  transition faults are unused. All 2,343 patterns passed a zero-delay
-  simulation of the gate netlist (run 33). The scan path, the clock network, the SRAM
+  stay aborted. All 2,343 patterns passed a zero-delay simulation of the
+  gate netlist (run 33). The transition patterns (run 34, launch on
+  capture with the double pulse) detect 76.12% of the transition faults:
+  with the inputs held over both pulses and the outputs not observed at
+  speed, 55,347 are blocked, and no pattern was simulated with delays. The scan path, the clock network, the SRAM
   pins and the reset synchronizers' inputs are counted but not modelled
   (94,018 faults); the flush covers the scan path.
 - The reader's shared checker is timed at the ports only through the skip of
@@ -172,6 +175,7 @@ found every recorded figure within 2% of them. Bench, coverage and mutant figure
 | Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
 | Power | (recorded) | 97.3 mW, functional, TT, workload | sign-off `power` |
 | Shift power | (recorded) | 10.8 mW, scan shift at 100 MHz, TT | `make shift-power`, run 28 |
+| Transition faults | (recorded) | 76.12% of 431,888 modelled pin faults detected (launch on capture); test coverage 85.41%, or 99.75% with the blocked faults left out; 7,728 patterns | `make atpg-transition`, run 34 |
 | Stuck-at faults | (recorded) | 87.17% of 431,888 modelled pin faults detected; test coverage 92.84%, or 99.87% with the SRAM-blocked faults left out; 2,343 patterns | `make atpg`, run 31 |
 | Four blocks at a top from the views | (project) | 1,520 of 1,520 block pins reached, no router violation, both supplies joined, worst slack +31.9 ps (hold, FF) in every mode and corner | `make integration-trial`, `make integration-timing`, run 29 |
 | Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 21 |
@@ -246,7 +250,7 @@ layout with the south pins moved, and its release run 18
 | `make occ-sim`, `make xprop` | the clock controller simulation, and the four-state run after reset |
 | `make scan-flush` | the scan shift flush of every chain of the routed netlist |
 | `make shift-power` | the scan shift power at TT, from a flush that records the activity |
-| `make atpg`, `make atpg-cases` | stuck-at ATPG of the routed netlist with a gate-level simulation of every pattern; the ATPG's cases |
+| `make atpg`, `make atpg-transition`, `make atpg-cases` | stuck-at and launch-on-capture transition ATPG of the routed netlist, each with a gate-level simulation of every pattern; the ATPG's cases |
 | `make clock-report` | skew and insertion delay per domain and corner (`CLOCK_MODE=capture` for the capture clocks) |
 | `make check-floorplan`, `make check-slvt-final` | outline, utilization, SRAMs, pins, chains and layers; SLVT share |
 | `make check-die-bounds` | every layer of the final GDS inside the die |
