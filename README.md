@@ -267,7 +267,8 @@ synthesis, the flow to GDS and the ECO (about 20 minutes), the hand-off
 models (5 minutes), the whole sign-off run (35 to 40 minutes at 10 to 12
 jobs) and the project's checks (about 25 minutes, most of it the ATPG and
 the shift power), about an hour and three quarters in all on this
-machine's 15 cores. The layout came out the same with 3 and with 10 threads
+machine's 15 cores. The transition ATPG is not part of it: `make
+atpg-transition` takes about an hour and a quarter on 4 threads. The layout came out the same with 3 and with 10 threads
 (run 12), and rebuilds on a new machine matched run 09 (run 11) and run 17
 byte for byte in the hand-off views, the DEF, the netlists and the SPEF. Two
 builds each of run 19's and run 21's layouts gave the same final database.
