@@ -27,11 +27,11 @@ check found every main figure within 2% of ``runs/signoff.csv``: setup
 DRC draws
 ---------
 
-Eight more draws of the deck, ``--only drc --seed 8`` to ``--seed 15`` at
+Ten more draws of the deck, ``--only drc --seed 8`` to ``--seed 17`` at
 ``-j 3`` or ``-j 4`` (28 to 37 minutes, two side by side), passed with no
 marker beyond a stock block's. Placed by the vias in each clipped window,
-the sixteen draws on this layout (the default and seeds 1 to 15) cover
-about 371 of the 578 windows, against 297 after eight.
+the eighteen draws on this layout (the default and seeds 1 to 17) cover
+about 384 of the 578 windows, against 297 after eight.
 
 Release 1.3
 -----------

@@ -310,7 +310,7 @@ taps, without the SRAMs (19,765 um2).
      - +17.2
      - none
      - 9,597
-     - 0 in sixteen draws
+     - 0 in eighteen draws
    * - 31
      - (as run 21)
      - stuck-at ATPG of run 21's netlist: 87.17% fault coverage, 2,343 patterns
