@@ -17,7 +17,10 @@ Result
 The figures below come from a run of this code on run 21's netlist in a
 separate work copy, with 2 threads and a time budget of 3,600 s that the
 search did not reach (its deterministic phase ended after 3,369 s, of which
-2,010 s were spent merging patterns):
+2,010 s were spent merging patterns). ``make atpg-transition`` at commit
+``c834f86``, with 4 threads and no budget, then gave a byte-identical
+pattern file and fault list in 3,643 s, and 4,180 s with the simulation of
+every pattern:
 
 .. code-block:: text
 
