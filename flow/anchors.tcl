@@ -29,7 +29,7 @@ proc anchor {block name patterns x0 y0 x1 y1} {
 # Keep the port registers in strips along their edges. The shims' budgets
 # leave about 600 ps, which a register placed near its logic deep in the
 # core can spend on the wire alone.
-set strip [ord::microns_to_dbu 12.0]
+set strip [ord::microns_to_dbu $::env(FGU_PORT_STRIP)]
 anchor $block west_ports {u_ingress.u_rx_ingress.input_*} \
   [$core xMin] [$core yMin] [expr {[$core xMin] + $strip}] [$core yMax]
 anchor $block east_ports {u_egress.u_remap.valid1* u_egress.u_remap.slot1* u_egress.u_remap.tx_blk*} \

@@ -52,6 +52,9 @@ export PRE_FLOORPLAN_TCL   = $(FGU_ROOT)/flow/clock_cells.tcl
 export FOOTPRINT_TCL       = $(FGU_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FGU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FGU_ROOT)/flow/macros.tcl
+# Width in um of the strips along the west and east core edges that hold
+# the port registers (flow/anchors.tcl)
+export FGU_PORT_STRIP = 12.0
 # Width in um of the ingress area west of the first bank column
 export FGU_INGRESS_WIDTH = 30
 # Width in um of the reader channel west of the map copies
@@ -87,9 +90,17 @@ export PLACE_DENSITY   = 0.60
 export FGU_EDGE_KEEPOUT = 4.32
 # A band east of the maps for the crossing FIFOs' registers during global
 # placement, leaving FGU_XCROSS_GUIDE_GAP um beside map copy 1's pins to the
-# reader (flow/unit_guides.tcl, released after global placement). Off: it
-# gave more overflow than the placer's own spread (runs record 15).
+# reader (flow/unit_guides.tcl, released after global placement).
+# FGU_XCROSS_GUIDE_UNITS adds the transmit units, FGU_XCROSS_GUIDE_MEMBERS
+# chooses which unnamed cells join (served or connected), and
+# FGU_XCROSS_GUIDE_SPLIT = 1 cuts the band by clock domain. Off: on the
+# trial die it gave more overflow than the placer's own spread (runs record
+# 15), and on this die the crossing alone left no room east of the maps
+# (runs record 23).
 export FGU_XCROSS_GUIDE_WIDTH = 0
+export FGU_XCROSS_GUIDE_UNITS = u_egress.u_xcross
+export FGU_XCROSS_GUIDE_MEMBERS = served
+export FGU_XCROSS_GUIDE_SPLIT = 0
 export FGU_XCROSS_GUIDE_GAP = 4.32
 export POST_GLOBAL_PLACE_TCL = $(FGU_ROOT)/flow/post_global_place.tcl
 

@@ -45,7 +45,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         FGU_SDC_FILE=$(FGU_ROOT)/constraints/fgu.sdc FGU_RTL_FILES="$(FLOW_RTL_FILES)" \
         DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_TOOL_VARS)
 
-.PHONY: turned-macro-access synth floorplan place cts route final clock-report clock-report-cases clock-report-case check-floorplan check-floorplan-cases FORCE
+.PHONY: unit-spread turned-macro-access synth floorplan place cts route final clock-report clock-report-cases clock-report-case check-floorplan check-floorplan-cases FORCE
 
 # Write a stamp that changes only when the listed contents change
 # $(1) stage, $(2) files, $(3) other prerequisites
@@ -65,7 +65,8 @@ FLOW_FINAL_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,post_final_report.tcl mode_t
 $(eval $(call flow_stamp,synth,$(FLOW_RTL_FILES) $(FLOW_SDC_FILES) $(FGU_ROOT)/tools/synth.tcl $(FGU_ROOT)/tools/tools.mk))
 $(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_CONFIG) $(FLOW_FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/1_synth.odb))
 $(eval $(call flow_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(FLOW_PLACE_SCRIPTS),$(FLOW_RESULTS)/2_floorplan.odb))
-$(eval $(call flow_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_CTS_SCRIPTS),$(FLOW_REPORTS)/layout_checks.rpt))
+# The layout tool's tree options stand in tools/tools.mk
+$(eval $(call flow_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_CTS_SCRIPTS) $(FGU_ROOT)/tools/tools.mk,$(FLOW_REPORTS)/layout_checks.rpt))
 $(eval $(call flow_stamp,route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_ROUTE_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_FINAL_SCRIPTS),$(FLOW_RESULTS)/5_route.odb))
 $(eval $(call flow_stamp,check,$(PLACED_DEF) $(FGU_ROOT)/scripts/check_floorplan.py $(FLOW_CONFIG) $(FGU_ROOT)/signoff/pending,$(PLACED_DEF)))
@@ -172,6 +173,10 @@ $(FLOW_REPORTS)/check_floorplan.rpt: $(FLOW_STAMPS)/check.sum
 	@status=0; python3 $(FGU_ROOT)/scripts/check_floorplan.py --def $(PLACED_DEF) \
 	  --config $(FLOW_CONFIG) --lef-dir $(FLOW_PLATFORM)/lef --pending $(FGU_ROOT)/signoff/pending > $@.new || status=$$?; \
 	  cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# where each unit's cells lie on the placed DEF, and the nets across the maps
+unit-spread: $(PLACED_DEF)
+	python3 $(FGU_ROOT)/scripts/unit_spread.py --def $(PLACED_DEF) --lef-dir $(FLOW_PLATFORM)/lef
 
 # the check must fail on each bad case
 check-floorplan-cases:
