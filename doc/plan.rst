@@ -829,7 +829,12 @@ east of the maps (``FGU_XCROSS_GUIDE_WIDTH``) doubled the nets across the maps
 and left more overflow on the trial die (runs record of run 15). On the
 present die it leaves no room east of the maps for the remap, which then
 moves west of them, away from the FIFOs' heads, and global routing overflowed
-on a third of the die (runs record of run 23), so the guide is off.
+on a third of the die (runs record of run 23). With every transmit unit and
+all its logic in the band, and the maps 38 um further west, the order holds
+and the layout routes with less wire, but the FIFOs' storage then puts more
+than half of the core clock's registers at the east end, the core tree gets
+one level more, and the core insertion in capture exceeds 350 ps (runs
+record of run 35), so the guide is off.
 
 The nets that cross the SRAM columns crowd into the gcell rows next to the
 south and north core edges. After the repairs at global routing, every net is

@@ -95,8 +95,10 @@ export FGU_EDGE_KEEPOUT = 4.32
 # chooses which unnamed cells join (served or connected), and
 # FGU_XCROSS_GUIDE_SPLIT = 1 cuts the band by clock domain. Off: on the
 # trial die it gave more overflow than the placer's own spread (runs record
-# 15), and on this die the crossing alone left no room east of the maps
-# (runs record 23).
+# 15); on this die the crossing alone left no room east of the maps (runs
+# record 23), and every transmit unit there, with the maps 38 um further
+# west, gave the core clock a tree one level deeper, 351.9 ps in capture at
+# SS (runs record 35).
 export FGU_XCROSS_GUIDE_WIDTH = 0
 export FGU_XCROSS_GUIDE_UNITS = u_egress.u_xcross
 export FGU_XCROSS_GUIDE_MEMBERS = served

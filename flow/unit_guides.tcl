@@ -20,7 +20,7 @@
 # neighbours tie to them ("connected"). FGU_XCROSS_GUIDE_SPLIT = 1 cuts the
 # band by clock domain, the core clock's part next to the maps.
 #
-# Judged at global routing (runs records 15 and 23), no form
+# Judged at global routing and beyond (runs records 15, 23 and 35), no form
 # of the guide was kept, so the layout keeps it off: FGU_XCROSS_GUIDE_WIDTH
 # sets the band's width in um, and 0 turns the guide off.
 

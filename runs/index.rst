@@ -347,6 +347,15 @@ taps, without the SRAMs (19,765 um2).
      - 
      - 
      - 
+   * - 35
+     - 550b957
+     - detailed route, every transmit unit east of the maps, not kept
+     - +104.5 (flow, all modes, before any ECO)
+     - 0
+     - +11.0
+     - none
+     - 9,700
+     - 0 (router)
 
 Records
 -------
@@ -385,3 +394,4 @@ Records
 - `Clock insertion in capture <32_capture_clocks.rst>`_
 - `Every ATPG pattern through the gate netlist <33_every_pattern.rst>`_
 - `Transition-delay ATPG <34_transition_atpg.rst>`_
+- `Every transmit unit east of the maps <35_transmit_units_east.rst>`_

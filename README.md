@@ -36,7 +36,9 @@ PASS under the release bars (release 1.3). Runs 27 to 34 add the project's
 checks of metal inside the die, the scan shift power, the stuck-at ATPG with
 every pattern simulated, the capture clocks' insertion and transition ATPG
 on that layout, and
-CI now places, routes and times four blocks from the committed views. RTL
+CI now places, routes and times four blocks from the committed views. Run 35
+tried the plan's west-to-east order with every transmit unit east of the
+maps, which the core clock's insertion in capture kept from being taken. RTL
 freeze is declared at commit
 `9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
 started at the die's edge, passed too, and so did its release run 20 (release
@@ -126,7 +128,14 @@ Known weaknesses, each with its reason:
   it fills the whole area east of the maps, so the remap and the client
   table's logic move west and the FIFOs' 1,152 head bits cross the maps:
   wire length doubled and global routing overflowed on 148,401 edges
-  (run 23).
+  (run 23). A guide that took every transmit unit and all its logic east of
+  the maps, with the maps 38 um further west (run 35), gave the plan's order
+  with 12% less placement wire and 417 nets across the maps instead of 634,
+  and it routed and met timing, but the FIFOs' storage then puts 5,212 of
+  the core clock's registers at the east end, the core tree got one level
+  more, and its insertion in capture rose to 351.9 ps at SS, over the
+  350 ps target. No tree setting tried took the level out, so the layout
+  keeps run 21's placement.
 - Metal outside the die is checked only on the GDS of the final layout
   (`make check-die-bounds`, run 27), not by sign-off. Release 1.1 (run 19),
   built before the check, has VSS rails and M9 strap ends 9 nm below its
