@@ -17,7 +17,7 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 MODEL_FILES := $(wildcard tb/models/*.sv)
 
 picture_phony := picture
-.PHONY: integration-trial integration-timing scan-flush scan-flush-fault atpg atpg-fault atpg-check-all atpg-cases atpg-transition atpg-transition-fault atpg-transition-check-all shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
+.PHONY: integration-trial integration-timing scan-flush scan-flush-fault atpg atpg-fault atpg-check-all atpg-cases atpg-transition atpg-transition-fault atpg-transition-check-all shift-power shift-power-fault check-slvt check-slvt-final check-slvt-cases check-die-bounds check-die-bounds-cases gds-dates-cases function-checks picture help lint model-test occ-sim occ-sim-fault xprop xprop-fault bench mutants early ci signoff clean
 
 help:
 	@echo "targets: lint model-test occ-sim bench mutants synth floorplan place check-floorplan equiv early ci signoff"
@@ -181,6 +181,10 @@ check-die-bounds: $(SIGNED_RESULTS)/6_final.gds $(SIGNED_RESULTS)/6_final.def
 check-die-bounds-cases:
 	tests/cases/die_bounds/run_cases.sh
 
+# the GDS date fix's cases
+gds-dates-cases:
+	tests/cases/gds_dates/run_cases.sh
+
 # Integration trial of four blocks at a top, from the committed hand-off views
 integration-trial:
 	$(MAKE) --no-print-directory -f tests/integration/trial.mk trial
@@ -189,7 +193,7 @@ integration-timing:
 	$(MAKE) --no-print-directory -f tests/integration/trial.mk -j4 QUAD_THREADS=1 timing
 
 # Continuous integration
-ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases check-die-bounds-cases atpg-cases integration-trial integration-timing clock-report-cases equiv early
+ci: function-checks model-test occ-sim occ-sim-fault xprop xprop-fault place check-floorplan check-floorplan-cases check-slvt check-slvt-cases check-die-bounds-cases gds-dates-cases atpg-cases integration-trial integration-timing clock-report-cases equiv early
 
 # Whole sign-off from the routed layout, then the project's own checks
 signoff: $(SIGNED_RESULTS)/6_final.gds

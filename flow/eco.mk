@@ -41,7 +41,7 @@ endef
 # Patch the routed layout of the source variant, which make brings up to
 # date first like any other stage
 $(eval $(call eco_stamp,eco,$(ECO_SOURCE)/5_route.odb $(ECO_SOURCE)/5_route.sdc $(FLOW_CONFIG) $(ECO_SCRIPTS) $(FLOW_SDC_FILES),$(ECO_SOURCE)/5_route.odb))
-$(eval $(call eco_stamp,eco_final,$(ECO_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_FINAL_SCRIPTS),$(ECO_RESULTS)/5_route.odb))
+$(eval $(call eco_stamp,eco_final,$(ECO_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_FINAL_SCRIPTS) $(FLOW_GDS_DATES),$(ECO_RESULTS)/5_route.odb))
 
 # repair, written as the routed layout of the ECO variant
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/eco.sum
@@ -55,6 +55,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco_final.sum
 	cd $(FGU_ROOT) && $(ECO_ORFS) do-finish do-gds
+	python3 $(FLOW_GDS_DATES) $@
 	cd $(FGU_ROOT) && for mode in func shift capture; do \
 	  echo "ECO timing: $$mode"; \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(FGU_ROOT)/flow/mode_timing.tcl \

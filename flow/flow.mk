@@ -61,6 +61,8 @@ FLOW_PLACE_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,post_global_place.tcl releas
 FLOW_CTS_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,pre_cts.tcl memory_clocks.tcl post_cts.tcl modes.tcl timing_summary.tcl)
 FLOW_ROUTE_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,pre_global_route.tcl post_global_route.tcl modes.tcl timing_summary.tcl)
 FLOW_FINAL_SCRIPTS := $(addprefix $(FGU_ROOT)/flow/,post_final_report.tcl mode_timing.tcl timing_summary.tcl)
+# zeroes the stream-out's dates in the final GDS, so that builds compare equal
+FLOW_GDS_DATES := $(FGU_ROOT)/scripts/gds_fixed_dates.py
 
 $(eval $(call flow_stamp,synth,$(FLOW_RTL_FILES) $(FLOW_SDC_FILES) $(FGU_ROOT)/tools/synth.tcl $(FGU_ROOT)/tools/tools.mk))
 $(eval $(call flow_stamp,floorplan,$(FLOW_NETLIST) $(FLOW_SDC_FILES) $(FLOW_CONFIG) $(FLOW_FLOORPLAN_SCRIPTS),$(FLOW_RESULTS)/1_synth.odb))
@@ -68,7 +70,7 @@ $(eval $(call flow_stamp,place,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(
 # The layout tool's tree options stand in tools/tools.mk
 $(eval $(call flow_stamp,cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_CONFIG) $(FLOW_CTS_SCRIPTS) $(FGU_ROOT)/tools/tools.mk,$(FLOW_REPORTS)/layout_checks.rpt))
 $(eval $(call flow_stamp,route,$(FLOW_RESULTS)/4_cts.odb $(FLOW_CONFIG) $(FLOW_ROUTE_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb))
-$(eval $(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_FINAL_SCRIPTS),$(FLOW_RESULTS)/5_route.odb))
+$(eval $(call flow_stamp,final,$(FLOW_RESULTS)/5_route.odb $(FLOW_CONFIG) $(FLOW_FINAL_SCRIPTS) $(FLOW_GDS_DATES),$(FLOW_RESULTS)/5_route.odb))
 $(eval $(call flow_stamp,check,$(PLACED_DEF) $(FGU_ROOT)/scripts/check_floorplan.py $(FLOW_CONFIG) $(FGU_ROOT)/signoff/pending,$(PLACED_DEF)))
 
 # synthesis
@@ -124,6 +126,7 @@ final: $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_STAMPS)/final.sum
 	cd $(FGU_ROOT) && $(ORFS) do-finish do-gds
+	python3 $(FLOW_GDS_DATES) $@
 	cd $(FGU_ROOT) && for mode in func shift capture; do \
 	  echo "Final timing: $$mode"; \
 	  $(ORFS) run RUN_SCRIPT=$(FGU_ROOT)/flow/mode_timing.tcl \

@@ -250,7 +250,7 @@ layout with the south pins moved, and its release run 18
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI checks: sign-off's lock, design, bench, mutants and coverage groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan and SLVT checks and their cases, the die-bounds check's and the ATPG's cases, the four-block integration trial on the committed views, the clock report's cases, equivalence of the placed netlist, and sign-off's early run |
+| `make ci` | the CI checks: sign-off's lock, design, bench, mutants and coverage groups, the model self-test, the controller and four-state simulations with their injected faults, the flow through placement with its checks, the floorplan and SLVT checks and their cases, the die-bounds check's, the GDS date fix's and the ATPG's cases, the four-block integration trial on the committed views, the clock report's cases, equivalence of the placed netlist, and sign-off's early run |
 | `make signoff` | the flow to GDS, the timing ECO, the hand-off models, the whole sign-off run, the project's own checks on the routed layout, then the whole hand-off folder |
 | `make place`, `make final`, `make eco` | the flow through placement, on to the routed layout and GDS, or the timing ECO on the routed layout |
 | `make handoff`, `make handoff-views` | the hand-off views into `build/handoff/`, or the small views into `handoff/` |
@@ -266,6 +266,7 @@ layout with the south pins moved, and its release run 18
 | `make integration-trial`, `make integration-timing` | four blocks at a top from the committed views: placed, supplied, routed and timed in every mode and corner |
 | `make turned-macro-access` | pin access of the map macro upright and turned |
 | `make equiv`, `make early` | equivalence of the placed netlist; sign-off's early run on the placed DEF |
+| `make unit-spread` | each unit's area and place on the placed layout, and the nets across the map macros |
 | `make picture` | the layout picture above |
 
 The test command that CI runs is `.ci/run`, which calls `make ci`. Make
