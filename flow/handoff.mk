@@ -149,6 +149,16 @@ $(HANDOFF_DIR)/layout/fgu.%: $(HANDOFF_WORK)/source.txt
 	@mkdir -p $(@D)
 	cp $(HANDOFF_RESULTS)/6_final.$* $@
 
+# The GDS can change while the database does not (the stream-out's dates,
+# or their fix), so its copy also follows a stamp of the GDS's own checksum
+$(HANDOFF_WORK)/gds.txt: FORCE
+	@mkdir -p $(@D)
+	@test -s $(HANDOFF_RESULTS)/6_final.gds || { echo "handoff: no GDS at $(HANDOFF_RESULTS)/6_final.gds"; exit 1; }
+	@sha256sum $(HANDOFF_RESULTS)/6_final.gds | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: GDS sha256 $$(cat $@)"; fi
+
+$(HANDOFF_DIR)/layout/fgu.gds: $(HANDOFF_WORK)/gds.txt
+
 # The scan chains as traced in the simulation netlist: length, inversion, domain
 $(HANDOFF_DIR)/reports/scan_chains.txt: $(HANDOFF_DIR)/netlist/fgu_sim.v $(FGU_ROOT)/tests/scan/scan_chains.py
 	@python3 $(FGU_ROOT)/tests/scan/scan_chains.py trace $< --out $@.new
