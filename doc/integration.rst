@@ -469,19 +469,21 @@ as its area (55,794.6 um2).
 - The models carry no power, so a top's IR analysis sees no current in the
   block. Use the block's own figures below.
 
-Hand-off build of release 1.3
+Hand-off build of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` on the layout of run 21 (flow of commit ``b157b35``,
-database checksum ``002e170aa3abc72a``), with the sign-off reports of the
-release run 30 (commit ``a3ac6fd``), wrote these files, which are those of
-release 1.3. The layout, netlists and SPEF equal release 1.2's; the LEF and
-the functional models differ from it only in the LEF's ``SYMMETRY`` and
-``USE CLOCK`` lines and the models' area, and the test-mode models are new.
-The small views are the ones committed in ``handoff/``, and the full list,
-with the reports, is ``build/handoff/MANIFEST``. Releases 1.0 to 1.2 have
-their files and checksums in this section of these notes as tagged. The
-GDS differs from one build to the next by the date in its header.
+database checksum ``002e170aa3abc72a``, rebuilt by the flow of commit
+``6b7b636``), with the sign-off reports of the release run 36 (commit
+``6b7b636``), wrote these files, which are those of release 1.4. Every file
+but the GDS equals release 1.3's. The flow now writes zeros into the GDS's
+header dates (``scripts/gds_fixed_dates.py``), so the GDS is the same from
+one build to the next: the rebuild of commit ``77c99a4`` gave this file, and
+so did release 1.3's GDS with its dates zeroed. The small views are the ones
+committed in ``handoff/``, and the full list, with the reports, is
+``build/handoff/MANIFEST``. Releases 1.0 to 1.3 have their files and
+checksums in this section of these notes as tagged; their GDS differs from
+one build to the next by the date in its header.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +497,7 @@ GDS differs from one build to the next by the date in its header.
      - ``4a1da95a22e54031dde015414d44fe54031fc9bf2880002b26e44b2820b5db4c``
    * - ``layout/fgu.gds``
      - 95,008,186
-     - ``b383d17894d0679d86caf2e09a1a9956c5c73b212128576b907d2aa6cbd328c6``
+     - ``d3b61db62b062e99b9f3340b43fa3ad6271aaaa44c3f331e01134bbd2b088af4``
    * - ``lef/fgu.lef``
      - 61,199
      - ``446974f5270ac72580d2089b050f22244ac31421b7affad3502e73bc478db6eb``

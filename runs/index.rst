@@ -356,6 +356,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,700
      - 0 (router)
+   * - 36
+     - 6b7b636
+     - release sign-off, GDS dates fixed, 30 pass (SIGNOFF PASS)
+     - +81.3 (as run 21)
+     - 0
+     - +17.2
+     - none
+     - 9,597
+     - 0 sampled
 
 Records
 -------
@@ -395,3 +404,4 @@ Records
 - `Every ATPG pattern through the gate netlist <33_every_pattern.rst>`_
 - `Transition-delay ATPG <34_transition_atpg.rst>`_
 - `Every transmit unit east of the maps <35_transmit_units_east.rst>`_
+- `Release run with the GDS dates fixed <36_release.rst>`_

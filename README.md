@@ -32,7 +32,9 @@ ended in SIGNOFF PASS under the release bars (release 1.2). The whole runs
 with the extended `handover` bench run and passed with the same figures, and
 the release run 30 (commit `a3ac6fd`) judged it with the hand-off views that
 a four-block integration trial (run 29) led to correct, and ended in SIGNOFF
-PASS under the release bars (release 1.3). Runs 27 to 34 add the project's
+PASS under the release bars (release 1.3). The release run 36 (commit
+`6b7b636`) judged the same layout with a GDS whose header dates are zero,
+so that every build gives the same file, and passed again (release 1.4). Runs 27 to 34 add the project's
 checks of metal inside the die, the scan shift power, the stuck-at ATPG with
 every pattern simulated, the capture clocks' insertion and transition ATPG
 on that layout, and
@@ -155,7 +157,7 @@ Figures come from the whole sign-off run 26 at commit `fb10efc` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout of run 21,
 built by the flow of commit `b157b35`, and from the project's checks on that
 layout (run 21), unless the row says otherwise. Run 26's figures equal run
-21's but for branch coverage, and the release run 30 at commit `a3ac6fd`
+21's but for branch coverage, and the release runs 30 and 36 at commits `a3ac6fd` and `6b7b636`
 found every recorded figure within 2% of them. Bench, coverage and mutant figures are run
 26's, on the testbench of commit `fb10efc` (the RTL is unchanged since
 `bba824b`).
@@ -205,6 +207,15 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Release
 
+Release 1.4 is the design, layout scripts, hand-off views and integration
+notes of commit `6b7b636`, with the layout of run 21 on the 333.7 x 167.2 um
+die, tagged `release-1.4` with the record of its release run 36
+([runs/36_release.rst](runs/36_release.rst)), which ends in **SIGNOFF PASS**
+under the release bars. Every hand-off file equals release 1.3's but the
+GDS, whose header dates the flow now sets to zero, so that a rebuild gives
+the same file (the integration notes list the checksums). Chip integration
+should take this release.
+
 Release 1.3 is the design, layout scripts, hand-off views and integration
 notes of commit `a3ac6fd`, with the layout of run 21 on the 333.7 x 167.2 um
 die, tagged `release-1.3` with the records of its release run 30
@@ -213,7 +224,7 @@ under the release bars, and of the stuck-at ATPG (run 31). Its layout,
 netlists and SPEF equal release 1.2's. Its LEF allows mirrored copies and
 marks the clock pins, its Liberty models give the block's footprint as the
 area, and it adds models of scan shift and capture, so that a top can time
-its test modes (run 29). Chip integration should take this release.
+its test modes (run 29).
 
 Release 1.2 is the design, layout scripts and hand-off views of commit
 `5811594`, with the layout of run 21 on the 333.7 x 167.2 um die, tagged
