@@ -177,9 +177,13 @@ Tried on trial e's placement, each from the clock tree on:
    * - The band cut by clock domain (trial f)
      - six levels, 339.3 ps in functional mode on estimated wires; one
        gcell edge over capacity
+   * - Every buffer of the core tree one size up by an ECO step on the
+       routed layout (not committed)
+     - 370.0 ps: the larger buffers' input load slowed the levels above
+       them, and the skew grew to 31.3 ps
 
-None took the sixth level out, and the last four trade a few ps either way
-at most, so no setting was kept.
+None took the sixth level out; the tree settings trade a few ps either way
+and the larger buffers made it later, so no setting was kept.
 
 Result
 ------
