@@ -596,8 +596,9 @@ Open items and known weaknesses
      - ASAP7 has no LVS deck. Sign-off traces the GDS metal to the cells' pins
        and extracts no device.
    * - DRC
-     - The deck runs on a sample of 116 of the die's 578 windows. Eight draws
-       on the final layout passed and cover about 297 windows together.
+     - The deck runs on a sample of 116 of the die's 578 windows. Twenty-one
+       draws on the final layout passed and cover about 394 windows together
+       (runs records 30 and 36).
    * - Reset test
      - No test-mode bypass on the reset synchronizers (its path could not meet
        1 ns), so the synchronized resets are not controllable in capture.

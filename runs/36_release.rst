@@ -35,6 +35,15 @@ Every check passed, with run 30's figures: setup +81.3 ps and hold
 read the new GDS; the rebuilt check compared all 13 committed views with
 fresh ones.
 
+DRC draws
+---------
+
+Three more draws of the deck on this GDS, ``--only drc --seed 18`` to
+``--seed 20`` at ``-j 4`` side by side (33 to 35 minutes each), passed with
+no marker beyond a stock block's. Placed by the vias in each clipped window,
+the twenty-one draws on this layout (the default and seeds 1 to 20) cover
+about 394 of the 578 windows, against 384 after eighteen.
+
 Release 1.4
 -----------
 

@@ -147,9 +147,9 @@ Known weaknesses, each with its reason:
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
 - Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows.
-  Eighteen draws on the final layout passed and together cover about 384
-  windows (runs 24, 25 and 30), so about a third of the die has not been
-  through the deck, and each further draw adds only a few windows.
+  Twenty-one draws on the final layout passed and together cover about 394
+  windows (runs 24, 25, 30 and 36), so about a third of the die has not
+  been through the deck, and each further draw adds only a few windows.
 
 ## Targets
 
@@ -175,7 +175,7 @@ found every recorded figure within 2% of them. Bench, coverage and mutant figure
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
 | SLVT share | at most 32% of cells | 0.69% (433 of 63,061 cells, clock tree buffers only) | `make check-slvt-final` |
 | Static IR drop | at most 3% per rail | 1.30% VDD (9.1 mV), 2.27% VSS (15.9 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in seventeen more draws (about 384 of 578 windows in all) | sign-off `drc`, runs 24, 25 and 30 |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in twenty more draws (about 394 of 578 windows in all) | sign-off `drc`, runs 24, 25, 30 and 36 |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
 | Outline | 2:1 at 54% utilization | 1.996:1, 52.70% at placement (open) | `make check-floorplan` |
