@@ -405,3 +405,4 @@ Records
 - `Transition-delay ATPG <34_transition_atpg.rst>`_
 - `Every transmit unit east of the maps <35_transmit_units_east.rst>`_
 - `Release run with the GDS dates fixed <36_release.rst>`_
+- `Rebuild on a new machine, and the capture clock of run 35's trial e <37_rebuild_and_trial_clock.rst>`_

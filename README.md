@@ -34,7 +34,7 @@ the release run 30 (commit `a3ac6fd`) judged it with the hand-off views that
 a four-block integration trial (run 29) led to correct, and ended in SIGNOFF
 PASS under the release bars (release 1.3). The release run 36 (commit
 `6b7b636`) judged the same layout with a GDS whose header dates are zero,
-so that every build gives the same file, and passed again (release 1.4). Runs 27 to 34 add the project's
+so that every build gives the same file, and passed again (release 1.4). Run 37 rebuilt that layout from committed files on another machine, and its GDS has release 1.4's checksum. Runs 27 to 34 add the project's
 checks of metal inside the die, the scan shift power, the stuck-at ATPG with
 every pattern simulated, the capture clocks' insertion and transition ATPG
 on that layout, and
@@ -137,7 +137,12 @@ Known weaknesses, each with its reason:
   the core clock's registers at the east end, the core tree got one level
   more, and its insertion in capture rose to 351.9 ps at SS, over the
   350 ps target. No tree setting tried took the level out, so the layout
-  keeps run 21's placement.
+  keeps run 21's placement. Run 37 built that trial again through the ECO
+  with the same figures: 177 of the 9,818 core registers arrive after
+  350 ps in capture and 9,080 after 340 ps, the latest in the west, so the
+  extra level delays every branch and no repair of a few late branches
+  takes the miss out; the port and the controller's three cells take
+  about 136 ps of the 350 ps.
 - Metal outside the die is checked only on the GDS of the final layout
   (`make check-die-bounds`, run 27), not by sign-off. Release 1.1 (run 19),
   built before the check, has VSS rails and M9 strap ends 9 nm below its
