@@ -54,11 +54,11 @@ export POST_FLOORPLAN_TCL  = $(FGU_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FGU_ROOT)/flow/macros.tcl
 # Width in um of the strips along the west and east core edges that hold
 # the port registers (flow/anchors.tcl)
-export FGU_PORT_STRIP = 12.0
+export FGU_PORT_STRIP = 4.0
 # Width in um of the ingress area west of the first bank column
-export FGU_INGRESS_WIDTH = 30
+export FGU_INGRESS_WIDTH = 14
 # Width in um of the reader channel west of the map copies
-export FGU_READER_WIDTH = 34
+export FGU_READER_WIDTH = 12
 # Banks stand single high, the even ones at the south edge facing east and
 # the odd ones at the north edge facing west. The gap in um between two bank
 # columns, and the channels in um left under the south banks and over the
@@ -93,15 +93,16 @@ export FGU_EDGE_KEEPOUT = 4.32
 # reader (flow/unit_guides.tcl, released after global placement).
 # FGU_XCROSS_GUIDE_UNITS adds the transmit units, FGU_XCROSS_GUIDE_MEMBERS
 # chooses which unnamed cells join (served or connected), and
-# FGU_XCROSS_GUIDE_SPLIT = 1 cuts the band by clock domain. Off: on the
-# trial die it gave more overflow than the placer's own spread (runs record
-# 15); on this die the crossing alone left no room east of the maps (runs
-# record 23), and every transmit unit there, with the maps 38 um further
-# west, gave the core clock a tree one level deeper, 351.9 ps in capture at
-# SS (runs record 35).
-export FGU_XCROSS_GUIDE_WIDTH = 0
-export FGU_XCROSS_GUIDE_UNITS = u_egress.u_xcross
-export FGU_XCROSS_GUIDE_MEMBERS = served
+# FGU_XCROSS_GUIDE_SPLIT = 1 cuts the band by clock domain. On the trial
+# die the crossing alone gave more overflow than the placer's own spread
+# (runs record 15); on this die the crossing alone left no room east of the
+# maps (runs record 23). Every transmit unit in the band, with the maps 38 um
+# further west and the cells that tie to them by connection, gives the
+# plan's west-to-east order (runs record 35); the core clock then needs the
+# two trees of pre_cts.tcl to stay under 350 ps in capture (runs record 38).
+export FGU_XCROSS_GUIDE_WIDTH = 75.8
+export FGU_XCROSS_GUIDE_UNITS = u_egress.u_xcross u_egress.u_remap u_egress.u_reply_queue u_egress.u_client_table
+export FGU_XCROSS_GUIDE_MEMBERS = connected
 export FGU_XCROSS_GUIDE_SPLIT = 0
 export FGU_XCROSS_GUIDE_GAP = 4.32
 export POST_GLOBAL_PLACE_TCL = $(FGU_ROOT)/flow/post_global_place.tcl
@@ -116,6 +117,15 @@ CLOCK_BUFFERS          = BUFx8 BUFx12 BUFx16f BUFx24
 export CTS_ARGS        = -sink_clustering_enable -repair_clock_nets \
                          -buf_list {$(addsuffix _ASAP7_75t_SL,$(CLOCK_BUFFERS))} $(PNR_CTS_ARGS)
 export PRE_CTS_TCL     = $(FGU_ROOT)/flow/pre_cts.tcl
+# The core clock's registers west of x = FGU_CORE_TREE_SPLIT um get a tree
+# of their own, those east of it another, each under a buffer of
+# FGU_CORE_TREE_SPLIT_CELL beside the controller; FGU_CORE_TREE_WEST_DELAY
+# buffers of FGU_CORE_TREE_WEST_DELAY_CELL delay the shorter west tree
+# (flow/pre_cts.tcl, runs record 38). 0 keeps one tree.
+export FGU_CORE_TREE_SPLIT = 215
+export FGU_CORE_TREE_SPLIT_CELL = BUFx16f_ASAP7_75t_L
+export FGU_CORE_TREE_WEST_DELAY = 1
+export FGU_CORE_TREE_WEST_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL    = $(FGU_ROOT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
