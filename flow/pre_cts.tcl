@@ -51,14 +51,15 @@ if {[llength $roots] != 2} {
 # west and an east group, each under a buffer of its own beside the
 # controller, and build a tree on each. With the crossing FIFOs' storage
 # east of the maps, one tree is rooted at the centroid of all the core
-# registers, about x 188 um, and the clock of every west register runs east
-# to that root and back: the tree took six levels and the capture insertion
-# passed 350 ps (runs record 35, 37 and 38). Each group's tree is rooted at
-# its own centroid instead. The tree builder balances each tree on its own,
-# and the west tree is the shorter, so FGU_CORE_TREE_WEST_DELAY buffers in
-# front of its buffer bring its latency near the east tree's; without them
-# the two lay about 40 ps apart and hold repair added about 1,000 buffers
-# more (runs record 38). A split of 0 keeps one tree.
+# registers: its first branching point lay at x 152.7 um, the clock of
+# every west register ran east to it and back, the tree took six levels
+# and the capture insertion passed 350 ps (runs record 35, 37 and 38).
+# Each group's tree is rooted at its own centroid instead. The tree builder
+# balances each tree on its own, and the west tree is the shorter, so
+# FGU_CORE_TREE_WEST_DELAY buffers in front of its buffer bring its latency
+# near the east tree's; in a trial without them the two lay about 40 ps
+# apart, hold repair added about 1,000 buffers more and global routing
+# overflowed (runs record 38). A split of 0 keeps one tree.
 proc pin_driver {block pin} {
   lassign [split $pin /] inst_name term_name
   set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
