@@ -22,10 +22,10 @@ Block
      - ``fgu``, ``CLASS BLOCK``, origin at the lower left
    * - Size
      - 333.7 x 167.2 um (55,795 um2, 1.996:1), about the smallest 2:1 die that holds the
-       map macros upright. Its core is 52.70% used against the specification's 54% (an
+       map macros upright. Its core is 52.55% used against the specification's 54% (an
        open item). Take the size from ``handoff/fgu.lef``.
    * - Contents
-     - 63,061 placed cells (run 21), 12 SRAMs (``fakeram``), 40 scan chains
+     - 62,509 placed cells (run 38), 12 SRAMs (``fakeram``), 40 scan chains
    * - Layers
      - signals on M2 to M7 (M1 rails), supply straps on M8 and M9. The LEF blocks M1 to M7
        over the whole block and leaves M8 and M9 free apart from the straps.
@@ -39,7 +39,7 @@ Pins
 ----
 
 All signal pins sit on the die edge. Buses run low bit first, bottom to top on
-west and east, and left to right on south. Positions are run 21's (pin
+west and east, and left to right on south. Positions are run 38's (pin
 centres, um); ``build/handoff/reports/pins.txt`` has every pin of the layout
 that was built.
 
@@ -50,7 +50,7 @@ that was built.
    * - Edge
      - Layer
      - Order (first to last)
-     - Run 21 position
+     - Run 38 position
    * - West
      - M4
      - ``rx_valid[0]``, ``rx_slot[4:0]``, ``rx_block[65:0]`` (lane 0); ``rst_core_n``;
@@ -65,9 +65,9 @@ that was built.
      - M5
      - ``scan_in[i]``, ``scan_out[i]`` in pairs for chains 0 to 19; ``scan_clk``, ``scan_en``,
        ``test_mode``, ``test_occ_en[0]``, ``test_occ_en[1]``, ``test_occ_double``; pairs 20 to 39
-     - x 6.0 to 327.7, 1.90 um apart, only under the cell areas: 6.0 to 27.2,
-       49.9 to 68.7, 91.4 to 110.1, 132.8 to 151.5, 174.3 to 193.0, 215.7 to
-       243.7 and 290.4 to 327.7 (none under an SRAM)
+     - x 6.0 to 327.7, 1.82 to 1.97 um apart, only under the cell areas: 6.0 to
+       9.8, 34.4 to 51.5, 76.1 to 93.2, 117.9 to 134.9, 159.6 to 176.7, 201.3
+       to 205.1 and 253.6 to 327.7 (none under an SRAM)
 
 Counts: 146 west, 148 east, 86 south (380 signal pins), from ``flow/pins.tcl``.
 
@@ -110,8 +110,9 @@ copy whose lower left corner is at (X, Y), where its origin must lie modulo
 .. image:: images/fgu_quad_layout.png
    :width: 100%
 
-The picture shows the four-block trial of run 29 (``make integration-trial``,
-drawn from its final DEF), built from the committed views alone: the west
+The picture shows the four-block trial (``make integration-trial``, drawn
+from its final DEF) on the views of run 38's layout, built from the
+committed views alone: the west
 column mirrored so that every west edge faces the receive shims in the middle
 channel, routed with no violation and every block pin reached.
 
@@ -164,7 +165,7 @@ Balance the top's clock to the block's insertion, not to its
 synchronizers on the raw clock (about 26 ps at SS), not the tree.
 
 Measured insertion, port to register clock pin, mean of early and late arrival
-with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 21,
+with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 38,
 ``make handoff``):
 
 .. list-table::
@@ -180,61 +181,68 @@ with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 21
      - Max, ideal port edge
    * - core
      - SS
-     - 260.6
-     - 271.2
-     - 279.7
-     - 19.1
-     - 228.0
+     - 278.2
+     - 289.2
+     - 294.9
+     - 16.6
+     - 245.8
    * - core
      - TT
-     - 195.1
-     - 203.2
-     - 212.5
-     - 17.4
-     - 181.1
+     - 205.6
+     - 216.5
+     - 223.3
+     - 17.8
+     - 193.3
    * - core
      - FF
-     - 156.9
-     - 166.9
+     - 166.5
      - 177.4
-     - 20.5
-     - 156.9
+     - 185.0
+     - 18.5
+     - 165.4
    * - transmit
      - SS
-     - 267.6
-     - 277.6
-     - 284.2
-     - 16.6
-     - 231.1
+     - 223.9
+     - 229.0
+     - 231.9
+     - 8.1
+     - 183.3
    * - transmit
      - TT
-     - 197.0
-     - 204.1
-     - 210.5
-     - 13.4
-     - 178.2
+     - 159.5
+     - 164.4
+     - 167.8
+     - 8.4
+     - 138.1
    * - transmit
      - FF
-     - 158.5
-     - 164.5
-     - 172.9
-     - 14.4
-     - 151.9
+     - 123.7
+     - 129.6
+     - 133.3
+     - 9.6
+     - 113.9
 
 The last column has no driver at the port, as the Liberty models are written.
 The models' ``max_clock_tree_path`` is the late arrival at the latest register,
-with the 5% late derate, so it lies above that column: 237.4 ps (core) and
-235.8 ps (transmit) at SS, 186.3 and 181.7 at TT, 160.8 and 154.6 at FF, at
+with the 5% late derate, so it lies above that column: 255.9 ps (core) and
+187.8 ps (transmit) at SS, 199.6 and 141.4 at TT, 170.7 and 116.4 at FF, at
 the smallest clock slew. In capture the fast clock passes the controller's
 pulse gate and scan multiplexer as well: with the BUFx2 driver the latest
-register sees it at 334.5 ps (core) and 330.3 ps (transmit) at SS, 15 ps
-inside the 350 ps target (run 32), and the capture models give 296.4 and
-286.1 ps. The top's own driver and slew come on top through the
-models' tables. The core SRAM clock pins arrive at 270.7 to 284.1 ps (SS, run
-21). Rebuilt figures are in ``build/handoff/reports/clock_CORNER.rpt``.
+register sees it at 340.2 ps (core) and 279.1 ps (transmit) at SS, the core
+9.8 ps inside the 350 ps target (run 38), and the capture models give 305.0
+and 238.7 ps. The top's own driver and slew come on top through the
+models' tables. The core SRAM clock pins arrive at 282.9 to 299.2 ps (SS, run
+38). Rebuilt figures are in ``build/handoff/reports/clock_CORNER.rpt``.
 
-The block's own insertion at SS (about 280 ps with a BUFx2 driver) leaves
-about 70 ps of the 350 ps target for the top's tree to the clock pin. A top
+The core clock is built as two trees from the controller, one for the
+registers west of the map macros and one for those east of them, and the
+shorter west tree is delayed by one buffer, so that the skew over the
+domain stays at 16.6 ps at SS (runs record 38).
+
+The block's own insertion at SS (about 295 ps in functional mode and 340 ps
+in capture with a BUFx2 driver) leaves about 55 ps of the 350 ps target for
+the top's tree to the clock pin in functional mode, and about 10 ps in
+capture. A top
 whose tree takes longer balances its shims against the block's registers
 instead: in the four-block trial of run 29 the tree builder read the models'
 clock tree paths and brought the shim registers to within a few ps of the
@@ -338,7 +346,7 @@ Test
 - **Shift**: ``test_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` at 100 MHz. The
   fast clocks keep running: the controllers' synchronizers use them. Drive
   ``scan_in`` and sample ``scan_out`` at the falling edge of ``scan_clk``, as
-  the scan flush does. ``scan_clk`` reaches the registers 338 to 375 ps
+  the scan flush does. ``scan_clk`` reaches the registers 300 to 394 ps
   after the block's pin at SS (``fgu_shift_SS.lib``), so a ``scan_in`` that
   changes at the rising edge misses hold unless the top delays it.
 - **Capture**: set ``test_occ_en[1:0]`` (bit 0 core, bit 1 transmit) and
@@ -355,33 +363,34 @@ Test
   one fast pulse in one domain per pattern, to
   ``build/atpg/run/patterns_a.txt`` (functional inputs driven, outputs
   observed) and ``patterns_b.txt`` (inputs held, outputs not observed), with
-  every chain's load and expected unload. In run 31 the 2,343 patterns of the
-  first set detect 87.17% of the 431,888 modelled pin faults, a test coverage
-  of 92.84% (99.87% with the 28,535 faults that only the SRAMs reach left
-  out); the second set gives 86.17% with 2,327 patterns. The block has no
-  memory BIST. Every pattern of the first set passed a zero-delay simulation
-  of the gate netlist through this protocol (run 33). ``make
+  every chain's load and expected unload. In run 38 the 2,359 patterns of the
+  first set detect 86.94% of the 429,264 modelled pin faults, a test coverage
+  of 92.63% (99.87% with the faults that only the SRAMs reach or that the
+  held inputs block left out); the second set gives 85.97% with 2,323
+  patterns. The block has no memory BIST. Every pattern of the first set
+  passed a zero-delay simulation of the gate netlist through this protocol
+  (run 38). ``make
   atpg-transition`` writes launch-on-capture transition patterns with
   ``test_occ_double`` set (``build/atpg_transition/run/patterns_t.txt``,
-  inputs held over both pulses, outputs not observed): 7,728 patterns detect
-  76.12% of the transition faults (run 34), and all passed a zero-delay
+  inputs held over both pulses, outputs not observed): 7,658 patterns detect
+  75.79% of the transition faults (run 38), and all passed a zero-delay
   simulation with two pulses. No pattern was simulated with delays.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
-  316 to 317 flops and 9 transmit chains of 331 to 332 (run 21, 12,801 scan
+  316 to 317 flops and 9 transmit chains of 331 to 332 (run 38, 12,801 scan
   flops). Shift at least 332 cycles. The scan flops have only an inverted
   output, so 23 chains give out the complement of what went in (parity 1 in
   ``build/handoff/reports/scan_chains.txt``, traced from the netlist as
-  ``make scan-flush`` does, whose flush passed every chain in run 21).
+  ``make scan-flush`` does, whose flush passed every chain in run 38).
 
 
 Power and supply
 ----------------
 
-- **Power** (sign-off, run 21): 97.3 mW in functional mode at TT on the
+- **Power** (sign-off, run 38): 95.9 mW in functional mode at TT on the
   testbench's workload (1 GHz and 781.25 MHz). Leakage at SS is about seven
   times that at TT. Sign-off prices the functional mode only.
-- **Shift power** (``make shift-power``, run 28): 10.8 mW at TT with
+- **Shift power** (``make shift-power``, run 38): 10.5 mW at TT with
   ``scan_clk`` at 100 MHz and both fast clocks running, from the flush's
   pseudo-random bits, of which 4.8 mW is the SRAMs' (their clocks run in
   shift). Capture power and the IR drop in shift were not analysed.
@@ -389,10 +398,10 @@ Power and supply
   power from the workload plus the specification's figure (3 mW for each
   256 x 128 and 2048 x 39, 1 mW for the 256 x 32).
 - **Static IR drop** (limit 3% a rail, with ideal sources on the block's M9
-  pins, run 21): 1.30% on VDD (9.1 mV) and 2.27% on VSS (15.9 mV).
+  pins, run 38): 1.40% on VDD (9.8 mV) and 2.51% on VSS (17.5 mV).
 - **Connection**: VDD and VSS are pins on M9 (vertical straps 1.6 um wide,
   20 um pitch; VSS at x = 4.216 + 20k, VDD at x = 14.216 + 20k, from
-  y 0.261 to 167.139 in run 21) and on M8 (horizontal, 1.6 um, 20 um pitch;
+  y 0.261 to 167.139 in run 38) and on M8 (horizontal, 1.6 um, 20 um pitch;
   VSS at y = 4.27 + 20k, VDD at y = 14.27 + 20k). Feed every M9 strap: the
   drop above assumes it. Line the top's M8 and M9 grid up with these straps;
   ``build/handoff/reports/straps.txt`` lists them.
@@ -469,21 +478,19 @@ as its area (55,794.6 um2).
 - The models carry no power, so a top's IR analysis sees no current in the
   block. Use the block's own figures below.
 
-Hand-off build of release 1.4
+Hand-off build of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the layout of run 21 (flow of commit ``b157b35``,
-database checksum ``002e170aa3abc72a``, rebuilt by the flow of commit
-``6b7b636``), with the sign-off reports of the release run 36 (commit
-``6b7b636``), wrote these files, which are those of release 1.4. Every file
-but the GDS equals release 1.3's. The flow now writes zeros into the GDS's
-header dates (``scripts/gds_fixed_dates.py``), so the GDS is the same from
-one build to the next: the rebuild of commit ``77c99a4`` gave this file, and
-so did release 1.3's GDS with its dates zeroed. The small views are the ones
-committed in ``handoff/``, and the full list, with the reports, is
-``build/handoff/MANIFEST``. Releases 1.0 to 1.3 have their files and
-checksums in this section of these notes as tagged; their GDS differs from
-one build to the next by the date in its header.
+``make handoff`` on the layout of run 38 (flow of commit ``65b5074``,
+database checksum ``dbc314739c425c52``), with the sign-off reports of the
+release run 39 (commit ``7c5c51e``), wrote these files, which are those of
+release 1.5. Every file differs from release 1.4's, since the layout is
+new. The GDS is the same from one build to the next (its header dates are
+zero): a build of this layout in another work folder gave the same file.
+The small views are the ones committed in ``handoff/``, and the full list,
+with the reports, is ``build/handoff/MANIFEST``. Releases 1.0 to 1.4 have
+their files and checksums in this section of these notes at their release
+commits.
 
 .. list-table::
    :header-rows: 1
@@ -493,65 +500,65 @@ one build to the next by the date in its header.
      - Bytes
      - SHA-256
    * - ``layout/fgu.def``
-     - 87,387,720
-     - ``4a1da95a22e54031dde015414d44fe54031fc9bf2880002b26e44b2820b5db4c``
+     - 86,804,674
+     - ``e5fa8f7b960195f6f033fbe19e69c60a451a43ecf505ce2191bd82aaeddd222f``
    * - ``layout/fgu.gds``
-     - 95,008,186
-     - ``d3b61db62b062e99b9f3340b43fa3ad6271aaaa44c3f331e01134bbd2b088af4``
+     - 94,056,390
+     - ``d72a8797a1fafaa2fbc576e8619ede0e47789d101e7b7c4c3ecc6a30d74cd918``
    * - ``lef/fgu.lef``
-     - 61,199
-     - ``446974f5270ac72580d2089b050f22244ac31421b7affad3502e73bc478db6eb``
+     - 61,201
+     - ``6d13c6dfd6f1fe3e357517c386bdf49e89ff256ac1ec8bf290975201e8f03a67``
    * - ``lib/fgu_FF.lib``
-     - 941,848
-     - ``f775c0204f26033363b764ff4da33afdf36ceeec51f3575b5a4aabf9f0f025ca``
+     - 980,918
+     - ``c4e4545232e33462dd89911be31360eeef239c1ab934241b217ad7f82def24dd``
    * - ``lib/fgu_SS.lib``
-     - 917,859
-     - ``d0a5b758d07acc4ac6b5da9b6ec160e07b522e7c4b2f826a1eb736dc02e6ef11``
+     - 958,316
+     - ``bea684dae21e9a0f058afc42e799ac9c38c577e7af1683cc123e9e851d24b207``
    * - ``lib/fgu_TT.lib``
-     - 945,187
-     - ``5a4f86b373dfa1c7456dee82c2fa2079d8686570f465f66288ce9ba5df404f39``
+     - 997,566
+     - ``fd8158bb31497f405d690d9cd4b1835d55fb3bb3d3fbd69c32c346bbf77e7436``
    * - ``lib/fgu_capture_FF.lib``
-     - 791,097
-     - ``c7dffbc388466575dec8367084c2058bcb64db6ce8a957ac4e70da1fb46dc7a4``
+     - 826,330
+     - ``9a2874381c9f0f6bb7f8be2cf3713f8677ec0f2d9f42cc264c94f0e0f35199c5``
    * - ``lib/fgu_capture_SS.lib``
-     - 777,020
-     - ``71f11db1f653da0b46a5e4dfcf6d3534dfcd30184ed8c1f29ee992af14fc4436``
+     - 813,716
+     - ``c8b66969b40474707869563f3a253876b7e0bf897953702f8f489e310472ca4c``
    * - ``lib/fgu_capture_TT.lib``
-     - 797,688
-     - ``e49d572ea0c3566a4817316f12be2e6b0f729265f74279b8230979314e1d7189``
+     - 828,169
+     - ``924705e92a203885f7a96ae95dd5bdde1cecf025da1522028ef383237413893d``
    * - ``lib/fgu_shift_FF.lib``
-     - 822,054
-     - ``3fe0ba22a5c6069c6490ee8e85947657270e4f7c28f20b4d51d63702ac0ec89f``
+     - 849,599
+     - ``49f5eb9f90ac62385a70012c2bc15a797b908963d762689940d40f25844a6180``
    * - ``lib/fgu_shift_SS.lib``
-     - 808,107
-     - ``56729f76b51627ab825763f8628c6b652dc8dc32646442523ecaa2b144e3b0d1``
+     - 827,995
+     - ``1c481eab9f461210954bc676db6e1bf01f97a4d341ba4d066330f129f099e17f``
    * - ``lib/fgu_shift_TT.lib``
-     - 812,276
-     - ``5b5073c0480f6020ded05e2e92fb24198fedbbb576917ca9b5383947064e837e``
+     - 843,360
+     - ``72ca6f90afe4652f21bc391ab83b42bb5f89d493a758280de7f27efd3f850c73``
    * - ``netlist/fgu_lvs.v``
-     - 18,660,106
-     - ``4507918e48542974c7d6801dcbb1fffb7eadc6622f4698b0bbb1243088d0bd73``
+     - 19,067,886
+     - ``5de3f2abfe52a767a46a280d39e2169eea6316aaa410e6955d0c066682fdf45f``
    * - ``netlist/fgu_sim.v``
-     - 8,374,195
-     - ``8e0679eb9f93df986eb552506098e18a09e6a97a3c2e95852b89b1aa33285a4d``
+     - 8,411,017
+     - ``eb813bd41ab94032dd0eb4edfacddca31128c345d852952f01282c68b28ef4b2``
    * - ``sdc/fgu_capture.sdc``
-     - 144,721
-     - ``442fc8867a5071dd0bc3c8d562d03f38f3db8968287309d6621fbf17f8281951``
+     - 143,074
+     - ``2d75c4f3062c113093fc6c0ce038760f28baa7559f0c842e69944b55b4824099``
    * - ``sdc/fgu_func.sdc``
-     - 174,630
-     - ``b6410efd2482a2bca4ec949cf25750ceb47ce5caf63b49fb2a508cb6c1076ed4``
+     - 173,538
+     - ``40600edaf3e40200ca8edc87c6ae529f61b5be7d8afd83137c0b291ba4c85fc7``
    * - ``sdc/fgu_shift.sdc``
-     - 183,207
-     - ``d9323c6204ef9bf9ba66484d2db41bbc849c117d5ee2dc43c436873b177c3549``
+     - 180,362
+     - ``b31844fb094f7b50983170ba28fa1a70e3b5a42cbe5d12948640c0628ac8946f``
    * - ``spef/fgu_FF.spef``
-     - 103,707,096
-     - ``241c822e5a56f7bc652060e06125177ff9383bff6c81035c6266285b512b8914``
+     - 96,749,770
+     - ``5c76b43982ac39fbd95978071e9bfd9918e4902a8cac41f3148e0e93a83ae03c``
    * - ``spef/fgu_SS.spef``
-     - 103,707,043
-     - ``1b0d61304e6e9f0693ec4a15cca746128e4723f267e837264aa7f5ecb81416f5``
+     - 96,749,770
+     - ``2e5687c74a87d2b74b7b17ac151773e0c7aa2b77a86a99e0ede5914803a7faa0``
    * - ``spef/fgu_TT.spef``
-     - 103,707,044
-     - ``18c616ccc412718d932827b5db24def97e5eaf7dc25c4b53fefcd11d6e5d312c``
+     - 96,749,769
+     - ``ecc6402d98027167cb8a2d7af5c9ecec143b6bd9c2853456b9088bf290d7fcd5``
 
 Limits of the views:
 
@@ -562,7 +569,7 @@ Limits of the views:
   netlist and the SPEF; the SDC's reference pins name registers inside the
   block.
 - Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
-  in the block alone. The block keeps 17.2 ps of hold slack at FF (run 21),
+  in the block alone. The block keeps 17.6 ps of hold slack at FF (run 38),
   and its ECO stage repairs to a margin of 15 ps.
 
 
@@ -576,16 +583,16 @@ Open items and known weaknesses
    * - Item
      - Reason
    * - Utilization
-     - The core of the 333.7 x 167.2 um die is 52.70% used at placement
+     - The core of the 333.7 x 167.2 um die is 52.55% used at placement
        against the specification's 54%. The 2:1 outline at 54% is lower than
        the map macros, and turned on their side they cannot be connected (runs
        record 07), so a die of about 334 x 167 um is the smallest that holds
        them upright. The whole
-       sign-off of this layout passed (run 21, SIGNOFF PASS).
+       sign-off of this layout passed (runs 38 and 39, SIGNOFF PASS).
    * - Metal outside the die
      - Sign-off does not look for it. ``make check-die-bounds`` holds every
-       layer of the final GDS inside the die, and all 44 layers of run 21's
-       layout are inside (run 27). In release 1.1 (run 19), built before the
+       layer of the final GDS inside the die, and all 44 layers of run 38's
+       layout are inside (run 38). In release 1.1 (run 19), built before the
        check, the VSS rails on M1 and M2 along the south edge and the ends of
        the M9 straps reach 9 nm below the die.
    * - SRAM views
@@ -596,9 +603,9 @@ Open items and known weaknesses
      - ASAP7 has no LVS deck. Sign-off traces the GDS metal to the cells' pins
        and extracts no device.
    * - DRC
-     - The deck runs on a sample of 116 of the die's 578 windows. Twenty-one
-       draws on the final layout passed and cover about 394 windows together
-       (runs records 30 and 36).
+     - The deck runs on a sample of 116 of the die's 578 windows. On run 38's
+       layout seven draws passed and cover about 297 windows together (runs
+       record 38).
    * - Reset test
      - No test-mode bypass on the reset synchronizers (its path could not meet
        1 ns), so the synchronized resets are not controllable in capture.

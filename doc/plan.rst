@@ -810,9 +810,11 @@ column. The channels under the south banks and over the north ones give the
 wires along the edges every layer. Over an SRAM only M6 runs east to west, and
 without the channels the nets between the free halves of two columns crowded
 onto it in the gcell rows next to the edges (runs record of run 19). The
-ingress area west of the banks is 30 um wide and the reader channel between
-the banks and the maps 34 um. The client table stands 14 um east of map
-copy 1, whose pins face it.
+ingress area west of the banks is 14 um wide and the reader channel between
+the banks and the maps 12 um, so that the maps stand 38 um further west than
+with the widths of the first layouts and leave a band of 75.8 um east of
+them. The client table stands 52 um east of map
+copy 1, whose pins face it, and 32 um from the core's east edge.
 
 The first 4.32 um (16 rows) along the south and north core edges are kept
 mostly free of cells by a soft placement blockage, so that the pins and the
@@ -831,10 +833,15 @@ present die it leaves no room east of the maps for the remap, which then
 moves west of them, away from the FIFOs' heads, and global routing overflowed
 on a third of the die (runs record of run 23). With every transmit unit and
 all its logic in the band, and the maps 38 um further west, the order holds
-and the layout routes with less wire, but the FIFOs' storage then puts more
-than half of the core clock's registers at the east end, the core tree gets
-one level more, and the core insertion in capture exceeds 350 ps (runs
-record of run 35), so the guide is off.
+and the layout routes with less wire (runs record of run 35). The FIFOs'
+storage then puts more than half of the core clock's registers at the east
+end, and one tree rooted at the centroid of all of them sends the clock of
+the west registers east and back, so that the core insertion in capture
+exceeded 350 ps. The core clock is therefore built as two trees, one for
+the registers west of x = 215 um, which lies over the first map copy, and
+one for those east of it, each from a
+buffer of its own beside the controller, with one buffer delaying the
+shorter west tree (runs record of run 38). The guide is on.
 
 The nets that cross the SRAM columns crowd into the gcell rows next to the
 south and north core edges. After the repairs at global routing, every net is

@@ -365,6 +365,24 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,597
      - 0 sampled
+   * - 38
+     - c354400
+     - every transmit unit east of the maps, core clock as two trees; whole sign-off, 29 pass (SIGNOFF PASS)
+     - +59.3 (worst of all modes and corners)
+     - 0
+     - +17.6
+     - none
+     - 9,625
+     - 0 sampled
+   * - 39
+     - 7c5c51e
+     - release sign-off of run 38's layout, 30 pass (SIGNOFF PASS), release 1.5
+     - +59.3 (as run 38)
+     - 0
+     - +17.6
+     - none
+     - 9,625
+     - 0 sampled
 
 Records
 -------
@@ -406,3 +424,5 @@ Records
 - `Every transmit unit east of the maps <35_transmit_units_east.rst>`_
 - `Release run with the GDS dates fixed <36_release.rst>`_
 - `Rebuild on a new machine, and the capture clock of run 35's trial e <37_rebuild_and_trial_clock.rst>`_
+- `Every transmit unit east of the maps, with the core clock as two trees <38_two_core_trees.rst>`_
+- `Release run of the layout with two core trees <39_release.rst>`_

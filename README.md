@@ -11,43 +11,38 @@ shift and at-speed capture modes.
 
 ![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the routed layout of run 21 on the die of 333.7 x 167.2 um,
+The picture shows the routed layout of run 38 on the die of 333.7 x 167.2 um,
 with fill cells and wires hidden and the registers of each unit coloured:
 ingress (green, with the nine buffer banks standing single high, alternately
 at the south and the north edge), core control and reader (yellow, with the
-two map copies), crossing FIFOs (cyan), remap (red), reply queue (magenta) and
-client table (dark green, with its SRAM at the east). Only registers keep
-their unit's name, so the combinational cells are grey. The empty bands along
+two map copies), and east of the maps the crossing FIFOs (cyan), remap (red),
+reply queue (magenta) and client table (dark green, around its SRAM). Only
+registers keep their unit's name, so the combinational cells are grey. The empty bands along
 the south and north edges are the placement keep-out against routing
 congestion at the SRAMs' pins. The south pins (red, below) sit only under the
 cell areas. `make picture` draws it from the routed DEF.
 
 ## Status
 
-The whole sign-off run 21 at commit `a7c77db`, on the layout of the
-333.7 x 167.2 um die (55,795 um2), ended **SIGNOFF PASS**: 29 checks passed,
-the die area goal included, and the release run 22 on the same layout
-ended in SIGNOFF PASS under the release bars (release 1.2). The whole runs
-24 to 26 (commits `a9e711a`, `ba6c60c` and `fb10efc`) judged the same layout
-with the extended `handover` bench run and passed with the same figures, and
-the release run 30 (commit `a3ac6fd`) judged it with the hand-off views that
-a four-block integration trial (run 29) led to correct, and ended in SIGNOFF
-PASS under the release bars (release 1.3). The release run 36 (commit
-`6b7b636`) judged the same layout with a GDS whose header dates are zero,
-so that every build gives the same file, and passed again (release 1.4). Run 37 rebuilt that layout from committed files on another machine, and its GDS has release 1.4's checksum. Runs 27 to 34 add the project's
-checks of metal inside the die, the scan shift power, the stuck-at ATPG with
-every pattern simulated, the capture clocks' insertion and transition ATPG
-on that layout, and
-CI now places, routes and times four blocks from the committed views. Run 35
-tried the plan's west-to-east order with every transmit unit east of the
-maps, which the core clock's insertion in capture kept from being taken. RTL
-freeze is declared at commit
-`9cdf338` (no RTL change since). Run 19 on a 334 x 167 um die, whose core
-started at the die's edge, passed too, and so did its release run 20 (release
-1.1); that layout's edge rails reached 9 nm below the die, which run 21
-fixes. Earlier layouts on the trial die of 342 x 171 um passed every check but
-the die area (runs 13 to 18). What stays open is the project's own
-utilization target, in [signoff/pending](signoff/pending):
+The whole sign-off run 38 at commit `c354400`, on the layout of the
+333.7 x 167.2 um die (55,795 um2) with every transmit unit east of the map
+macros, ended **SIGNOFF PASS** (29 checks passed, the die area goal
+included), and the release run 39 at commit `7c5c51e` on the same layout
+ended in SIGNOFF PASS under the release bars: release 1.5. The layout is
+built by the flow of commit `65b5074`, which places the units in the
+plan's west-to-east order and builds the core clock as a west and an east
+tree, so that its insertion in capture (340.2 ps at SS) stays under the
+350 ps target; one tree had missed it by 1.9 ps on that placement (runs
+35 and 37). The project's checks on that layout passed too: floorplan,
+SLVT, metal inside the die, scan flush, stuck-at and transition ATPG with
+every pattern simulated, shift power, equivalence and the four-block
+integration trial (run 38). RTL freeze is declared at commit `9cdf338` (no
+RTL change since). The layout of run 21 (releases 1.2 to 1.4, runs 21 to
+37) placed much of the transmit logic west of the maps; it passed every
+check too. Run 19 on a 334 x 167 um die passed (release 1.1), and earlier
+layouts on the trial die of 342 x 171 um passed every check but the die
+area (runs 13 to 18). What stays open is the project's own utilization
+target, in [signoff/pending](signoff/pending):
 
 - **Utilization.** The specification's 2:1 outline at 54% utilization is
   329 x 164.5 um for the frozen cell area, lower than the 166.6 um map
@@ -55,7 +50,7 @@ utilization target, in [signoff/pending](signoff/pending):
   abstract covers their M4 pins with an obstruction, and even with it opened
   23 pins of each macro sit in line with wide supply bars (three arrangements
   tried, run 07). A die of about 334 x 167 um is the smallest 2:1 die that
-  holds the maps upright, and the core of the 333.7 x 167.2 um die is 52.70%
+  holds the maps upright, and the core of the 333.7 x 167.2 um die is 52.55%
   used at placement against 54% +- 0.5. Even at the 1% tolerance on the
   ratio, a die of 331.1 x 167.2 um (1.98:1) would give only about 53.1%.
 
@@ -72,18 +67,18 @@ Known weaknesses, each with its reason:
   addresses) by 20,000 random cycles, not by proof (runs 25 and 26); the
   project's own equivalence check proves the placed netlist equal to the
   RTL.
-- Stuck-at test (`make atpg`, run 31): the project's own ATPG detects 87.17%
-  of the 431,888 modelled pin faults. 28,535 faults lie where only the SRAMs'
-  unknown outputs or unobserved inputs reach them, and the block has no
-  memory BIST or pattern through the SRAMs to test them; 24,448 are
-  redundant, most on cells whose two inputs synthesis tied to one net; 505
-  stay aborted. All 2,343 patterns passed a zero-delay simulation of the
-  gate netlist (run 33). The transition patterns (run 34, launch on
-  capture with the double pulse) detect 76.12% of the transition faults:
-  with the inputs held over both pulses and the outputs not observed at
-  speed, 55,347 are blocked, and no pattern was simulated with delays. The scan path, the clock network, the SRAM
-  pins and the reset synchronizers' inputs are counted but not modelled
-  (94,018 faults); the flush covers the scan path.
+- Stuck-at test (`make atpg`, run 38): the project's own ATPG detects 86.94%
+  of the 429,264 modelled pin faults. 29,198 faults lie where only the SRAMs'
+  unknown outputs, held inputs or unobserved pins reach them, and the block
+  has no memory BIST or pattern through the SRAMs to test them; 24,447 are
+  redundant, most on cells whose two inputs synthesis tied to one net; 478
+  stay aborted. All 2,359 patterns passed a zero-delay simulation of the
+  gate netlist. The transition patterns (launch on capture with the double
+  pulse) detect 75.79% of the transition faults: with the inputs held over
+  both pulses and the outputs not observed at speed, 56,175 are blocked,
+  and no pattern was simulated with delays. The scan path, the clock
+  network, the SRAM pins and the reset synchronizers' inputs are counted but
+  not modelled; the flush covers the scan path.
 - The reader's shared checker is timed at the ports only through the skip of
   a stale frame, which READ_PATH shows to the cycle (run `reset_tx`, bound of
   12 core cycles). Frame starts and the swap frame's check wait for the
@@ -113,38 +108,24 @@ Known weaknesses, each with its reason:
   bench model calls every frame of that context still in the buffer unsure
   at the write, so no run checks which of its words leave as payload and
   which as idle.
-- Global routing ends with no gcell edge over capacity (runs 19 and 21),
-  with a full route after the repairs, the south pins off the SRAMs and 2 um
-  channels under the south banks and over the north ones. Each of the four
-  layouts tried before on the 334 x 167 um die left one to five edges one
-  track over, so the margin is thin: a change of placement can bring an edge
-  back, and the flow then stops at global routing.
-- The placement does not follow the plan's west-to-east order everywhere.
-  The placer puts most of the crossing FIFOs' storage in the free halves of
-  the bank columns and the remap's logic in the reader channel, west of the
-  map macros, and much of the reply queue sits there too, so the area east of
-  the maps holds little more than the client table and the east port
-  registers. The transmit paths that cross the maps meet timing (run 21). A
-  guide that held the crossing unit east of the maps gave more nets across
-  the maps and more overflow on the trial die (run 15). On the present die
-  it fills the whole area east of the maps, so the remap and the client
-  table's logic move west and the FIFOs' 1,152 head bits cross the maps:
-  wire length doubled and global routing overflowed on 148,401 edges
-  (run 23). A guide that took every transmit unit and all its logic east of
-  the maps, with the maps 38 um further west (run 35), gave the plan's order
-  with 12% less placement wire and 417 nets across the maps instead of 634,
-  and it routed and met timing, but the FIFOs' storage then puts 5,212 of
-  the core clock's registers at the east end, the core tree got one level
-  more, and its insertion in capture rose to 351.9 ps at SS, over the
-  350 ps target. No tree setting tried took the level out, so the layout
-  keeps run 21's placement. Run 37 built that trial again through the ECO
-  with the same figures: 177 of the 9,818 core registers arrive after
-  350 ps in capture and 9,080 after 340 ps, the latest in the west, so the
-  extra level delays every branch and no repair of a few late branches
-  takes the miss out; the port and the controller's three cells take
-  about 136 ps of the 350 ps.
+- Global routing ends with no gcell edge over capacity (run 38), with a
+  full route after the repairs, the south pins off the SRAMs and 2 um
+  channels under the south banks and over the north ones. The margin is
+  thin: on run 38's placement, the two core trees without the west tree's
+  delay buffer left about 1,000 more hold buffers and one gcell edge one
+  track over, and the flow stopped at global routing; layouts tried before
+  on this die left one to five edges over.
+- The core clock's insertion in capture is 340.2 ps at SS, 9.8 ps inside
+  the 350 ps target (run 21's layout had 15.5 ps). With the crossing FIFOs'
+  storage east of the maps, one core tree rooted at the centroid of all
+  core registers missed the target by 1.9 ps (runs 35 and 37); the flow
+  builds a west and an east tree instead, from two buffers beside the
+  controller, with one buffer delaying the shorter west tree (run 38). A
+  controller with one cell fewer in the capture path took 19 ps off in
+  capture and added 16 ps in functional mode in a trial, and was not made,
+  since the frozen RTL meets the target.
 - Metal outside the die is checked only on the GDS of the final layout
-  (`make check-die-bounds`, run 27), not by sign-off. Release 1.1 (run 19),
+  (`make check-die-bounds`, runs 27 and 38), not by sign-off. Release 1.1 (run 19),
   built before the check, has VSS rails and M9 strap ends 9 nm below its
   die, found in its hand-off reports.
 - The SRAMs are `fakeram` models with a typical-corner Liberty only (derated
@@ -152,49 +133,49 @@ Known weaknesses, each with its reason:
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
 - Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows.
-  Twenty-one draws on the final layout passed and together cover about 394
-  windows (runs 24, 25, 30 and 36), so about a third of the die has not
-  been through the deck, and each further draw adds only a few windows.
+  Seven draws on the final layout (run 38) passed and together cover about
+  297 windows, so about half of the die has not been through the deck on
+  this layout. Run 21's layout had twenty-one draws over about 394 windows.
 
 ## Targets
 
-Figures come from the whole sign-off run 26 at commit `fb10efc` (with
-`--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout of run 21,
-built by the flow of commit `b157b35`, and from the project's checks on that
-layout (run 21), unless the row says otherwise. Run 26's figures equal run
-21's but for branch coverage, and the release runs 30 and 36 at commits `a3ac6fd` and `6b7b636`
-found every recorded figure within 2% of them. Bench, coverage and mutant figures are run
-26's, on the testbench of commit `fb10efc` (the RTL is unchanged since
-`bba824b`).
+Figures come from the whole sign-off run 38 at commit `c354400` (with
+`--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout built by
+the flow of commit `65b5074`, and from the project's checks on that layout
+(run 38), unless the row says otherwise. The release run 39 at commit
+`7c5c51e` found every recorded figure within 2% of them. Bench, coverage
+and mutant figures are run 38's, on the testbench of commit `c354400` (the
+RTL is unchanged since `bba824b`).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 (31,040 blocks in one multiframe of 49,664 cycles) | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, all modes, SS, TT and FF | slack at least 0 | +81.3 ps worst (func and capture at SS) | sign-off `slack` |
-| Hold, all modes, SS, TT and FF | slack at least 0 | +17.2 ps worst (FF) | sign-off `slack` |
-| Clock skew per domain | at most 80 ps | core 19.1, transmit 16.6 ps at SS (TT 17.4 and 13.4, FF 20.5 and 14.4) | `make clock-report`, `make handoff` |
-| Insertion delay including the controller | at most 350 ps | core 279.7, transmit 284.2 ps at SS (latest register); in capture, through the pulse gate, 334.5 and 330.3 ps | `make clock-report`, `CLOCK_MODE=capture` (run 32) |
+| Setup, all modes, SS, TT and FF | slack at least 0 | +59.3 ps worst (func and capture at SS, remap) | sign-off `slack` |
+| Hold, all modes, SS, TT and FF | slack at least 0 | +17.6 ps worst (FF) | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | core 16.6, transmit 8.1 ps at SS (TT 17.8 and 8.4, FF 18.5 and 9.6) | `make clock-report`, `make handoff` |
+| Insertion delay including the controller | at most 350 ps | core 294.9, transmit 231.9 ps at SS (latest register); in capture, through the pulse gate, 340.2 and 279.1 ps | `make clock-report`, `CLOCK_MODE=capture` |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
-| SLVT share | at most 32% of cells | 0.69% (433 of 63,061 cells, clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 1.30% VDD (9.1 mV), 2.27% VSS (15.9 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in twenty more draws (about 394 of 578 windows in all) | sign-off `drc`, runs 24, 25, 30 and 36 |
+| SLVT share | at most 32% of cells | 0.46% (287 of 62,509 cells, clock tree buffers only) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 1.40% VDD (9.8 mV), 2.51% VSS (17.5 mV) | sign-off `ir` |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in six more draws (about 297 of 578 windows in all) | sign-off `drc`, run 38 |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1 at 54% utilization | 1.996:1, 52.70% at placement (open) | `make check-floorplan` |
+| Outline | 2:1 at 54% utilization | 1.996:1, 52.55% at placement (open) | `make check-floorplan` |
 | Die area | at most 55,800 um2 | 55,795 um2, 333.7 x 167.2 um | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
-| Layout inside the die | (project) | all 44 GDS layers inside the 333.7 x 167.2 um die | `make check-die-bounds`, run 27 |
+| Layout inside the die | (project) | all 44 GDS layers inside the 333.7 x 167.2 um die | `make check-die-bounds` |
+| Unit placement | west to east: ingress, banks, reader and maps, crossing, remap, client table and egress | 99.9% of the crossing FIFOs' area and all of the remap, reply queue and client table east of the maps; 417 nets across the maps | `make unit-spread`, run 38 |
 | Coverage | at least 90% of lines and branches | 98.9% lines, 97.0% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
-| Power | (recorded) | 97.3 mW, functional, TT, workload | sign-off `power` |
-| Shift power | (recorded) | 10.8 mW, scan shift at 100 MHz, TT | `make shift-power`, run 28 |
-| Transition faults | (recorded) | 76.12% of 431,888 modelled pin faults detected (launch on capture); test coverage 85.41%, or 99.75% with the blocked faults left out; 7,728 patterns | `make atpg-transition`, run 34 |
-| Stuck-at faults | (recorded) | 87.17% of 431,888 modelled pin faults detected; test coverage 92.84%, or 99.87% with the SRAM-blocked faults left out; 2,343 patterns | `make atpg`, run 31 |
-| Four blocks at a top from the views | (project) | 1,520 of 1,520 block pins reached, no router violation, both supplies joined, worst slack +31.9 ps (hold, FF) in every mode and corner | `make integration-trial`, `make integration-timing`, run 29 |
-| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 21 |
+| Power | (recorded) | 95.9 mW, functional, TT, workload | sign-off `power` |
+| Shift power | (recorded) | 10.5 mW, scan shift at 100 MHz, TT | `make shift-power` |
+| Transition faults | (recorded) | 75.79% of 429,264 modelled pin faults detected (launch on capture); test coverage 85.09%, or 99.74% with the blocked faults left out; 7,658 patterns, all simulated | `make atpg-transition` |
+| Stuck-at faults | (recorded) | 86.94% of 429,264 modelled pin faults detected; test coverage 92.63%, or 99.87% with the SRAM-blocked faults left out; 2,359 patterns, all simulated | `make atpg` |
+| Four blocks at a top from the views | (project) | 1,520 of 1,520 block pins reached, no router violation, every M9 supply strap of the four blocks covered by the top's grid, worst slack +19.9 ps (hold, FF) in every mode and corner | `make integration-trial`, `make integration-timing` |
+| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 38 |
 
 ## Hand-off views
 
@@ -212,14 +193,24 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Release
 
+Release 1.5 is the design, layout scripts, hand-off views and integration
+notes of commit `7c5c51e`, with the layout of run 38 on the 333.7 x 167.2 um
+die, with the record of its release run 39
+([runs/39_release.rst](runs/39_release.rst)), which ends in **SIGNOFF PASS**
+under the release bars. Its layout places every transmit unit east of the
+map macros and builds the core clock as two trees, so every hand-off file
+differs from release 1.4's; the pins of the west and east edges keep their
+places and order, and the south pins moved with the cell areas (the
+integration notes list them and the checksums). Chip integration should take
+this release.
+
 Release 1.4 is the design, layout scripts, hand-off views and integration
 notes of commit `6b7b636`, with the layout of run 21 on the 333.7 x 167.2 um
-die, tagged `release-1.4` with the record of its release run 36
+die, with the record of its release run 36
 ([runs/36_release.rst](runs/36_release.rst)), which ends in **SIGNOFF PASS**
 under the release bars. Every hand-off file equals release 1.3's but the
 GDS, whose header dates the flow now sets to zero, so that a rebuild gives
-the same file (the integration notes list the checksums). Chip integration
-should take this release.
+the same file.
 
 Release 1.3 is the design, layout scripts, hand-off views and integration
 notes of commit `a3ac6fd`, with the layout of run 21 on the 333.7 x 167.2 um
@@ -294,10 +285,14 @@ models (5 minutes), the whole sign-off run (35 to 40 minutes at 10 to 12
 jobs) and the project's checks (about 25 minutes, most of it the ATPG and
 the shift power), about an hour and three quarters in all on this
 machine's 15 cores. The transition ATPG is not part of it: `make
-atpg-transition` takes about an hour and a quarter on 4 threads. The layout came out the same with 3 and with 10 threads
+atpg-transition` takes half an hour to an hour and a quarter on 4 threads
+(29 minutes in run 38). In run 38 the flow from synthesis to the ECO took
+6.5 minutes on 8 threads, the whole sign-off 20.5 minutes at 7 jobs beside
+the two ATPG runs, and the release run 39 15.5 minutes at 10 jobs. The layout came out the same with 3 and with 10 threads
 (run 12), and rebuilds on a new machine matched run 09 (run 11) and run 17
 byte for byte in the hand-off views, the DEF, the netlists and the SPEF. Two
-builds each of run 19's and run 21's layouts gave the same final database.
+builds each of run 19's, run 21's and run 38's layouts gave the same final
+database (run 38's on 7 and 8 threads, the same GDS).
 
 ## Documents
 
