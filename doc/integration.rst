@@ -604,7 +604,7 @@ Open items and known weaknesses
        and extracts no device.
    * - DRC
      - The deck runs on a sample of 116 of the die's 578 windows. On run 38's
-       layout seven draws passed and cover about 297 windows together (runs
+       layout thirteen draws passed and cover about 337 windows together (runs
        record 38).
    * - Reset test
      - No test-mode bypass on the reset synchronizers (its path could not meet

@@ -43,10 +43,9 @@ The change kept
 
 ``flow/pre_cts.tcl`` splits the core clock's registers at x = 215 um
 (``FGU_CORE_TREE_SPLIT``), over the first map copy (x 208.7 to 229.0 um),
-so that the registers west of the maps form one group and those east of
-them the other: a west group (4,606 registers) and an east group (5,212), hangs each
-on a BUFx16f beside the controller, and has the tree builder build a tree
-on each. Each tree is rooted at its own centroid: the west tree first
+so that the registers west of the maps form one group (4,606 registers)
+and those east of them the other (5,212), hangs each group on a BUFx16f
+beside the controller, and has the tree builder build a tree on each. Each tree is rooted at its own centroid: the west tree first
 branches at x 100.4 um, and the east tree's trunk runs straight to x
 286.1 um. The builder balances each tree on its own, and the west tree is
 the shorter (158 to 174 ps from its buffer, against 205 to 210 ps for the
@@ -54,7 +53,7 @@ east tree, by the builder's estimate), so one BUFx4 in front of the west
 buffer (``FGU_CORE_TREE_WEST_DELAY``) delays it. Without that buffer the
 registers of the two trees lay about 48 ps apart, the hold repair after the
 tree inserted 1,716 buffers instead of 636, and global routing left one
-gcell edge one track over capacity (trial on the second netlist); with it,
+gcell edge one track over capacity (trials on the second netlist); with it,
 the core skew is 16.6 ps at SS on the routed layout.
 
 Trials
@@ -351,14 +350,15 @@ slack fell from +31.9 ps (run 29) to +19.9 ps, a hold path at FF.
 DRC draws
 ---------
 
-Six more draws of the deck on this layout's GDS, ``--only drc --seed 1`` to
-``--seed 6`` at ``-j 3``, two or three side by side (17 to 18 minutes
-each), passed with no marker beyond a stock block's (43,000 to 46,000
-markers in 13 to 16 rules that stock blocks break too, as in the default
-draw). The default draw is the same in every whole run. Placed by the
-centre of the V1 shapes in each clipped window on a grid of 34 by 17
-windows, the seven draws cover about 297 of the 578 windows, so about half
-of the die has not been through the deck on this layout.
+Twelve more draws of the deck on this layout's GDS, ``--only drc --seed 1``
+to ``--seed 12`` at ``-j 3`` or ``-j 4``, two or three side by side (13 to
+18 minutes each), passed with no marker beyond a stock block's (43,000 to
+46,000 markers in 13 to 16 rules that stock blocks break too, as in the
+default draw). The default draw is the same in every whole run. Placed by
+the centre of the V1 shapes in each clipped window on a grid of 34 by 17
+windows, the thirteen draws cover about 337 of the 578 windows (297 after
+seven), so about two fifths of the die has not been through the deck on
+this layout.
 
 Result
 ------

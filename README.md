@@ -133,9 +133,9 @@ Known weaknesses, each with its reason:
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
 - Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows.
-  Seven draws on the final layout (run 38) passed and together cover about
-  297 windows, so about half of the die has not been through the deck on
-  this layout. Run 21's layout had twenty-one draws over about 394 windows.
+  Thirteen draws on the final layout (run 38) passed and together cover
+  about 337 windows, so about two fifths of the die has not been through
+  the deck on this layout. Run 21's layout had twenty-one draws over about 394 windows.
 
 ## Targets
 
@@ -160,7 +160,7 @@ RTL is unchanged since `bba824b`).
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
 | SLVT share | at most 32% of cells | 0.46% (287 of 62,509 cells, clock tree buffers only) | `make check-slvt-final` |
 | Static IR drop | at most 3% per rail | 1.40% VDD (9.8 mV), 2.51% VSS (17.5 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in six more draws (about 297 of 578 windows in all) | sign-off `drc`, run 38 |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in twelve more draws (about 337 of 578 windows in all) | sign-off `drc`, run 38 |
 | Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
 | Outline | 2:1 at 54% utilization | 1.996:1, 52.55% at placement (open) | `make check-floorplan` |
