@@ -658,9 +658,10 @@ resource, or states that their order is free.
        affected, because the slip margin keeps writes away from words that
        are still to be read.
    * - Both lanes write one buffer bank in one cycle
-     - One word waits in its lane's queue and both are written. A word that
-       finds its queue full is dropped and counted in the buffer overflow
-       counter, which does not happen at the specified slot rate.
+     - Lane 0's word is written and lane 1's waits in the lane-1 write queue,
+       four words deep. A word that finds the queue full is dropped and
+       counted in the buffer overflow counter, which does not happen at the
+       specified slot rate.
    * - WRITE_MAP while a swap is pending
      - Refused with status 2. The map is not changed.
    * - WRITE_MAP or READ_MAP against the paths' map reads

@@ -329,12 +329,24 @@ three groups hold the frame being written, the frame being read and one frame
 of slip.
 
 Both lanes can deliver a word in one cycle, always for different contexts.
-Each lane has a write queue two words deep. Writes win over reads, and two
-writes to one bank go one after the other through the queues. A read that
-loses its bank is retried, and the buffer returns read data two core cycles
-after it accepts a read. Two words per lane are enough at the specified slot
-rate. A word that finds its queue full is dropped and counted in the buffer
-overflow counter.
+Lane 0 is written straight and always gets its bank. Lane 1 has a write queue
+four words deep, and the head of the queue is written in every cycle in which
+lane 0 leaves its bank free. Writes win over reads. A read that loses its bank
+is retried, and the buffer returns read data two core cycles after it accepts
+a read.
+
+The queue depth comes from contexts that share one frame phase, the nominal
+case, since one upstream node paces every slot. At the same block index all
+eight contexts write the same word of the same group, and the shim carries
+them two per cycle, so one bank receives eight words in four consecutive
+cycles. Lane 0 holds the bank in all four, and lane 1 queues its four words
+and writes them in the next four cycles. In general, since the queue was last
+empty, every cycle either writes its head or loses the bank to a lane-0 word.
+A context writes one word every 25.6 cycles at the specified rate, so over the
+first L cycles (L up to 24) both lanes bring at most eight words and the queue
+holds at most the smaller of L and 8 - L, which peaks at four. A word that
+finds the queue full is dropped and counted in the buffer overflow counter,
+which does not happen at the specified slot rate.
 
 
 Reader

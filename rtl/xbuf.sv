@@ -17,16 +17,25 @@ module xbuf (
 
   localparam int BANKS = 9;
 
+  // Eight contexts in one frame phase put up to four words of one bank on
+  // lane 1 in consecutive cycles while lane 0 holds that bank, so the lane 1
+  // queue is four words deep.
+  localparam int QUEUE_DEPTH = 4;
+
   // lane 1 write queue, entry 0 is the head
-  logic [1:0]                   queue_valid;
-  logic [1:0][8:0]              queue_bank;
-  logic [1:0][7:0]              queue_addr;
-  logic [1:0][127:0]            queue_data;
+  logic [QUEUE_DEPTH-1:0]        queue_valid;
+  logic [QUEUE_DEPTH-1:0][8:0]   queue_bank;
+  logic [QUEUE_DEPTH-1:0][7:0]   queue_addr;
+  logic [QUEUE_DEPTH-1:0][127:0] queue_data;
 
   logic [8:0]                   direct_select;
   logic [8:0]                   queue_select;
   logic                         pop;
-  logic [1:0]                   remain;
+  logic [QUEUE_DEPTH-1:0]       remain;
+  logic [QUEUE_DEPTH-1:0]       land;
+  logic [QUEUE_DEPTH-1:0][8:0]  shifted_bank;
+  logic [QUEUE_DEPTH-1:0][7:0]  shifted_addr;
+  logic [QUEUE_DEPTH-1:0][127:0] shifted_data;
   logic                         overflow;
 
   logic [8:0]                   pending;
@@ -56,7 +65,7 @@ module xbuf (
   always_comb begin
     pending = direct_select;
     pending = pending | ({BANKS{write_valid[1]}} & write_bank[1]);
-    for (int entry = 0; entry < 2; entry++) begin
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
       pending = pending | ({BANKS{queue_valid[entry]}} & queue_bank[entry]);
     end
   end
@@ -98,33 +107,32 @@ module xbuf (
   end
 
   // shift and push the lane 1 queue
-  assign remain[0] = pop ? queue_valid[1] : queue_valid[0];
-  assign remain[1] = pop ? 1'b0 : queue_valid[1];
-  assign overflow = write_valid[1] && remain[1];
+  assign shifted_bank = {9'd0, queue_bank[QUEUE_DEPTH-1:1]};
+  assign shifted_addr = {8'd0, queue_addr[QUEUE_DEPTH-1:1]};
+  assign shifted_data = {128'd0, queue_data[QUEUE_DEPTH-1:1]};
+  assign remain = pop ? {1'b0, queue_valid[QUEUE_DEPTH-1:1]} : queue_valid;
+  assign land = ~remain & {remain[QUEUE_DEPTH-2:0], 1'b1};
+  assign overflow = write_valid[1] && remain[QUEUE_DEPTH-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_valid <= '0;
     end else begin
-      queue_valid[0] <= remain[0] || write_valid[1];
-      queue_valid[1] <= remain[1] || (remain[0] && write_valid[1]);
+      queue_valid <= remain | ({QUEUE_DEPTH{write_valid[1]}} & land);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!remain[0]) begin
-      queue_bank[0] <= write_bank[1];
-      queue_addr[0] <= write_addr[1];
-      queue_data[0] <= write_data[1];
-    end else if (pop) begin
-      queue_bank[0] <= queue_bank[1];
-      queue_addr[0] <= queue_addr[1];
-      queue_data[0] <= queue_data[1];
-    end
-    if (remain[0] && !remain[1]) begin
-      queue_bank[1] <= write_bank[1];
-      queue_addr[1] <= write_addr[1];
-      queue_data[1] <= write_data[1];
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      if (land[entry]) begin
+        queue_bank[entry] <= write_bank[1];
+        queue_addr[entry] <= write_addr[1];
+        queue_data[entry] <= write_data[1];
+      end else if (pop) begin
+        queue_bank[entry] <= shifted_bank[entry];
+        queue_addr[entry] <= shifted_addr[entry];
+        queue_data[entry] <= shifted_data[entry];
+      end
     end
   end
 
