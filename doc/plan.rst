@@ -367,8 +367,11 @@ Starting, skipping and restarting
 Frame *K* is ready when the reference is valid and every aligned context *c*
 either has (``K_c`` - *K*) mod 60 in 1 to 29, or has ``K_c`` = *K* and is done.
 Frame *K* is stale when some aligned context has (``K_c`` - *K*) mod 60 in 2 to
-29, which means it has begun frame *K* + 2 and will overwrite *K*'s group when
-it starts *K* + 3.
+58, which means it has begun frame *K* + 2 and will overwrite *K*'s group when
+it starts *K* + 3. While the reference stays valid, no path is ever more than
+one frame ahead of an aligned context, so a difference of 30 to 58 means that
+the contexts are that many frames past *K*. That happens to a path that has
+stalled with a full FIFO, or gone unrequested, for 30 frames or more.
 
 When an enabled path is at a frame boundary (it has finished a frame, or it is
 not running) the reader applies these rules in order:
@@ -376,13 +379,20 @@ not running) the reader applies these rules in order:
 1. A path that is not running takes the newest ready frame as ``K_p``. That is
    the oldest ``K_c`` among the aligned contexts minus one, or that oldest
    ``K_c`` itself if every context at it is done. A path is not running after
-   a reset of either domain, after it is enabled, and after a swap makes it
-   abandon a frame.
+   a reset of either domain, after it is enabled, after a swap makes it
+   abandon a frame, and while the reference is invalid.
 2. If ``K_p`` is stale, the frame is skipped. ``K_p`` counts up by one, the
    path's skipped-frame counter counts it, and the rules apply again.
 3. Otherwise, if ``K_p`` is ready, the path starts it and pushes its 96 words
    (24 sub-slots of four words). After the last word ``K_p`` counts up by one.
 4. Otherwise the path waits, and its egress sends idle blocks meanwhile.
+
+A path stops running whenever the reference is invalid, as it does when it is
+disabled, because the frame numbering starts again at ``K_c`` = *n* when a
+context next takes the reference. In that cycle the aligner also clears the
+frame-complete flags of every context, so no frame written under the old
+numbering is delivered under the new one. Once the reference is valid again,
+the path restarts by rule 1.
 
 The stale rule holds even for the latest start that it allows. The context
 that reaches frame *K* + 3 first still needs an overhead block, 192 blocks of
@@ -444,7 +454,13 @@ Ingress frame *K* is sent as egress frame *K* on every path, with frame number
    * - The path starts by rule 1
      - Every frame older than the newest ready frame.
    * - A frame is stale at a boundary
-     - That frame, counted as skipped.
+     - That frame, counted as skipped. A path that has stalled or gone
+       unrequested skips every frame that the contexts have passed, one at
+       each visit of the checker.
+   * - The reference becomes invalid
+     - The rest of the frame in progress, which the egress abandons, and the
+       frames older than the newest ready frame once the reference is valid
+       again.
    * - A swap completes while the path reads a frame before the swap frame
      - The rest of that frame, which the egress abandons, and the frames
        older than the newest ready frame.

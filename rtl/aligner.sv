@@ -73,6 +73,7 @@ module aligner
   logic [1:0]       evaluate;
   logic [1:0]       decide;
   logic [1:0]       claim;
+  logic             restart;
   logic [1:0]       in_window;
   logic [1:0]       step;
   logic [1:0]       lock;
@@ -209,13 +210,17 @@ module aligner
   end
 
   // mark complete frames per group
+  // A context that takes the reference afresh restarts the frame numbering,
+  // so every flag is cleared and no frame of the old numbering is read as new.
+  assign restart = claim[0] || claim[1];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_complete <= '0;
       frame_tag <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        if (ctx_clear[c]) begin
+        if (ctx_clear[c] || restart) begin
           frame_complete[c] <= 3'd0;
         end else if (overhead[c] && locked[c]) begin
           frame_complete[c][new_group[c]] <= 1'b0;

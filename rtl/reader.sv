@@ -269,7 +269,9 @@ module reader
 
   // decide at frame boundaries
   // No frame starts in the cycle a swap completes, because the copy it would
-  // pick becomes the standby copy at that edge.
+  // pick becomes the standby copy at that edge. A path stops while the
+  // reference is invalid, because the frame numbering restarts when a context
+  // takes the reference afresh.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       window[p] = in_window(frame_k[p], swap_multiframe);
@@ -278,7 +280,7 @@ module reader
       skip[p] = boundary[p] && check_stale[p];
       start[p] = boundary[p] && !check_stale[p] && check_ready[p];
       load[p] = allowed[p] && !running[p] && newest_valid;
-      stop[p] = !allowed[p] || (swap_finish && reading[p] && !past_swap[p]);
+      stop[p] = !allowed[p] || !ref_valid || (swap_finish && reading[p] && !past_swap[p]);
       last_word[p] = word[p] == LAST_WORD;
       finish[p] = grant[p] && last_word[p];
       check_hit[p] = check2_valid && check2_slot == 4'(p) && check2_k == frame_k[p];
@@ -480,7 +482,7 @@ module reader
       check2_meets[c] <= !ctx_aligned[c]
                          || k_within(ctx_k[c], check1_k, 7'sd1, 7'sd29)
                          || (ctx_k[c] == check1_k && ctx_done[c]);
-      check2_ahead[c] <= ctx_aligned[c] && k_within(ctx_k[c], check1_k, 7'sd2, 7'sd29);
+      check2_ahead[c] <= ctx_aligned[c] && k_within(ctx_k[c], check1_k, 7'sd2, 7'sd58);
     end
   end
 
