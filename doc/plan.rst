@@ -354,12 +354,22 @@ Reader
 
 One reader engine serves all eight paths. For each path it holds the frame
 count ``K_p`` being read, the sub-slot, the word within the sub-slot (0 to 3),
-the map copy chosen for the frame and a running flag. The paths together use
-under half of the engine's cycles, so one engine with one buffer read port
-replaces eight, saves their area and leaves a single requester at each macro.
+the map copy chosen for the frame and a running flag. At the nominal rate the
+paths together need 0.3125 words a core cycle, under a third of the engine's
+cycles, so one engine with one buffer read port replaces eight, saves their
+area and leaves a single requester at each macro.
 
 A path is enabled when an enabled egress slot table entry names it. The engine
-pushes a path's words into its crossing FIFO while the FIFO has room.
+pushes a path's words into its crossing FIFO while the FIFO has room, one grant
+a cycle in round-robin order.
+
+The shims may ask a path every 5 transmit cycles, one word every 12.8 ns, so
+eight such paths need 0.625 words a core cycle. A word passes five pipeline
+stages and the read queue before its buffer read, six core cycles or more, and
+longer when its read is retried behind a buffer write. The engine therefore
+allows eight words in flight between the grant and the read, which sustains
+eight words in six cycles, and the read queue is eight entries deep so that it
+never overflows.
 
 Starting, skipping and restarting
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,7 +41,10 @@ module reader
   output logic [PATHS-1:0][7:0]         path_skipped
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  // Eight paths asked every 5 transmit cycles need 0.625 words a core cycle,
+  // and a word spends six cycles or more between its grant and its buffer
+  // read, so eight words may be in flight.
+  localparam int QUEUE_DEPTH = 8;
   localparam logic [6:0] LAST_WORD = 7'(WORDS - 1);
   localparam logic [5:0] LAST_K = 6'(KMOD - 1);
   localparam logic [3:0] SWAP_SLOT = 4'(PATHS);
@@ -198,7 +201,7 @@ module reader
   logic [PATHS-1:0]      higher;
   logic [PATHS-1:0]      masked;
   logic                  issue;
-  logic [2:0]            words_queued;
+  logic [3:0]            words_queued;
   logic [PATHS-1:0]      granted;
   logic                  granted_last;
 
@@ -502,18 +505,20 @@ module reader
   end
 
   // count the words issued and not yet popped
-  // Each sits in one full stage or queue entry, so the count needs no pop.
-  always_comb begin
-    words_queued = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'(s4_valid) + 3'(s5_valid);
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      words_queued = words_queued + 3'(queue_valid[i]);
+  // The count is kept in a register, so the grant starts from a flop. Each
+  // word sits in one full stage or queue entry until its pop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      words_queued <= '0;
+    end else begin
+      words_queued <= words_queued + 4'(issue) - 4'(pop);
     end
   end
 
   // pick the next path, round robin
   always_comb begin
     masked = request & higher;
-    if (words_queued == 3'(QUEUE_DEPTH)) begin
+    if (words_queued == 4'(QUEUE_DEPTH)) begin
       grant = '0;
     end else if (masked != '0) begin
       grant = lowest_one(masked);
@@ -732,6 +737,18 @@ module reader
   assign path_skipped = skipped;
 
 `ifndef SYNTHESIS
+  // check the in-flight count against the stages and the queue
+  logic [3:0] words_counted;
+
+  always_comb begin
+    words_counted = 4'(s1_valid) + 4'(s2_valid) + 4'(s3_valid) + 4'(s4_valid) + 4'(s5_valid);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      words_counted = words_counted + 4'(queue_valid[i]);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) words_queued == words_counted);
+
   // check the fixed response latency
   assert property (@(posedge clk) disable iff (rst) rd_rsp_valid == (|push_valid && push_meta[META_DELIVER]));
 `endif
