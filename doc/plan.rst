@@ -261,6 +261,14 @@ number of that overhead block, the first row that applies gives the result.
    * - Otherwise
      - Not aligned, and declared.
 
+Both lanes can bring a deciding context in one cycle while the reference is
+not valid. The lane-0 context then becomes the reference context by the first
+row, and the lane-1 context is judged by the other rows against the lane-0
+context's new position (``ref_n`` = *n*, ``ref_block`` = 0, ``ref_K`` = *n*).
+It is therefore aligned with ``K_c`` = *n* when its frame number is the same,
+and declared otherwise. Slots in one frame phase meet this at every start and
+after every loss of the reference.
+
 A declared context is evaluated again only at an overhead block with frame
 number 0, and stays not aligned until then. An aligned decision there clears the
 declared flag. HUNT clears the declared flag, so a

@@ -73,6 +73,7 @@ module aligner
   logic [1:0]       evaluate;
   logic [1:0]       decide;
   logic [1:0]       claim;
+  logic             join_claim;
   logic             restart;
   logic [1:0]       in_window;
   logic [1:0]       step;
@@ -119,10 +120,12 @@ module aligner
   end
 
   // take the reference when there is none
-  // Only lane 0 may take it in a given cycle, so a lane 1 context deciding in
-  // the same cycle stays out of alignment and is judged again at its next frame.
+  // Lane 0 takes it first. A lane 1 context deciding in the same cycle is
+  // judged against lane 0's new position, frame n at block 0, which is in the
+  // window only for the same frame number.
   assign claim[0] = decide[0] && !ref_valid;
   assign claim[1] = decide[1] && !ref_valid && !claim[0];
+  assign join_claim = decide[1] && claim[0] && event_frame[1] == event_frame[0];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -139,6 +142,10 @@ module aligner
         lock_group[lane] = reference_group;
       end
     end
+
+    // judge lane 1 beside a lane 0 claim
+    lock[1] = lock[1] || join_claim;
+    declare[1] = declare[1] || (decide[1] && claim[0] && !join_claim);
   end
 
   // steer lane events to contexts
