@@ -649,6 +649,14 @@ empty FIFOs and a cleared egress slot table, so its paths abandon any frame in
 progress and FGU slots return no blocks until you write the table again. Slot
 31 returns idle blocks, because queued replies are lost.
 
+The transmit side reads the egress slot table without a synchroniser, so a
+core reset must not clear it under a lookup. The table keeps its entries until
+the reset exchange shows the transmit side in reset (``rst_cross`` seen in the
+core domain), and it is cleared then. The transmit side masks the lookup while
+``rst_cross`` is high, so the lookup flops see constant inputs while the table
+clears. No command runs before the clear, because the core side still reports
+the transmit side as in reset.
+
 A transmit reset alone resets the paths' positions, CRC accumulators and
 partial counts, the reply queue and the request pipeline. The core side of the
 FIFOs is emptied, and every reader path restarts by rule 1 at the newest ready
@@ -704,7 +712,11 @@ outputs, which the constraints name, are the leaf pins
 ``u_occ_core/u_select/u_cell/Y`` and ``u_occ_tx/u_select/u_cell/Y``.
 
 Signals between the domains cross only through the crossing FIFOs and two-flop
-synchronisers. The FIFO pointers are Gray coded and the storage is read only
+synchronisers, with one exception. The egress slot table is read by the
+transmit side straight from its core registers, because an entry changes only
+while no lookup can sample it: a command writes it only while its slot is not
+requested, and a core reset clears it only while the lookup is masked. The FIFO
+pointers are Gray coded and the storage is read only
 after the write pointer has crossed. These paths are not cut. Each is held to a
 maximum delay of one core period, so that the bits of a pointer arrive within
 one period of each other.

@@ -5,6 +5,7 @@ module cfg
   input  logic                            clk,
   input  logic                            rst,
   input  logic                            tx_rst_seen,
+  input  logic                            table_clear,
 
   input  logic [1:0]                      cmd_valid,
   input  logic [1:0][63:0]                cmd_data,
@@ -346,13 +347,29 @@ module cfg
     write_operand <= head_operand[ARG_TABLE+2:0];
   end
 
-  // write the tables
+  // write the egress slot table
+  // The transmit side reads these registers straight, so a core reset clears
+  // them only once the transmit side is held in reset and its lookup masked.
+  // No command runs before then, because tx_rst_seen is still high.
+  always_ff @(posedge clk) begin
+    if (table_clear) begin
+      eslot_en <= '0;
+      eslot_path <= '0;
+    end else begin
+      for (int i = 0; i < CAL_SLOTS; i++) begin
+        if (write_eslot && write_operand[4:0] == 5'(i)) begin
+          eslot_en[i] <= write_operand[ARG_ENABLE];
+          eslot_path[i] <= write_operand[ARG_TABLE+2:ARG_TABLE];
+        end
+      end
+    end
+  end
+
+  // write the other tables
   always_ff @(posedge clk) begin
     if (rst) begin
       islot_en <= '0;
       islot_ctx <= '0;
-      eslot_en <= '0;
-      eslot_path <= '0;
       client_enable <= '0;
       ctx_clear <= '0;
       arm <= 1'b0;
@@ -362,10 +379,6 @@ module cfg
         if (write_islot && write_operand[4:0] == 5'(i)) begin
           islot_en[i] <= write_operand[ARG_ENABLE];
           islot_ctx[i] <= write_operand[ARG_TABLE+2:ARG_TABLE];
-        end
-        if (write_eslot && write_operand[4:0] == 5'(i)) begin
-          eslot_en[i] <= write_operand[ARG_ENABLE];
-          eslot_path[i] <= write_operand[ARG_TABLE+2:ARG_TABLE];
         end
       end
 

@@ -61,6 +61,7 @@ module fgu
   logic [7:0][ENTRY_W-1:0]  push_entry;
   logic [7:0][2:0]          fifo_free;
   logic                     tx_rst_seen;
+  logic                     table_clear;
   logic                     res_valid;
   logic                     res_ready;
   logic [RESULT_W-1:0]      res_data;
@@ -165,6 +166,7 @@ module fgu
     .push_entry     (push_entry),
     .fifo_free      (fifo_free),
     .tx_rst_seen    (tx_rst_seen),
+    .table_clear    (table_clear),
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_data       (res_data),
@@ -181,6 +183,7 @@ module fgu
     .push_entry   (push_entry),
     .fifo_free    (fifo_free),
     .tx_rst_seen  (tx_rst_seen),
+    .table_clear  (table_clear),
     .res_valid    (res_valid),
     .res_ready    (res_ready),
     .res_data     (res_data),

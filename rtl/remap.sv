@@ -116,17 +116,18 @@ module remap
   end
 
   // The slot table is read straight from the core registers without a
-  // synchronizer. An entry changes only while its slot is not requested, so
-  // the lookup never samples it moving.
+  // synchronizer. A command changes an entry only while its slot is not
+  // requested, and a core reset clears the table only while rst_cross is
+  // high, which holds the lookup's flops at constant inputs.
   assign slot_enable = {{(32 - CAL_SLOTS){1'b0}}, eslot_en};
   assign slot_path = {{(32 - CAL_SLOTS){3'b000}}, eslot_path};
 
   // look up both lanes
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      path_lookup[l] = slot_path[slot1[l]];
+      path_lookup[l] = rst_cross ? 3'd0 : slot_path[slot1[l]];
       kind_lookup[l] = REQ_NONE;
-      if (valid1[l] && slot_enable[slot1[l]]) begin
+      if (valid1[l] && slot_enable[slot1[l]] && !rst_cross) begin
         kind_lookup[l] = REQ_PATH;
       end else if (valid1[l] && slot1[l] == 5'(CFG_SLOT)) begin
         kind_lookup[l] = REQ_REPLY;

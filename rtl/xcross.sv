@@ -12,6 +12,7 @@ module xcross
   input  logic [PATHS-1:0][ENTRY_W-1:0] push_entry,
   output logic [PATHS-1:0][2:0]         fifo_free,
   output logic                          tx_rst_seen,
+  output logic                          table_clear,
   input  logic                          res_valid,
   output logic                          res_ready,
   input  logic [RESULT_W-1:0]           res_data,
@@ -74,6 +75,11 @@ module xcross
   end
 
   assign write_hold = rst_core | tx_rst_seen;
+
+  // Clear the egress slot table only once the transmit side has taken the
+  // core reset, because the transmit lookup reads the table without a
+  // synchronizer and is masked only while rst_cross is high.
+  assign table_clear = core_hold & cross_seen;
 
   // core reset and its echo in the transmit clock
   sync_2ff #(

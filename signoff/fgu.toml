@@ -88,7 +88,7 @@ reason = "FIFO words, loaded into the head register only after the synchronized 
 [[crossing]]
 scheme = "static"
 from = ["u_core_ctrl.u_cfg.eslot_en", "u_core_ctrl.u_cfg.eslot_path"]
-reason = "egress slot table, written by a command only while its slot is not requested, as the interface specification requires"
+reason = "egress slot table, written by a command only while its slot is not requested, as the interface specification requires, and cleared by a core reset only once u_egress.u_xcross.rst_cross holds the transmit side in reset, which masks the lookup so that its flops see constant inputs"
 
 [[crossing]]
 scheme = "other"
