@@ -373,4 +373,17 @@ module remap
     end
   end
 
+`ifndef SYNTHESIS
+  // check that the slot table holds still under each lookup
+  // The table comes from the core domain without a synchronizer, so an entry
+  // that moves during a lookup can be taken partly old and partly new. The
+  // two lanes share one check per slot, which keeps the simulation fast.
+  for (genvar s = 0; s < CAL_SLOTS; s++) begin : g_lookup_check
+    assert property (@(posedge clk) disable iff (rst)
+                     ((valid1[0] && slot1[0] == 5'(s)) || (valid1[1] && slot1[1] == 5'(s))) && !rst_cross
+                     |-> $stable(eslot_en[s]) && $stable(eslot_path[s]))
+      else $error("remap: egress slot %0d looked up while its table entry changed", s);
+  end
+`endif
+
 endmodule

@@ -44,6 +44,9 @@ module fgu_tb;
   localparam int TX_CALENDAR [20] = '{0, 1, 31, 31, 4, -1, 31, 7, 26, 31,
                                       10, 11, 31, -1, 14, 31, 2, 17, 31, 22};
 
+  // Half round that asks for every path once in five cycles
+  localparam int TX_CALENDAR_FIVE [10] = '{0, 1, 4, 7, 10, 31, 11, 14, 17, -1};
+
   // Ports
   logic         clk_core = 1'b0;
   logic         rst_core_n = 1'b0;
@@ -743,6 +746,10 @@ module fgu_tb;
   int  path_leftover_allowed [8];
   bit  path_leftover [8];
   bit  path_skip_once [8];
+  // Counts of the sub-slot in progress, which the design writes back at the sub-slot's end or an abandon
+  int  path_open_client [8] = '{default: 0};
+  int  path_open_delivered [8] = '{default: 0};
+  int  path_open_idle [8] = '{default: 0};
   longint words_delivered = 0;
   longint words_idle = 0;
   longint replies_checked = 0;
@@ -1053,6 +1060,8 @@ module fgu_tb;
       fail($sformatf("reply %h (opcode %h): status %0d, expected %0d", b[63:0], r.op, b[47:44], r.status));
     else if (b[43:36] !== r.discards)
       fail($sformatf("reply %h (opcode %h): discard count %0d, expected %0d", b[63:0], r.op, b[43:36], r.discards));
+    else if (r.op == OP_READ_PATH && r.mask[23:16] == 8'hFF && b[23:16] !== r.data[23:16])
+      fail($sformatf("READ_PATH tag %h: buffer overflow counter %0d, expected %0d", r.tag, b[23:16], r.data[23:16]));
     else if ((b[35:0] & r.mask) !== (r.data & r.mask))
       fail($sformatf("reply %h (opcode %h): data %h, expected %h under mask %h",
                      b[63:0], r.op, b[35:0], r.data, r.mask));
@@ -1074,6 +1083,7 @@ module fgu_tb;
   int  collide_ctx = 0;
   int  collide_slot = 0;
   bit  idle31_once = 1'b0;
+  bit  ingress_bursts = 1'b0;
 
   function automatic logic [65:0] junk_block();
     junk_state = mix32(junk_state + 32'h9E37_79B9);
@@ -1121,6 +1131,8 @@ module fgu_tb;
         slot[l] = 31;
         block[l] = {2'b01, issue_command(c, accepted)};
       end
+    end else if (rx_on && ingress_bursts) begin
+      burst_cycle(accepted, used, slot, block, seq);
     end else if (rx_on) begin
       calendar_credit += 25;
       while (calendar_credit >= 16 && lanes < 2) begin
@@ -1275,6 +1287,7 @@ module fgu_tb;
   bit  egress_no_replies = 1'b0;
   bit  egress_duplicate_once = 1'b0;
   bit  egress_fast = 1'b0;
+  bit  egress_every_five = 1'b0;
   bit  tx_checks_on = 1'b0;
   bit  want_tx_reset = 1'b1;
   longint tx_neg = 0;
@@ -1412,6 +1425,19 @@ module fgu_tb;
       words_delivered++;
     end
 
+    // Follow the counts not yet written back
+    if (e[16]) begin
+      path_open_client[p] = client;
+      if (w === IDLE_WORD)
+        path_open_idle[p]++;
+      else
+        path_open_delivered[p]++;
+    end
+    if (x % 8 == 0) begin
+      path_open_delivered[p] = 0;
+      path_open_idle[p] = 0;
+    end
+
     if (x == DATA_BLOCKS) begin
       path_in_frame[p] = 1'b0;
       path_completed[p] = 1'b1;
@@ -1435,6 +1461,8 @@ module fgu_tb;
       if (!path_relaxed[p] && !path_leftover[p])
         fail($sformatf("path %0d: frame %0d abandoned at position %0d", p, path_seq[p], path_pos[p] + 1));
       path_in_frame[p] = 1'b0;
+      path_open_delivered[p] = 0;
+      path_open_idle[p] = 0;
       path_completed[p] = 1'b0;
       path_gap[p] = 1;
     end else begin
@@ -1549,7 +1577,7 @@ module fgu_tb;
       s[0] = 31;
     end else if (egress_mode == 2) begin
       for (int l = 0; l < 2; l++) begin
-        slot = TX_CALENDAR[2 * egress_phase + l];
+        slot = egress_every_five ? TX_CALENDAR_FIVE[2 * (egress_phase % 5) + l] : TX_CALENDAR[2 * egress_phase + l];
         if (egress_fast && 2 * egress_phase + l == 15)
           slot = TX_SLOT[2];
         if (slot < 0 || egress_pause[slot] || (slot == 31 && egress_no_replies))
@@ -1739,6 +1767,15 @@ module fgu_tb;
     command_queue.delete();
     drop_replies();
     wait_core(cycles);
+
+    // The transmit side loses the counts of the sub-slots in progress when it takes the reset
+    for (int p = 0; p < 8; p++) begin
+      count_delivered[path_open_client[p]] -= path_open_delivered[p];
+      count_idle[path_open_client[p]] -= path_open_idle[p];
+      path_open_delivered[p] = 0;
+      path_open_idle[p] = 0;
+    end
+
     // Either reset restarts every path's CRC accumulator
     for (int p = 0; p < 8; p++)
       path_crc[p] = 16'hFFFF;
@@ -1774,13 +1811,20 @@ module fgu_tb;
   task automatic write_islots_safely();
     bit written [8];
     int left;
-    for (int c = 0; c < 8; c++)
+    int slot [8];
+    // Take each context's slot from the generator, which may have moved it
+    for (int c = 0; c < 8; c++) begin
       written[c] = 1'b0;
+      slot[c] = RX_SLOT[c];
+      for (int s = 0; s < 20; s++)
+        if (slot_source[s] == c)
+          slot[c] = s;
+    end
     left = 8;
     while (left > 0) begin
       for (int c = 0; c < 8; c++)
         if (!written[c] && gen_pos[c] >= 10 && gen_pos[c] <= 120) begin
-          write_islot(RX_SLOT[c], 1'b1, c);
+          write_islot(slot[c], 1'b1, c);
           written[c] = 1'b1;
           left--;
         end
@@ -2181,7 +2225,7 @@ module fgu_tb;
     wait_replies(4000);
 
     note("reconfiguring after the core reset");
-    write_islots_safely();
+    pair_after_reset();
     for (int k = 0; k < 256; k++)
       write_client(k, client_planned_on(k), 1'b0);
     for (int k = 0; k < 256; k++)
@@ -2203,10 +2247,12 @@ module fgu_tb;
       egress_pause[TX_SLOT[p]] = 1'b0;
       egress_hold[p] = 1'b0;
     end
+    check_pair_aligned();
 
     wait_egress(gen_seq[0] + 3);
     check_all_status();
     check_clean_status();
+    core_reset_requested();
   endtask
 
   task automatic run_reset_tx();
@@ -2552,9 +2598,14 @@ module fgu_tb;
   // Contexts 0 to 5 leave in mid-frame, so the reference moves to context 6. Context 7 runs
   // 24 blocks ahead of context 6 and meets the new reference at its next overhead block,
   // before context 6 has sent one. Later the reference context fails by its own framing.
+  // Path 0 goes unrequested from its first frame to the end, and then every slot goes silent
+  // so that the frame count restarts.
   task automatic run_handover();
     configure_port(0);
     start_traffic(HANDOVER_FIRST_FRAME, offsets_handover);
+    wait_egress(HANDOVER_FIRST_FRAME);
+    note("path 0 not requested from here on");
+    stall_path(0);
     wait_egress(HANDOVER_FIRST_FRAME + 2);
 
     wait_gen(0, gen_seq[0] + 1, 60);
@@ -2615,6 +2666,247 @@ module fgu_tb;
     for (int c = 0; c < 8; c++)
       read_status_fixed(c, 2, 1'b1, 1'b0, 0, (c == 0 || c == 2) ? 2 : (c == 3) ? 1 : 0);
     wait_replies(4000);
+
+    resume_stalled_path();
+    restart_frame_count();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Long stalls and restarts of the frame count
+
+  localparam int FRAME_CYCLES = MULTIFRAME_CYCLES / 20;
+  localparam int STALL_FRAMES = 35;
+  localparam int RESTART_SILENCE = 1600;
+  localparam int RESTART_DISTANCE = 45;
+
+  int     stalled_path = -1;
+  longint stall_edge = 0;
+
+  function automatic real cycles_us(input longint cycles);
+    return real'(cycles) * period_ns / 1000.0;
+  endfunction
+
+  // Hold a path at a sub-slot end part way through its frame and stop watching it. Its reader
+  // then stops in that frame with a full crossing FIFO.
+  task automatic stall_path(input int p);
+    while (!path_in_frame[p] || path_pos[p] < 40)
+      @(negedge clk_tx);
+    stalled_path = p;
+    stall_edge = core_edges;
+    egress_held[p] = 1'b0;
+    egress_hold[p] = 1'b1;
+    path_watched[p] = 1'b0;
+  endtask
+
+  // Request the stalled path again after STALL_FRAMES frames. It finishes the held frame, must
+  // skip every stale frame and start the newest ready one within two frames, and READ_PATH must
+  // count the skips.
+  task automatic resume_stalled_path();
+    int p, held_seq, next_seq, skipped, behind;
+    longint release_edge, waited;
+    p = stalled_path;
+    while (core_edges - stall_edge < STALL_FRAMES * FRAME_CYCLES)
+      @(negedge clk_core);
+    held_seq = path_seq[p];
+    if (!egress_held[p] || !path_in_frame[p])
+      fail($sformatf("bench: path %0d is not held in mid-frame", p));
+    behind = newest_done - held_seq;
+    if (behind < 30)
+      fail($sformatf("bench: path %0d is only %0d frames behind", p, behind));
+    note($sformatf("path %0d requested again after %0d frames, held at position %0d of frame %0d, %0d frames behind",
+                   p, STALL_FRAMES, path_pos[p], held_seq, behind));
+
+    path_watched[p] = 1'b1;
+    path_skip_once[p] = 1'b1;
+    egress_hold[p] = 1'b0;
+    release_edge = core_edges;
+    while (path_last_seq[p] == held_seq && core_edges - release_edge < 3 * FRAME_CYCLES)
+      @(negedge clk_core);
+    waited = core_edges - release_edge;
+    if (path_last_seq[p] == held_seq) begin
+      fail($sformatf("path %0d sent no frame after frame %0d, %0d frames behind, for %0.1f us after it was requested again, bound %0.1f us",
+                     p, held_seq, behind, cycles_us(waited), cycles_us(2 * FRAME_CYCLES)));
+      return;
+    end
+
+    next_seq = path_last_seq[p];
+    skipped = next_seq - held_seq - 1;
+    note($sformatf("path %0d resumed at frame %0d, %0.1f us after it was requested again, %0d frames skipped",
+                   p, next_seq, cycles_us(waited), skipped));
+    if (waited > 2 * FRAME_CYCLES)
+      fail($sformatf("path %0d resumed %0.1f us after it was requested again, bound %0.1f us",
+                     p, cycles_us(waited), cycles_us(2 * FRAME_CYCLES)));
+    path_skips[p] = (path_skips[p] < 0) ? -1 : saturate(path_skips[p] + skipped);
+    read_path(p);
+    wait_replies(4000);
+  endtask
+
+  // Every slot goes silent past the limit, so the reference becomes invalid. Traffic comes back
+  // with a frame number that puts the new frame count about RESTART_DISTANCE frames past the
+  // paths' own, which neither the ready nor the old stale rule would reach for many frames.
+  // Every path must stop, then start the newest ready frame within a frame of the new
+  // reference, and send it as idle words because no context wrote it.
+  task automatic restart_frame_count();
+    int count, number, distance, deviation, best, best_deviation, restart_seq, top;
+    longint silent_edge, resume_edge, restart_edge, waited;
+    bit behind;
+
+    // Pick the frame number
+    count = ((m_seq[m_ref] - k_origin) % 60 + 60) % 60;
+    best = 0;
+    best_deviation = 60;
+    for (number = 0; number < 20; number++) begin
+      distance = ((number - count) % 60 + 60) % 60;
+      deviation = (distance > RESTART_DISTANCE) ? distance - RESTART_DISTANCE : RESTART_DISTANCE - distance;
+      if (deviation < best_deviation) begin
+        best = number;
+        best_deviation = deviation;
+      end
+    end
+    top = 0;
+    for (int c = 0; c < 8; c++)
+      if (gen_seq[c] > top)
+        top = gen_seq[c];
+    restart_seq = top + 2;
+    while ((restart_seq + 1) % 20 != best)
+      restart_seq++;
+    if (((best - count) % 60 + 60) % 60 < 30)
+      fail($sformatf("bench: no frame number puts the count 30 frames or more past %0d", count));
+
+    // Silence every slot past the limit
+    note($sformatf("every slot silent for %0d cycles at frame count %0d", RESTART_SILENCE, count));
+    for (int c = 0; c < 8; c++)
+      gen_blocks_left[c] = 0;
+    for (int p = 0; p < 8; p++)
+      path_relaxed[p] = 1'b1;
+    silent_edge = core_edges;
+    while (core_edges - silent_edge < RESTART_SILENCE)
+      @(negedge clk_core);
+    if (m_ref >= 0)
+      fail($sformatf("bench model: reference context %0d after every slot went silent", m_ref));
+
+    // Bring the traffic back at the new frame number
+    for (int p = 0; p < 8; p++) begin
+      path_first_low[p] = restart_seq;
+      path_first_high[p] = restart_seq;
+    end
+    for (int c = 0; c < 8; c++) begin
+      gen_start(c, restart_seq, 2 + offsets_near[c]);
+      gen_blocks_left[c] = -1;
+    end
+    resume_edge = core_edges;
+    while (m_ref < 0 && core_edges - silent_edge < RESTART_SILENCE + 3 * FRAME_CYCLES)
+      @(negedge clk_core);
+    if (m_ref < 0) begin
+      fail("bench model: no context aligned after the traffic came back");
+      return;
+    end
+    restart_edge = core_edges;
+    note($sformatf("frame count restarts at %0d with context %0d, %0d frames past the paths' count, %0.1f us after the traffic came back",
+                   best, m_ref, ((best - count) % 60 + 60) % 60, cycles_us(restart_edge - resume_edge)));
+
+    // Wait for every path to start the newest ready frame
+    do begin
+      @(negedge clk_core);
+      behind = 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (path_watched[p] && path_last_seq[p] < restart_seq)
+          behind = 1'b1;
+    end while (behind && core_edges - restart_edge < 3 * FRAME_CYCLES);
+    waited = core_edges - restart_edge;
+    if (behind) begin
+      for (int p = 0; p < 8; p++)
+        if (path_watched[p] && path_last_seq[p] < restart_seq)
+          fail($sformatf("path %0d sent no frame for %0.1f us after the frame count restarted at %0d, expected frame count %0d within %0.1f us",
+                         p, cycles_us(waited), best, (best + 59) % 60, cycles_us(FRAME_CYCLES)));
+      return;
+    end
+    note($sformatf("every path started frame count %0d within %0.1f us of the restart", (best + 59) % 60, cycles_us(waited)));
+    if (waited > FRAME_CYCLES)
+      fail($sformatf("paths started frame count %0d %0.1f us after the restart, bound %0.1f us",
+                     (best + 59) % 60, cycles_us(waited), cycles_us(FRAME_CYCLES)));
+    wait_egress(restart_seq + 2);
+    check_all_status();
+  endtask
+
+  // Contexts 0 and 1 on adjacent slots in one frame phase
+  localparam int PAIR_SLOT = 2;
+  localparam int PAIR_NUMBER = 16;
+
+  int pair_seq = 0;
+
+  // After a core reset, context 1 moves to slot 2, next to context 0 on slot 1. Both are enabled
+  // two frames before frame 16, and idle blocks after the frame they are enabled in put their
+  // overhead blocks of frame 16, which take both into SYNC, into one core cycle, context 0 on
+  // lane 0 and context 1 on lane 1.
+  task automatic pair_after_reset();
+    int ahead [2];
+    int extra [2];
+    bit found;
+    slot_source[RX_SLOT[1]] = -1;
+    slot_source[PAIR_SLOT] = 1;
+    pair_seq = gen_seq[0] + 2;
+    while (pair_seq % 20 != PAIR_NUMBER)
+      pair_seq++;
+
+    // Enable both slots
+    wait_gen(0, pair_seq - 2, 10);
+    wait_gen(1, pair_seq - 2, 10);
+    if (gen_pos[0] > 120 || gen_pos[1] > 120)
+      fail("bench: contexts 0 and 1 too late in their frame to be enabled");
+    write_islot(RX_SLOT[0], 1'b1, 0);
+    write_islot(PAIR_SLOT, 1'b1, 1);
+
+    // Line up the overhead blocks of frame 16, which follow those of frame 15 by a whole frame
+    found = 1'b0;
+    for (int total = 0; total < 24 && !found; total++)
+      for (int first = 0; first <= total && !found; first++) begin
+        extra[0] = first;
+        extra[1] = total - first;
+        for (int c = 0; c < 2; c++)
+          ahead[c] = blocks_to_overhead(c) + extra[c] + DATA_BLOCKS + 2 + idles_after(c, pair_seq - 1);
+        found = calendar_cycles_ahead(RX_SLOT[0], ahead[0]) == calendar_cycles_ahead(PAIR_SLOT, ahead[1]);
+      end
+    if (!found)
+      fail("bench: no idle blocks put the overhead blocks of contexts 0 and 1 into one cycle");
+    for (int c = 0; c < 2; c++) begin
+      gen_extra_seq[c] = gen_seq[c];
+      gen_extra_count[c] = extra[c];
+    end
+    note($sformatf("contexts 0 and 1 enabled in frame %0d, %0d and %0d idle blocks after it",
+                   pair_seq - 2, extra[0], extra[1]));
+  endtask
+
+  // With no reference, both contexts must be aligned at frame 16, context 1 against context 0's
+  // new position, and every path must deliver that frame from both. The paths were enabled
+  // with no reference, so they start at frame 15, the newest ready one once it is valid.
+  task automatic check_pair_aligned();
+    if (m_ref >= 0 || gen_seq[0] >= pair_seq)
+      fail($sformatf("bench: reference context %0d at frame %0d, before contexts 0 and 1 reach frame %0d",
+                     m_ref, gen_seq[0], pair_seq));
+    for (int p = 0; p < 8; p++) begin
+      path_first_low[p] = pair_seq - 1;
+      path_first_high[p] = pair_seq - 1;
+    end
+
+    wait_gen(0, pair_seq, 4);
+    wait_gen(1, pair_seq, 4);
+    if (m_overhead_edge[0] != m_overhead_edge[1])
+      fail($sformatf("bench: overhead blocks of frame %0d came %0d cycles apart",
+                     pair_seq, m_overhead_edge[1] - m_overhead_edge[0]));
+    if (m_ref != 0 || m_aligned[1] != 1)
+      fail($sformatf("bench model: reference context %0d, context 1 aligned %0d", m_ref, m_aligned[1]));
+    note($sformatf("contexts 0 and 1 entered SYNC in one cycle with no reference, both aligned at frame %0d",
+                   PAIR_NUMBER));
+    read_status_fixed(0, 2, 1'b1, 1'b0, 0, 0);
+    read_status_fixed(1, 2, 1'b1, 1'b0, 0, 0);
+    wait_replies(4000);
+
+    note("contexts 2 to 7 enabled");
+    for (int c = 2; c < 8; c++)
+      write_islot_when_safe(c, 1'b1);
+    wait_replies(4000);
+    wait_egress(pair_seq);
   endtask
 
   function automatic bit contexts_mid_frame();
@@ -3023,6 +3315,7 @@ module fgu_tb;
     egress_fast = 1'b1;
     wait_egress(path_last_seq[2] + 2);
     egress_fast = 1'b0;
+    every_path_every_five();
 
     note("two commands in one cycle and bad commands");
     read_status(3);
@@ -3073,6 +3366,248 @@ module fgu_tb;
     command(OP_NOP, 48'd0, KIND_FIXED, 4'd0, 36'd0);
     check_all_status();
     wait_egress(path_last_seq[0] + 1);
+    check_clean_status();
+    eight_slots_one_phase();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slot phases, request spacing and a core reset under traffic
+
+  // Calendars change only at the start of a ten-cycle round, where no two requests of
+  // one path come closer than five cycles
+  task automatic wait_round_start();
+    do
+      @(posedge clk_tx);
+    while (egress_phase != 0);
+  endtask
+
+  // Every path is asked for once in five cycles, the closest spacing the shims may use.
+  // The paths outrun ingress and wait between frames, so at each frame start all eight
+  // refill their crossing FIFOs at once.
+  task automatic every_path_every_five();
+    int top;
+
+    // Find the newest frame on egress
+    top = 0;
+    for (int p = 0; p < 8; p++)
+      if (path_last_seq[p] > top)
+        top = path_last_seq[p];
+    note("every path requested every five cycles for two frames");
+
+    // Send two whole frames on every path
+    wait_round_start();
+    egress_every_five = 1'b1;
+    wait_egress(top + 3);
+    wait_round_start();
+    egress_every_five = 1'b0;
+    note($sformatf("ten-cycle calendar again after frames %0d and %0d at one request in five cycles", top + 1, top + 2));
+  endtask
+
+  // One upstream node sends the eight slots two a cycle over four cycles, contexts 0 and 1
+  // first, and then nothing for the rest of the 12.8 cycles. Commands take lane 1 between
+  // the bursts.
+  int burst_credit = 0;
+  int burst_step = 4;
+
+  function automatic void burst_cycle(input bit accepted, inout bit used [2], inout int slot [2],
+                                      inout logic [65:0] block [2], inout int seq [2]);
+    command_t c;
+    int ctx;
+
+    // Start a burst every 12.8 cycles
+    burst_credit += 5;
+    if (burst_credit >= 64) begin
+      burst_credit -= 64;
+      burst_step = 0;
+    end
+
+    // Send two slots, or a command between bursts
+    if (burst_step < 4) begin
+      for (int l = 0; l < 2; l++) begin
+        ctx = 2 * burst_step + l;
+        used[l] = 1'b1;
+        slot[l] = RX_SLOT[ctx];
+        block[l] = gen_next(ctx);
+        seq[l] = emitted_seq;
+      end
+      burst_step++;
+    end else if (commands_on && accepted && command_queue.size() > 0 &&
+                 (command_queue[0].forced || command_room() > 0)) begin
+      c = command_queue.pop_front();
+      used[1] = 1'b1;
+      slot[1] = 31;
+      block[1] = {2'b01, issue_command(c, accepted)};
+    end
+  endfunction
+
+  // The eight contexts are lined up at one block index, so at every odd block all eight
+  // write the same word of one group and one bank takes eight words in four cycles. Lane 0
+  // wins the bank in each of them, and the lane 1 words wait in their queue.
+  task automatic eight_slots_one_phase();
+    int frame, base;
+    string pauses;
+
+    // Switch ingress to bursts
+    note("ingress from one upstream node, eight slots two a cycle in four cycles");
+    burst_credit = 0;
+    burst_step = 4;
+    ingress_bursts = 1'b1;
+
+    // Pause each context after one frame, so that all send the next overhead block in one burst
+    frame = gen_seq[7] + (gen_pos[7] > 40 ? 1 : 0);
+    wait_gen(7, frame, 10);
+    base = 0;
+    for (int c = 0; c < 8; c++) begin
+      if (gen_seq[c] != frame || gen_pos[c] > DATA_BLOCKS - 10)
+        fail($sformatf("bench: context %0d at block %0d of frame %0d, too late to pause after frame %0d",
+                       c, gen_pos[c], gen_seq[c], frame));
+      if (blocks_to_overhead(c) > base)
+        base = blocks_to_overhead(c);
+    end
+    pauses = "";
+    for (int c = 0; c < 8; c++) begin
+      gen_extra_seq[c] = frame;
+      gen_extra_count[c] = base - blocks_to_overhead(c);
+      pauses = {pauses, $sformatf(" %0d", gen_extra_count[c])};
+    end
+    note($sformatf("contexts 0 to 7 pause after frame %0d for%0s blocks", frame, pauses));
+
+    // Check the line-up between bursts
+    wait_gen(0, frame + 1, 4);
+    while (burst_step < 4)
+      @(negedge clk_core);
+    for (int c = 1; c < 8; c++)
+      if (gen_seq[c] != gen_seq[0] || gen_pos[c] != gen_pos[0])
+        fail($sformatf("bench: context %0d at block %0d of frame %0d, context 0 at block %0d of frame %0d",
+                       c, gen_pos[c], gen_seq[c], gen_pos[0], gen_seq[0]));
+    note($sformatf("every context at block %0d of frame %0d", gen_pos[0], gen_seq[0]));
+
+    // Read the overflow counter early in the frame
+    wait_gen(0, frame + 1, 60);
+    read_path(0);
+    wait_replies(4000);
+
+    // Send three lined-up frames on every path
+    wait_egress(frame + 4);
+    check_all_status();
+    check_clean_status();
+  endtask
+
+  // The core reset falls while slot 11 of path 5 is asked for on lane 0, with every FGU slot
+  // requested through the reset. The every-five calendar asks for some FGU slot at every
+  // edge, so the first edge whose requests get tx_blk_valid low is seen exactly. The first
+  // clk_tx edge after rst_core_n falls takes the reset into the two-flop synchronizer, and
+  // the third raises rst_cross, which masks the lookup of the request that it samples.
+  localparam int RESET_PATH = 5;
+  localparam int RESET_QUIET_EDGE = 3;
+  localparam int RESET_EDGES = 24;
+
+  bit reset_slot_on [20];
+
+  // Edge 0 samples the lane 0 request of path 5 just before rst_core_n falls, and edge 1 is
+  // the first after it. The answer to the request of edge j is on the ports between edges
+  // j + 5 and j + 6.
+  task automatic watch_reset_answers();
+    bit  asked [RESET_EDGES + 1][2];
+    int  asked_slot [RESET_EDGES + 1][2];
+    int  j, quiet_seen, answered_last;
+    logic v;
+    logic [65:0] b;
+    quiet_seen = -1;
+    answered_last = -1;
+
+    // Check the answers to FGU slots
+    for (int k = 0; k <= RESET_EDGES; k++) begin
+      if (k > 0)
+        @(posedge clk_tx);
+      for (int l = 0; l < 2; l++) begin
+        asked[k][l] = tx_req_valid[l];
+        asked_slot[k][l] = int'(tx_req_slot[5 * l +: 5]);
+      end
+      @(negedge clk_tx);
+      j = k - 5;
+      if (j < 0)
+        continue;
+      for (int l = 0; l < 2; l++) begin
+        if (!asked[j][l] || asked_slot[j][l] >= 20 || !reset_slot_on[asked_slot[j][l]])
+          continue;
+        v = tx_blk_valid[l];
+        b = tx_blk[66 * l +: 66];
+        if (v === 1'b1)
+          answered_last = j;
+        else if (v === 1'b0 && quiet_seen < 0)
+          quiet_seen = j;
+        if (j >= RESET_QUIET_EDGE && (v !== 1'b0 || b !== 66'd0))
+          fail($sformatf("lane %0d: FGU slot %0d asked at clk_tx edge %0d of the core reset answered with %b %h, expected tx_blk_valid low from edge %0d",
+                         l, asked_slot[j][l], j, v, b, RESET_QUIET_EDGE));
+        if (j < RESET_QUIET_EDGE && v !== 1'b1)
+          fail($sformatf("lane %0d: FGU slot %0d asked at clk_tx edge %0d of the core reset answered with tx_blk_valid %b, expected an answer up to edge %0d",
+                         l, asked_slot[j][l], j, v, RESET_QUIET_EDGE - 1));
+      end
+    end
+    note($sformatf("FGU slots last answered at clk_tx edge %0d and quiet from edge %0d of the core reset, expected quiet from edge %0d",
+                   answered_last, quiet_seen, RESET_QUIET_EDGE));
+  endtask
+
+  task automatic core_reset_requested();
+    real neg_ns, request_ns, lead_ns;
+    bit  timed;
+    note("core reset with every FGU slot requested");
+    wait_round_start();
+    egress_every_five = 1'b1;
+
+    // Let rst_core_n fall 0.05 to 0.7 core periods after the edge that samples the lane 0
+    // request. The table then clears, and the synchronizer takes the reset, before the
+    // next clk_tx edge.
+    @(negedge clk_core);
+    neg_ns = $realtime;
+    timed = 1'b0;
+    while (!timed) begin
+      @(posedge clk_tx);
+      if (!(tx_req_valid[0] && int'(tx_req_slot[4:0]) == TX_SLOT[RESET_PATH]))
+        continue;
+      request_ns = $realtime;
+      lead_ns = neg_ns + $ceil((request_ns - neg_ns) / period_ns) * period_ns - request_ns;
+      timed = lead_ns > 0.05 * period_ns && lead_ns < 0.7 * period_ns;
+    end
+    note($sformatf("clk_tx edge 0 samples slot %0d of path %0d on lane 0, rst_core_n falls %0.2f ns later",
+                   TX_SLOT[RESET_PATH], RESET_PATH, lead_ns));
+
+    // Reset and watch the answers
+    for (int s = 0; s < 20; s++)
+      reset_slot_on[s] = eslot_en[s];
+    fork
+      watch_reset_answers();
+      core_reset(40);
+    join
+
+    // Release on the ten-cycle calendar
+    wait_round_start();
+    egress_every_five = 1'b0;
+    want_core_reset = 1'b0;
+    wait_core(4);
+    note("core reset released");
+
+    // Reconfigure with the egress slots paused
+    note("reconfiguring after the core reset");
+    write_islots_safely();
+    for (int k = 0; k < 256; k++)
+      write_client(k, client_planned_on(k), 1'b0);
+    arm_swap();
+    wait_replies(4000);
+    for (int p = 0; p < 8; p++)
+      egress_pause[TX_SLOT[p]] = 1'b1;
+    wait_tx(20);
+    for (int p = 0; p < 8; p++)
+      write_eslot(TX_SLOT[p], 1'b1, p);
+    wait_replies(4000);
+    wait_tx(20);
+    for (int p = 0; p < 8; p++)
+      egress_pause[TX_SLOT[p]] = 1'b0;
+
+    // Send frames again on every path
+    wait_egress(gen_seq[0] + 3);
+    check_all_status();
     check_clean_status();
   endtask
 
