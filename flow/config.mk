@@ -121,9 +121,13 @@ export PRE_CTS_TCL     = $(FGU_ROOT)/flow/pre_cts.tcl
 # of their own, those east of it another, each under a buffer of
 # FGU_CORE_TREE_SPLIT_CELL beside the controller; FGU_CORE_TREE_WEST_DELAY
 # buffers of FGU_CORE_TREE_WEST_DELAY_CELL delay the shorter west tree
-# (flow/pre_cts.tcl, runs record 38). 0 keeps one tree.
+# (flow/pre_cts.tcl, runs record 38). 0 keeps one tree. The east tree's
+# split buffer and the root of its trunk are SLVT cells of their own
+# (flow/pre_cts.tcl and flow/post_cts.tcl, runs record 40).
 export FGU_CORE_TREE_SPLIT = 215
 export FGU_CORE_TREE_SPLIT_CELL = BUFx16f_ASAP7_75t_L
+export FGU_CORE_TREE_EAST_CELL = BUFx16f_ASAP7_75t_SL
+export FGU_CORE_TREE_EAST_ROOT_CELL = BUFx16f_ASAP7_75t_SL
 export FGU_CORE_TREE_WEST_DELAY = 1
 export FGU_CORE_TREE_WEST_DELAY_CELL = BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,5 +1,20 @@
 # After the clock tree
 
+# Drive the east core tree's trunk with its own root cell. The tree builder
+# sizes the buffer that starts the trunk for the wire it sees, and on the
+# mended RTL's placement it chose a BUFx8 there, 160 um from the split
+# buffer and 117 um from the first branch, which put the east registers
+# about 20 ps later than the west ones and the capture insertion over 350 ps
+# (runs record 40).
+if {$::env(FGU_CORE_TREE_SPLIT) > 0} {
+  set roots [get_cells -quiet clkbuf_0_core_tree_east*]
+  if {[llength $roots] != 1} {
+    error "expected one root buffer on the east core tree, found [llength $roots]"
+  }
+  replace_cell $roots $::env(FGU_CORE_TREE_EAST_ROOT_CELL)
+  puts "Core tree: east root [get_full_name $roots] is a $::env(FGU_CORE_TREE_EAST_ROOT_CELL)"
+}
+
 # Hang the SRAMs on the register tree again
 source $::env(FGU_ROOT)/flow/memory_clocks.tcl
 

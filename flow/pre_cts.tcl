@@ -101,7 +101,7 @@ if {$split > 0} {
       -location $at -buffer_name core_delay_west -net_name core_delay_west
     set first [[pin_driver $block $first] getName]/A
   }
-  insert_buffer -buffer_cell $::env(FGU_CORE_TREE_SPLIT_CELL) -load_pins [get_pins $east] \
+  insert_buffer -buffer_cell $::env(FGU_CORE_TREE_EAST_CELL) -load_pins [get_pins $east] \
     -location $at -buffer_name core_tree_east -net_name core_tree_east
   set east_root [pin_driver $block [lindex $east 0]]
   set roots [lsearch -all -inline -not -exact $roots [$core_net getName]]
