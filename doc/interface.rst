@@ -255,6 +255,12 @@ If at a data position the path has no word ready, or its next word starts a
 new frame, the request gets an idle block and the path abandons the frame. The
 next frame then starts with its overhead block as usual.
 
+A path that is disabled in mid-frame (its slot no longer requested) and then
+enabled again first sends the words already queued for it, up to ten
+positions. It abandons the frame at the next position and restarts by rule 1
+of the reader, which can send that frame again from its start or, if it has
+become stale, skip it and count it as skipped.
+
 An egress overhead block carries the frame number of the ingress frame that it
 rebuilds. Its CRC field covers the data payloads that the path sent since its
 previous overhead block, including idle words and the blocks of an abandoned
@@ -277,11 +283,15 @@ configuration:
 - All FGU slots of the port are paced by one upstream node from one multiframe
   reference, so their long-term frame rates are equal.
 - Requests for one FGU egress slot are at least 5 ``clk_tx`` cycles apart. The
-  calendar gives 10. At a frame start all eight paths refill their crossing
-  FIFOs together, and a path asked for every 4 cycles can then run dry.
+  calendar gives 10. The spacing is per slot. At a frame start all eight paths
+  refill their crossing FIFOs together, and a path asked through several
+  slots more often than about every 3 cycles can then run dry and abandon its
+  frame.
 - The shim does not request an egress slot while you change its egress slot
   table entry.
-- No commands are sent while either domain is in reset.
+- No commands are sent while either domain is in reset. You can send
+  commands from the first ``clk_core`` cycle after ``rst_tx_n`` rises, and from
+  the third ``clk_core`` edge after ``rst_core_n`` rises.
 
 
 Commands and replies
@@ -307,6 +317,9 @@ outstanding from its acceptance until its reply is returned on egress. A
 command that arrives while eight are outstanding is discarded without being
 run, and the discard counter counts it. Accepted commands run in order and each
 gets exactly one reply, in order, on the following requests for egress slot 31.
+A command that arrives six or more core cycles after the request for slot 31
+that takes a reply counts that reply as returned, so a command sent after you
+have received a reply always does.
 
 A reply is a data block with this payload:
 
@@ -325,7 +338,7 @@ A reply is a data block with this payload:
    * - [43:36]
      - Discard counter value when the command was accepted
    * - [35:0]
-     - Data, 0 unless the command returns data
+     - Data, 0 unless the command returns data and its status is 0
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +383,8 @@ Operand bits that a command does not list are ignored.
      - WRITE_MAP
      - [44:34] word, [33:17] odd entry, [16:0] even entry
      - Writes both entries of the word in the standby copy. A word of 1920 or
-       more gives status 1. While a swap is pending the write is refused with
-       status 2.
+       more gives status 1, even while a swap is pending. Otherwise, while a
+       swap is pending the write is refused with status 2.
    * - 0x04
      - READ_MAP
      - [44:34] word, [45] copy (0 active, 1 standby)
@@ -447,8 +460,11 @@ Operand bits that a command does not list are ignored.
    * - [35:24]
      - 0
 
-A table write takes effect within a few cycles after the command runs. Traffic
-on the same slot at that moment may see either the old or the new setting.
+A table write takes effect before its reply leaves on egress. A block sampled
+up to three core cycles after the command still meets the old ingress slot
+table entry. Words already queued for a path keep the old client enable, up to
+five words (ten positions) for each path, and a path whose slot is not
+requested keeps them until it is.
 
 
 Tables and registers
@@ -598,12 +614,19 @@ running.
      - Ignored, including commands.
      - Taken as usual. Ingress, alignment and buffer writes go on.
    * - ``tx_req_valid``, ``tx_req_slot``
-     - Answered. FGU slots get ``tx_blk_valid`` low because the egress slot
-       table is cleared. Slot 31 gets idle blocks.
+     - Answered as before the reset until the transmit side takes it. From the
+       requests sampled at the fourth rising edge of ``clk_tx`` after
+       ``rst_core_n`` falls (the third at some phases), FGU slots get
+       ``tx_blk_valid`` low and slot 31 gets idle blocks. The egress slot
+       table is cleared once the transmit side holds the reset.
      - Not answered.
    * - ``tx_blk_valid``, ``tx_blk``
-     - As the answers above.
-     - ``tx_blk_valid`` low.
+     - As the answers above, so FGU slots show ``tx_blk_valid`` low from the
+       tenth rising edge of ``clk_tx`` after ``rst_core_n`` falls.
+     - ``tx_blk_valid`` low from the second rising edge of ``clk_tx`` after
+       ``rst_tx_n`` falls (the third if it falls within a setup time of the
+       first). The first edge still shows the answer registered before the
+       reset.
 
 After a reset ends:
 
@@ -619,8 +642,13 @@ After a reset ends:
   you write the egress slot table, and then idle blocks until each path starts
   a frame. A frame that was in progress on a path is abandoned.
 - After a transmit reset every path starts again at the newest frame that all
-  aligned contexts have completed, so the frames in between are lost. The
-  counts of the sub-slots in progress at the reset are lost.
+  aligned contexts have completed, so the frames in between are lost.
+- The client counts of a sub-slot whose last block was requested 19 or more
+  ``clk_tx`` cycles before ``rst_tx_n`` falls are kept. The counts of a
+  sub-slot that ended later, or was still in progress, may be kept or lost,
+  including a count write-back still waiting at the client table's arbiter. A
+  core reset treats the counts in the same way, from 17 ``clk_tx`` cycles
+  before ``rst_core_n`` falls, and the client table keeps its words.
 - After either reset, commands that had not run and replies that had not been
   sent are lost, and the outstanding count starts at 0. A command that had run
   keeps its effect unless the core reset clears it. Send again every command
@@ -680,7 +708,8 @@ resource, or states that their order is free.
      - Discarded without being run, with no reply. The discard counter counts
        it.
    * - WRITE_ISLOT or WRITE_CLIENT while the slot or client carries traffic
-     - Blocks and words within a few cycles of the command may see either
+     - A block sampled up to three core cycles after the command, and the
+       words already queued for each path (up to five), may see the old
        setting. WRITE_ISLOT also returns the named context to HUNT.
    * - WRITE_ESLOT while its slot is requested
      - Not allowed. The answers for that slot and the frames in progress on

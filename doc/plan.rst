@@ -195,7 +195,9 @@ defined in the interface specification, section *Block formats*.
      - Frame error. The context returns to HUNT.
    * - PRESYNC or SYNC
      - none for 1,024 core cycles
-     - Frame error. The context returns to HUNT.
+     - Frame error. The context returns to HUNT. A block 1,025 or more core
+       cycles after the context's previous block finds it in HUNT, and one
+       1,024 cycles after it does not.
 
 Every frame error counts in the context's frame error counter. A context in
 HUNT or PRESYNC is not aligned and writes nothing to the buffer. Writing the
@@ -229,8 +231,13 @@ position. If the reference context leaves SYNC or loses alignment, the
 lowest-numbered aligned context becomes the reference context in the next
 cycle, and its frame count, frame number and block index are copied into the
 reference one cycle later. A block of the new reference context that arrives in
-those two cycles is judged against the old, frozen position. If no context is
-aligned, the reference becomes invalid.
+those two cycles is judged against the old, frozen position, by the window
+rows like any other context. If no context is aligned, the reference becomes
+invalid. A decision in the cycle after the last aligned context leaves is still
+judged against that context's position, and the reference is invalid from the
+cycle after that. If that decision aligns a context, the reference is invalid
+for that one cycle only, and the paths stop and restart by rule 1 of the
+reader.
 
 Each context keeps an aligned flag, a declared flag (declared out of
 alignment), the frame count ``K_c`` of the frame it is writing, and a done flag
@@ -624,8 +631,8 @@ queue. The queue therefore cannot overflow when the shim stops requesting
 slot 31. A command that arrives while eight are outstanding is discarded
 without being run and counted, and every reply carries the discard count.
 
-Table writes take effect within a few cycles after the command runs. The
-command set, the reply fields and the status codes are in the interface
+Table writes take effect before the command's reply leaves on egress, and
+words already queued for a path keep the old client enable. The command set, the reply fields and the status codes are in the interface
 specification, section *Commands and replies*.
 
 
@@ -992,7 +999,12 @@ scenario below, and each run ends with BENCH PASS or fails.
        skip of the stale frame. Every path is then enabled again in mid-frame
        and released, so that its crossing FIFO runs empty at write pointer 5
        (Gray code 111) at every frame end, and a pause of every slot makes
-       each path wait there.
+       each path wait there. After the core reset, contexts 0 and 1 reach
+       SYNC in one cycle with no reference, context 1 on lane 1, and both must
+       deliver that frame. A second core reset falls with every FGU slot
+       requested, and the FGU slots must go quiet from the third transmit
+       edge after it; an assertion checks that no egress slot table entry
+       moves under an unmasked lookup.
    * - ``align``
      - Slots with different idle spacing, a slot pushed out of the window and
        realigned at frame 0, a slot out of frame, CRC errors and late overhead
@@ -1005,7 +1017,11 @@ scenario below, and each run ends with BENCH PASS or fails.
        transmit reset.
    * - ``collide``
      - Two lanes on one context, slot 31 on both lanes, a command burst with
-       slot 31 not requested and a path requested every five cycles.
+       slot 31 not requested, a path requested every five cycles, and then
+       all eight paths requested every five cycles for two frames, with no
+       frame abandoned. Eight slots then arrive in one frame phase, two a
+       cycle over four cycles at one block index, and the buffer overflow
+       counter must stay at 0 with every payload delivered.
    * - ``handover``
      - Slot table writes take the reference context out twice. The reference
        context then goes silent past the limit three times, and once a
@@ -1015,7 +1031,11 @@ scenario below, and each run ends with BENCH PASS or fails.
        overhead block lands one, two and three cycles after a silence limit.
        In the first and second cycles of the handover window it is judged
        against the frozen position and declared, and one cycle later it is
-       aligned as the reference context.
+       aligned as the reference context. Path 0 goes unrequested for 35
+       frames and must skip the stale frames, count them and resume within
+       two frames. Every slot then goes silent for 1,600 cycles and returns
+       with a frame count 30 or more frames past the paths', and every path
+       must start the newest ready frame within one frame.
    * - ``capture``
      - Both clock controllers in test mode, with one, two or no capture pulses
        counted through pipeline timing at the ports.
