@@ -15,8 +15,28 @@ and in the table below.
 
    * - Commit
      - RTL change after freeze and its reason
-   * - (none)
-     -
+   * - ``6ab5d28``
+     - Lane-1 buffer write queue four words deep: eight slots in one frame
+       phase dropped lane-1 words (bench ``collide``, run 40)
+   * - ``c404af2``
+     - Stale window 2 to 58, paths restart while the reference is invalid,
+       flags cleared on a fresh claim: a restarted frame count and a path
+       unrequested for 35 frames waited for the count to come round (bench
+       ``handover``, run 40)
+   * - ``252e6fa``
+     - Eight reader words in flight: eight paths asked every 5 transmit
+       cycles ran dry (bench ``collide``, run 40)
+   * - ``64305c0``
+     - Lane-1 context judged against a same-cycle lane-0 claim: the second of
+       two contexts entering SYNC in one cycle was not aligned (bench
+       ``reset_core``, run 40)
+   * - ``12510c4``
+     - Egress slot table cleared only while the transmit lookup is masked: a
+       core reset cleared it under the unsynchronized lookup (bench
+       ``reset_core`` with its assertion, run 40)
+   * - ``a51d299``
+     - Simulation assertion in ``remap`` on the slot table crossing, no
+       change to the logic (run 40)
 
 Table
 -----
@@ -383,6 +403,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,625
      - 0 sampled
+   * - 40
+     - 7dd631c
+     - the five design faults mended; new layout with M6 given all its tracks and an SLVT east core trunk; whole sign-off, 29 pass (SIGNOFF PASS)
+     - +74.3 (worst of all modes and corners)
+     - 0
+     - +17.8
+     - none
+     - 9,779
+     - 0 sampled
 
 Records
 -------
@@ -426,3 +455,4 @@ Records
 - `Rebuild on a new machine, and the capture clock of run 35's trial e <37_rebuild_and_trial_clock.rst>`_
 - `Every transmit unit east of the maps, with the core clock as two trees <38_two_core_trees.rst>`_
 - `Release run of the layout with two core trees <39_release.rst>`_
+- `Five design faults mended, and the layout of the mended RTL <40_design_faults.rst>`_

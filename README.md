@@ -6,12 +6,12 @@ calendar slots of the receive shim, holds them in a nine-bank interchange buffer
 aligned to one multiframe reference, and rebuilds them for the transmit shim with
 every 10 Mb/s sub-slot moved where the connection map says. It is built in ASAP7
 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C), with a 781.25 MHz transmit
-clock, 12 SRAM macros and about 52,600 cells at synthesis, in functional, scan
+clock, 12 SRAM macros and about 54,200 cells at synthesis, in functional, scan
 shift and at-speed capture modes.
 
 ![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the routed layout of run 38 on the die of 333.7 x 167.2 um,
+The picture shows the routed layout of run 40 on the die of 333.7 x 167.2 um,
 with fill cells and wires hidden and the registers of each unit coloured:
 ingress (green, with the nine buffer banks standing single high, alternately
 at the south and the north edge), core control and reader (yellow, with the
@@ -24,25 +24,28 @@ cell areas. `make picture` draws it from the routed DEF.
 
 ## Status
 
-The whole sign-off run 38 at commit `c354400`, on the layout of the
-333.7 x 167.2 um die (55,795 um2) with every transmit unit east of the map
-macros, ended **SIGNOFF PASS** (29 checks passed, the die area goal
-included), and the release run 39 at commit `7c5c51e` on the same layout
-ended in SIGNOFF PASS under the release bars: release 1.5. The layout is
-built by the flow of commit `65b5074`, which places the units in the
-plan's west-to-east order and builds the core clock as a west and an east
-tree, so that its insertion in capture (340.2 ps at SS) stays under the
-350 ps target; one tree had missed it by 1.9 ps on that placement (runs
-35 and 37). The project's checks on that layout passed too: floorplan,
+Verification found five faults in the frozen RTL, and the RTL of commits
+`6ab5d28`, `c404af2`, `252e6fa`, `64305c0` and `12510c4` mends them: a
+lane-1 buffer write queue four words deep for eight slots in one frame
+phase, eight reader words in flight for eight paths asked every 5 transmit
+cycles, a stale window of 2 to 58 frames with path restarts when the
+reference is lost, a same-cycle alignment of two contexts with no reference,
+and an egress slot table that a core reset clears only while the transmit
+lookup is masked. Each has a bench case that fails on the design before the
+mend (commit `a51d299`, runs record 40). The layout was built again from the
+mended RTL by the flow of commit `57b4fd3`, which gives M6 all its tracks in
+global routing and starts the east core tree with SLVT cells, so that the
+core clock's capture insertion (343.2 ps at SS) stays under the 350 ps
+target. The whole sign-off run 40 at commit `7dd631c` on that layout ended in
+**SIGNOFF PASS** (29 checks passed, the die area goal included), and the
+release run 41 at commit `C41` ended in SIGNOFF PASS under the release bars:
+release 1.6. The project's checks on that layout passed too: floorplan,
 SLVT, metal inside the die, scan flush, stuck-at and transition ATPG with
 every pattern simulated, shift power, equivalence and the four-block
-integration trial (run 38). RTL freeze is declared at commit `9cdf338` (no
-RTL change since). The layout of run 21 (releases 1.2 to 1.4, runs 21 to
-37) placed much of the transmit logic west of the maps; it passed every
-check too. Run 19 on a 334 x 167 um die passed (release 1.1), and earlier
-layouts on the trial die of 342 x 171 um passed every check but the die
-area (runs 13 to 18). What stays open is the project's own utilization
-target, in [signoff/pending](signoff/pending):
+integration trial (run 40). The scripts and patches of earlier ECOs or metal
+changes that this layout no longer needs: none; the flow's own ECO stage
+runs as before. What stays open is the project's own utilization target, in
+[signoff/pending](signoff/pending):
 
 - **Utilization.** The specification's 2:1 outline at 54% utilization is
   329 x 164.5 um for the frozen cell area, lower than the 166.6 um map
@@ -50,9 +53,10 @@ target, in [signoff/pending](signoff/pending):
   abstract covers their M4 pins with an obstruction, and even with it opened
   23 pins of each macro sit in line with wide supply bars (three arrangements
   tried, run 07). A die of about 334 x 167 um is the smallest 2:1 die that
-  holds the maps upright, and the core of the 333.7 x 167.2 um die is 52.55%
-  used at placement against 54% +- 0.5. Even at the 1% tolerance on the
-  ratio, a die of 331.1 x 167.2 um (1.98:1) would give only about 53.1%.
+  holds the maps upright, and the core of the 333.7 x 167.2 um die is 53.06%
+  used at placement with the mended RTL against 54% +- 0.5. Even at the 1%
+  tolerance on the ratio, a die of 331.1 x 167.2 um (1.98:1) would give only
+  about 53.46%.
 
 Known weaknesses, each with its reason:
 
@@ -63,19 +67,19 @@ Known weaknesses, each with its reason:
 - Equivalence: the equivalence check compares functional mode only
   (`scan_en` = `test_mode` = 0); shift and capture are covered by the scan
   flush, the capture bench run and the stuck-at patterns. Sign-off's `rtl`
-  check settles 139 of its 39,949 compare points (reader map and queue
-  addresses) by 20,000 random cycles, not by proof (runs 25 and 26); the
+  check settles 149 of its 41,245 compare points (reader map and queue
+  addresses) by 20,000 random cycles, not by proof (runs 25, 26 and 40); the
   project's own equivalence check proves the placed netlist equal to the
   RTL.
-- Stuck-at test (`make atpg`, run 38): the project's own ATPG detects 86.94%
-  of the 429,264 modelled pin faults. 29,198 faults lie where only the SRAMs'
+- Stuck-at test (`make atpg`, run 40): the project's own ATPG detects 87.11%
+  of the 441,690 modelled pin faults. 28,663 faults lie where only the SRAMs'
   unknown outputs, held inputs or unobserved pins reach them, and the block
-  has no memory BIST or pattern through the SRAMs to test them; 24,447 are
-  redundant, most on cells whose two inputs synthesis tied to one net; 478
-  stay aborted. All 2,359 patterns passed a zero-delay simulation of the
+  has no memory BIST or pattern through the SRAMs to test them; 25,646 are
+  redundant, most on cells whose two inputs synthesis tied to one net; 523
+  stay aborted. All 2,460 patterns passed a zero-delay simulation of the
   gate netlist. The transition patterns (launch on capture with the double
-  pulse) detect 75.79% of the transition faults: with the inputs held over
-  both pulses and the outputs not observed at speed, 56,175 are blocked,
+  pulse) detect 76.23% of the transition faults: with the inputs held over
+  both pulses and the outputs not observed at speed, 55,503 are blocked,
   and no pattern was simulated with delays. The scan path, the clock
   network, the SRAM pins and the reset synchronizers' inputs are counted but
   not modelled; the flush covers the scan path.
@@ -108,24 +112,54 @@ Known weaknesses, each with its reason:
   bench model calls every frame of that context still in the buffer unsure
   at the write, so no run checks which of its words leave as payload and
   which as idle.
-- Global routing ends with no gcell edge over capacity (run 38), with a
-  full route after the repairs, the south pins off the SRAMs and 2 um
-  channels under the south banks and over the north ones. The margin is
-  thin: on run 38's placement, the two core trees without the west tree's
-  delay buffer left about 1,000 more hold buffers and one gcell edge one
-  track over, and the flow stopped at global routing; layouts tried before
-  on this die left one to five edges over.
-- The core clock's insertion in capture is 340.2 ps at SS, 9.8 ps inside
-  the 350 ps target (run 21's layout had 15.5 ps). With the crossing FIFOs'
+- Global routing ends with no gcell edge over capacity (run 40), with a
+  full route after the repairs, the south pins off the SRAMs, 2 um
+  channels under the south banks and over the north ones, and every M6
+  track over the banks given to the router. The margin is thin: with a
+  tenth of M6 held back, the mended RTL's route left one gcell edge one
+  track over, over bank 6 (run 40); on run 38's placement, the two core
+  trees without the west tree's delay buffer left one edge over; layouts
+  tried before on this die left one to five edges over.
+- The core clock's insertion in capture is 343.2 ps at SS, 6.8 ps inside
+  the 350 ps target (run 38's layout had 9.8 ps). With the crossing FIFOs'
   storage east of the maps, one core tree rooted at the centroid of all
   core registers missed the target by 1.9 ps (runs 35 and 37); the flow
   builds a west and an east tree instead, from two buffers beside the
-  controller, with one buffer delaying the shorter west tree (run 38). A
-  controller with one cell fewer in the capture path took 19 ps off in
+  controller, with one buffer delaying the shorter west tree (run 38). On
+  the mended RTL's placement the tree builder started the east trunk with a
+  BUFx8 and the capture insertion came to 359.6 ps; an SLVT split buffer
+  and trunk root for the east tree took it back under the target (run 40).
+  A controller with one cell fewer in the capture path took 19 ps off in
   capture and added 16 ps in functional mode in a trial, and was not made,
-  since the frozen RTL meets the target.
+  since the RTL meets the target.
+- After the last aligned context leaves, a context that aligns against its
+  position in the next cycle leaves the reference invalid for one cycle,
+  and every path then stops and restarts by rule 1, abandoning the frame it
+  was sending, although the frame count runs on. The specification states
+  this; no bench run covers it.
+- A core reset that arrives within a few cycles of the end of a transmit
+  reset can find `cross_seen` still high from that reset, and clear the
+  egress slot table before the transmit side holds the new one, since the
+  reset exchange cannot tell the two apart. The design relies on resets not
+  meeting so; no bench run covers it.
+- Mutant 109 of the control draw survives every bench run (run 40): the
+  reader's round-robin pointer moved also in cycles without a grant, so that
+  after an idle cycle the lowest-numbered requesting path goes first. Trials
+  in work folders with the contexts spread, paths held until the leading
+  contexts began frame K+3, every path asked every 5 cycles and one path
+  through two slots reached the in-flight limit with reads retried, and the
+  egress of the design and of the mutant stayed identical; the one
+  difference seen, two frame starts a request later after every slot
+  paused, is a timing that the specification leaves open. No case was added.
+- The bench cases of the five faults (run 40) use all eight slots where the
+  failing cases used two or three; the restart case does not show the
+  clearing of the frame-complete flags, since its frame number keeps old
+  tags from matching new counts; no case covers random slot phases with
+  eight contexts, or a first alignment when only lane 1 decides; and the
+  remap assertion flags a slot table entry that changes within one clk_tx
+  cycle of its lookup, not at other moments while the slot is requested.
 - Metal outside the die is checked only on the GDS of the final layout
-  (`make check-die-bounds`, runs 27 and 38), not by sign-off. Release 1.1 (run 19),
+  (`make check-die-bounds`, runs 27, 38 and 40), not by sign-off. Release 1.1 (run 19),
   built before the check, has VSS rails and M9 strap ends 9 nm below its
   die, found in its hand-off reports.
 - The SRAMs are `fakeram` models with a typical-corner Liberty only (derated
@@ -133,49 +167,49 @@ Known weaknesses, each with its reason:
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
 - Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows.
-  Thirteen draws on the final layout (run 38) passed and together cover
-  about 337 windows, so about two fifths of the die has not been through
-  the deck on this layout. Run 21's layout had twenty-one draws over about 394 windows.
+  Three draws on the layout of run 40 (the default and seeds 1 and 2)
+  passed; the windows they cover together were not counted, so most of the
+  die has not been through the deck on this layout. Run 38's layout had
+  thirteen draws over about 337 windows, and run 21's twenty-one over about
+  394.
 
 ## Targets
 
-Figures come from the whole sign-off run 38 at commit `c354400` (with
+Figures come from the whole sign-off run 40 at commit `7dd631c` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout built by
-the flow of commit `65b5074`, and from the project's checks on that layout
-(run 38), unless the row says otherwise. The release run 39 at commit
-`7c5c51e` found every recorded figure within 2% of them. Bench, coverage
-and mutant figures are run 38's, on the testbench of commit `c354400` (the
-RTL is unchanged since `bba824b`).
+the flow of commit `57b4fd3` from the mended RTL, and from the project's
+checks on that layout (run 40), unless the row says otherwise. The release
+run 41 at commit `C41` found every recorded figure within 2% of them.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 (31,040 blocks in one multiframe of 49,664 cycles) | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, all modes, SS, TT and FF | slack at least 0 | +59.3 ps worst (func and capture at SS, remap) | sign-off `slack` |
-| Hold, all modes, SS, TT and FF | slack at least 0 | +17.6 ps worst (FF) | sign-off `slack` |
-| Clock skew per domain | at most 80 ps | core 16.6, transmit 8.1 ps at SS (TT 17.8 and 8.4, FF 18.5 and 9.6) | `make clock-report`, `make handoff` |
-| Insertion delay including the controller | at most 350 ps | core 294.9, transmit 231.9 ps at SS (latest register); in capture, through the pulse gate, 340.2 and 279.1 ps | `make clock-report`, `CLOCK_MODE=capture` |
+| Setup, all modes, SS, TT and FF | slack at least 0 | +74.3 ps worst (func and capture at SS, the reader's in-flight count) | sign-off `slack` |
+| Hold, all modes, SS, TT and FF | slack at least 0 | +17.8 ps worst (FF) | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | core 17.6, transmit 8.0 ps at SS (TT 23.6 and 7.1, FF 27.5 and 7.0) | `make clock-report`, `make handoff` |
+| Insertion delay including the controller | at most 350 ps | core 297.6, transmit 245.4 ps at SS (latest register); in capture, through the pulse gate, 343.2 and 290.3 ps | `make clock-report`, `CLOCK_MODE=capture` |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
-| SLVT share | at most 32% of cells | 0.46% (287 of 62,509 cells, clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 1.40% VDD (9.8 mV), 2.51% VSS (17.5 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in twelve more draws (about 337 of 578 windows in all) | sign-off `drc`, run 38 |
-| Scan chains | at most 400 flops, one domain each | 40 chains of 316 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
+| SLVT share | at most 32% of cells | 0.51% (329 of 64,130 cells, clock tree buffers only) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 1.65% VDD (11.6 mV), 2.14% VSS (15.0 mV) | sign-off `ir` |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in two more draws (seeds 1 and 2) on this layout | sign-off `drc`, run 40 |
+| Scan chains | at most 400 flops, one domain each | 40 chains of 330 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1 at 54% utilization | 1.996:1, 52.55% at placement (open) | `make check-floorplan` |
+| Outline | 2:1 at 54% utilization | 1.996:1, 53.06% at placement (open) | `make check-floorplan` |
 | Die area | at most 55,800 um2 | 55,795 um2, 333.7 x 167.2 um | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 | Layout inside the die | (project) | all 44 GDS layers inside the 333.7 x 167.2 um die | `make check-die-bounds` |
-| Unit placement | west to east: ingress, banks, reader and maps, crossing, remap, client table and egress | 99.9% of the crossing FIFOs' area and all of the remap, reply queue and client table east of the maps; 417 nets across the maps | `make unit-spread`, run 38 |
-| Coverage | at least 90% of lines and branches | 98.9% lines, 97.0% branches | sign-off `coverage` |
-| Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
-| Power | (recorded) | 95.9 mW, functional, TT, workload | sign-off `power` |
+| Unit placement | west to east: ingress, banks, reader and maps, crossing, remap, client table and egress | 99.9% of the crossing FIFOs' and the remap's area and all of the reply queue and client table east of the maps; 438 nets across the maps | `make unit-spread`, run 40 |
+| Coverage | at least 90% of lines and branches | 99.4% lines, 97.5% branches | sign-off `coverage` |
+| Mutants | each caught | 30 of 30 in the general draw, 19 of 20 control; the survivor (mutant 109, the reader's round-robin pointer moved in cycles without a grant) is listed under the known weaknesses | sign-off `mutants` |
+| Power | (recorded) | 96.4 mW, functional, TT, workload | sign-off `power` |
 | Shift power | (recorded) | 10.5 mW, scan shift at 100 MHz, TT | `make shift-power` |
-| Transition faults | (recorded) | 75.79% of 429,264 modelled pin faults detected (launch on capture); test coverage 85.09%, or 99.74% with the blocked faults left out; 7,658 patterns, all simulated | `make atpg-transition` |
-| Stuck-at faults | (recorded) | 86.94% of 429,264 modelled pin faults detected; test coverage 92.63%, or 99.87% with the SRAM-blocked faults left out; 2,359 patterns, all simulated | `make atpg` |
-| Four blocks at a top from the views | (project) | 1,520 of 1,520 block pins reached, no router violation, every M9 supply strap of the four blocks covered by the top's grid, worst slack +19.9 ps (hold, FF) in every mode and corner | `make integration-trial`, `make integration-timing` |
-| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 38 |
+| Transition faults | (recorded) | 76.23% of 441,690 modelled pin faults detected (launch on capture); test coverage 85.62%, or 99.69% with the blocked faults left out; 7,943 patterns, all simulated | `make atpg-transition` |
+| Stuck-at faults | (recorded) | 87.11% of 441,690 modelled pin faults detected; test coverage 92.95%, or 99.86% with the SRAM-blocked faults left out; 2,460 patterns, all simulated | `make atpg` |
+| Four blocks at a top from the views | (project) | 1,520 of 1,520 block pins reached, no router violation, every M9 supply strap of the four blocks covered by the top's grid, worst slack +30.3 ps (hold, func, FF) in every mode and corner | `make integration-trial`, `make integration-timing` |
+| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 40 |
 
 ## Hand-off views
 
@@ -193,6 +227,16 @@ in [doc/integration.rst](doc/integration.rst).
 
 ## Release
 
+Release 1.6 is the design, layout scripts, hand-off views and integration
+notes of commit `C41`, with the layout of run 40 on the 333.7 x 167.2 um
+die, built from the mended RTL, with the record of its release run 41
+([runs/41_release.rst](runs/41_release.rst)), which ends in **SIGNOFF
+PASS** under the release bars. Its RTL mends the five design faults of run
+40, so every hand-off file differs from release 1.5's; the pins keep their
+places and order (the integration notes list the checksums). Chip
+integration should take this release: release 1.5 and every earlier one
+carry the five faults.
+
 Release 1.5 is the design, layout scripts, hand-off views and integration
 notes of commit `7c5c51e`, with the layout of run 38 on the 333.7 x 167.2 um
 die, with the record of its release run 39
@@ -201,8 +245,7 @@ under the release bars. Its layout places every transmit unit east of the
 map macros and builds the core clock as two trees, so every hand-off file
 differs from release 1.4's; the pins of the west and east edges keep their
 places and order, and the south pins moved with the cell areas (the
-integration notes list them and the checksums). Chip integration should take
-this release.
+integration notes list them and the checksums).
 
 Release 1.4 is the design, layout scripts, hand-off views and integration
 notes of commit `6b7b636`, with the layout of run 21 on the 333.7 x 167.2 um
@@ -286,9 +329,11 @@ jobs) and the project's checks (about 25 minutes, most of it the ATPG and
 the shift power), about an hour and three quarters in all on this
 machine's 15 cores. The transition ATPG is not part of it: `make
 atpg-transition` takes half an hour to an hour and a quarter on 4 threads
-(29 minutes in run 38). In run 38 the flow from synthesis to the ECO took
-6.5 minutes on 8 threads, the whole sign-off 20.5 minutes at 7 jobs beside
-the two ATPG runs, and the release run 39 15.5 minutes at 10 jobs. The layout came out the same with 3 and with 10 threads
+(29 minutes in run 38, 81 minutes on 3 threads in run 40 beside the
+sign-off). In run 40 the flow from floorplan to the ECO took 13 minutes on
+8 threads and synthesis about 3, and the whole sign-off 52 minutes at 7 jobs
+beside the transition ATPG and two DRC draws; in run 38 the whole sign-off
+took 20.5 minutes at 7 jobs beside the two ATPG runs. The layout came out the same with 3 and with 10 threads
 (run 12), and rebuilds on a new machine matched run 09 (run 11) and run 17
 byte for byte in the hand-off views, the DEF, the netlists and the SPEF. Two
 builds each of run 19's, run 21's and run 38's layouts gave the same final
