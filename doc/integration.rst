@@ -488,19 +488,18 @@ as its area (55,794.6 um2).
 - The models carry no power, so a top's IR analysis sees no current in the
   block. Use the block's own figures below.
 
-Hand-off build of release 1.5
+Hand-off build of release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the layout of run 38 (flow of commit ``65b5074``,
-database checksum ``dbc314739c425c52``), with the sign-off reports of the
-release run 39 (commit ``7c5c51e``), wrote these files, which are those of
-release 1.5. Every file differs from release 1.4's, since the layout is
-new. The GDS is the same from one build to the next (its header dates are
-zero): a build of this layout in another work folder gave the same file.
-The small views are the ones committed in ``handoff/``, and the full list,
-with the reports, is ``build/handoff/MANIFEST``. Releases 1.0 to 1.4 have
-their files and checksums in this section of these notes at their release
-commits.
+``make handoff`` on the layout of run 40 (flow of commit ``57b4fd3``,
+database checksum ``67354524e57f301a``), with the sign-off reports of the
+release run 41 (commit ``b9223dc``), wrote these files, which are those of
+release 1.6. Every file differs from release 1.5's, since the RTL and the
+layout are new. The GDS is the same from one build to the next (its header
+dates are zero). The small views are the ones committed in ``handoff/``, and
+the full list, with the reports, is ``build/handoff/MANIFEST``. Releases 1.0
+to 1.5 have their files and checksums in this section of these notes at
+their release commits.
 
 .. list-table::
    :header-rows: 1
@@ -510,65 +509,65 @@ commits.
      - Bytes
      - SHA-256
    * - ``layout/fgu.def``
-     - 86,804,674
-     - ``e5fa8f7b960195f6f033fbe19e69c60a451a43ecf505ce2191bd82aaeddd222f``
+     - 87,676,504
+     - ``69dba9939d97d3df25a89ebbe4335820a73896449ab2d63d4f68c77cba538508``
    * - ``layout/fgu.gds``
-     - 94,056,390
-     - ``d72a8797a1fafaa2fbc576e8619ede0e47789d101e7b7c4c3ecc6a30d74cd918``
+     - 94,872,236
+     - ``1435824a771ce1dabf1438788d367866ef0505bce21c936df87b6e547015e4c3``
    * - ``lef/fgu.lef``
      - 61,201
-     - ``6d13c6dfd6f1fe3e357517c386bdf49e89ff256ac1ec8bf290975201e8f03a67``
+     - ``9d5b0d936619efcbd36ec6401d5b7083d41f5cd9bc52dacc0df3d279e6188d99``
    * - ``lib/fgu_FF.lib``
-     - 980,918
-     - ``c4e4545232e33462dd89911be31360eeef239c1ab934241b217ad7f82def24dd``
+     - 981,154
+     - ``18099bed298be643e0ff2e9161e968faaee239d66e6eacb5c0e957b7dc3014ce``
    * - ``lib/fgu_SS.lib``
-     - 958,316
-     - ``bea684dae21e9a0f058afc42e799ac9c38c577e7af1683cc123e9e851d24b207``
+     - 958,581
+     - ``6729a2b3adb688d6380eaa7cadfe62b14a532257cbb4afd5b24dec4566c9016c``
    * - ``lib/fgu_TT.lib``
-     - 997,566
-     - ``fd8158bb31497f405d690d9cd4b1835d55fb3bb3d3fbd69c32c346bbf77e7436``
+     - 972,448
+     - ``e4ce3c4f020e39aa2cb028503219a2f94a1f7853c2ac6524d4fdb24a7a6072af``
    * - ``lib/fgu_capture_FF.lib``
-     - 826,330
-     - ``9a2874381c9f0f6bb7f8be2cf3713f8677ec0f2d9f42cc264c94f0e0f35199c5``
+     - 824,114
+     - ``820a72ec64298937626fb7a42de1e972c5b194bd230714018d6cfc3b275d08d7``
    * - ``lib/fgu_capture_SS.lib``
-     - 813,716
-     - ``c8b66969b40474707869563f3a253876b7e0bf897953702f8f489e310472ca4c``
+     - 810,427
+     - ``e7f065efa946bb15e008d1802c12b147be4691eb457586a8e8cc9fb463e25e9d``
    * - ``lib/fgu_capture_TT.lib``
-     - 828,169
-     - ``924705e92a203885f7a96ae95dd5bdde1cecf025da1522028ef383237413893d``
+     - 824,045
+     - ``e6e5744e9eab60d073750f262a2944d0b5241f9883fa7ac95ced182f4124a577``
    * - ``lib/fgu_shift_FF.lib``
-     - 849,599
-     - ``49f5eb9f90ac62385a70012c2bc15a797b908963d762689940d40f25844a6180``
+     - 847,550
+     - ``a5eb7dcb469863214e217e9751078db62302c7b79ed0276fa0b4fa3e7f05d16a``
    * - ``lib/fgu_shift_SS.lib``
-     - 827,995
-     - ``1c481eab9f461210954bc676db6e1bf01f97a4d341ba4d066330f129f099e17f``
+     - 828,850
+     - ``e00d9c61a90af8a9cc80f24ec703e9b426592e9a4c0e49635e71376a53e38fae``
    * - ``lib/fgu_shift_TT.lib``
-     - 843,360
-     - ``72ca6f90afe4652f21bc391ab83b42bb5f89d493a758280de7f27efd3f850c73``
+     - 842,378
+     - ``0afdc65a93783a3e26908e11dfc05ba0120b8f26d31273e05423532dd3132e99``
    * - ``netlist/fgu_lvs.v``
-     - 19,067,886
-     - ``5de3f2abfe52a767a46a280d39e2169eea6316aaa410e6955d0c066682fdf45f``
+     - 19,435,378
+     - ``2e01a9c216c80c27bfee4a080aa26a6cfeb80326d83865d86a563e803427325e``
    * - ``netlist/fgu_sim.v``
-     - 8,411,017
-     - ``eb813bd41ab94032dd0eb4edfacddca31128c345d852952f01282c68b28ef4b2``
+     - 8,676,509
+     - ``8e81f1a478a37ec8cd1a9d0d650dd1caa899a81523e18e066aa1f23baaab8892``
    * - ``sdc/fgu_capture.sdc``
-     - 143,074
-     - ``2d75c4f3062c113093fc6c0ce038760f28baa7559f0c842e69944b55b4824099``
+     - 145,294
+     - ``fcd4e088b893144c9da83c62ff1043dc10d46c991a8a27aed7e24cf0bb2007c7``
    * - ``sdc/fgu_func.sdc``
-     - 173,538
-     - ``40600edaf3e40200ca8edc87c6ae529f61b5be7d8afd83137c0b291ba4c85fc7``
+     - 175,562
+     - ``fd01e414d61e2341b597a9e743b5bf63767863901cfa3097f28deb0da8cae133``
    * - ``sdc/fgu_shift.sdc``
-     - 180,362
-     - ``b31844fb094f7b50983170ba28fa1a70e3b5a42cbe5d12948640c0628ac8946f``
+     - 189,836
+     - ``6e9f2e27c6c84a64e9e97800ecd424e1bba99193037c1fbf3a7acfda3801b76f``
    * - ``spef/fgu_FF.spef``
-     - 96,749,770
-     - ``5c76b43982ac39fbd95978071e9bfd9918e4902a8cac41f3148e0e93a83ae03c``
+     - 98,475,464
+     - ``bb4177479ec7b48c45c6e1b9cba307b673e6bd995ea8bb64fa8f8dbb6e437286``
    * - ``spef/fgu_SS.spef``
-     - 96,749,770
-     - ``2e5687c74a87d2b74b7b17ac151773e0c7aa2b77a86a99e0ede5914803a7faa0``
+     - 98,475,465
+     - ``b436532f45fd3096bfedde82cd25be6f264d6845b8404618a84e615631c71aa3``
    * - ``spef/fgu_TT.spef``
-     - 96,749,769
-     - ``ecc6402d98027167cb8a2d7af5c9ecec143b6bd9c2853456b9088bf290d7fcd5``
+     - 98,475,463
+     - ``e7c17854215e6ad236c04e04b8106fda843a21263c4ba9f5171d2e69d86bf153``
 
 Limits of the views:
 

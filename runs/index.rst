@@ -412,6 +412,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,779
      - 0 sampled
+   * - 41
+     - b9223dc
+     - release sign-off of run 40's layout, 30 pass (SIGNOFF PASS), release 1.6
+     - +74.3 (as run 40)
+     - 0
+     - +17.8
+     - none
+     - 9,779
+     - 0 sampled
 
 Records
 -------
@@ -456,3 +465,4 @@ Records
 - `Every transmit unit east of the maps, with the core clock as two trees <38_two_core_trees.rst>`_
 - `Release run of the layout with two core trees <39_release.rst>`_
 - `Five design faults mended, and the layout of the mended RTL <40_design_faults.rst>`_
+- `Release run of the layout of the mended RTL <41_release.rst>`_

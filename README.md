@@ -38,7 +38,7 @@ global routing and starts the east core tree with SLVT cells, so that the
 core clock's capture insertion (343.2 ps at SS) stays under the 350 ps
 target. The whole sign-off run 40 at commit `7dd631c` on that layout ended in
 **SIGNOFF PASS** (29 checks passed, the die area goal included), and the
-release run 41 at commit `C41` ended in SIGNOFF PASS under the release bars:
+release run 41 at commit `b9223dc` ended in SIGNOFF PASS under the release bars:
 release 1.6. The project's checks on that layout passed too: floorplan,
 SLVT, metal inside the die, scan flush, stuck-at and transition ATPG with
 every pattern simulated, shift power, equivalence and the four-block
@@ -179,7 +179,7 @@ Figures come from the whole sign-off run 40 at commit `7dd631c` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout built by
 the flow of commit `57b4fd3` from the mended RTL, and from the project's
 checks on that layout (run 40), unless the row says otherwise. The release
-run 41 at commit `C41` found every recorded figure within 2% of them.
+run 41 at commit `b9223dc` found every recorded figure within 2% of them.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -228,7 +228,7 @@ in [doc/integration.rst](doc/integration.rst).
 ## Release
 
 Release 1.6 is the design, layout scripts, hand-off views and integration
-notes of commit `C41`, with the layout of run 40 on the 333.7 x 167.2 um
+notes of commit `b9223dc`, with the layout of run 40 on the 333.7 x 167.2 um
 die, built from the mended RTL, with the record of its release run 41
 ([runs/41_release.rst](runs/41_release.rst)), which ends in **SIGNOFF
 PASS** under the release bars. Its RTL mends the five design faults of run
