@@ -127,6 +127,8 @@ module reader
   // path state
   logic [PATHS-1:0]                  running;
   logic [PATHS-1:0]                  reading;
+  logic [PATHS-1:0]                  lost;
+  logic [PATHS-1:0]                  renumbered;
   logic [PATHS-1:0][5:0]             frame_k;
   logic [PATHS-1:0][6:0]             word;
   logic [PATHS-1:0]                  copy;
@@ -145,6 +147,8 @@ module reader
   logic [PATHS-1:0]      skip;
   logic [PATHS-1:0]      start;
   logic [PATHS-1:0]      load;
+  logic [PATHS-1:0]      lost_now;
+  logic [PATHS-1:0]      halt;
   logic [PATHS-1:0]      stop;
   logic [PATHS-1:0]      finish;
   logic [PATHS-1:0]      last_word;
@@ -204,6 +208,7 @@ module reader
   logic [3:0]            words_queued;
   logic [PATHS-1:0]      granted;
   logic                  granted_last;
+  logic                  granted_renumbered;
 
   // word pipeline
   logic                        s1_valid;
@@ -213,6 +218,9 @@ module reader
   logic [5:0]                  s1_k;
   logic [6:0]                  s1_word;
   logic                        s1_copy;
+  logic                        s2_renumbered;
+  logic                        s3_renumbered;
+  logic                        s4_renumbered;
   logic                        s2_valid;
   logic [2:0]                  s2_path;
   logic [5:0]                  s2_k;
@@ -272,18 +280,20 @@ module reader
 
   // decide at frame boundaries
   // No frame starts in the cycle a swap completes, because the copy it would
-  // pick becomes the standby copy at that edge. A path stops while the
-  // reference is invalid, because the frame numbering restarts when a context
-  // takes the reference afresh.
+  // pick becomes the standby copy at that edge. A path that has seen the
+  // reference invalid finishes the frame it reads and then stops, because the
+  // frame numbering restarts when a context takes the reference afresh.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
       window[p] = in_window(frame_k[p], swap_multiframe);
       allowed[p] = path_enabled[p] && !tx_rst_seen;
-      boundary[p] = allowed[p] && running[p] && !reading[p] && check_valid[p] && !swap_finish;
+      lost_now[p] = lost[p] || !ref_valid;
+      boundary[p] = allowed[p] && running[p] && !reading[p] && check_valid[p] && !swap_finish && !lost_now[p];
       skip[p] = boundary[p] && check_stale[p];
       start[p] = boundary[p] && !check_stale[p] && check_ready[p];
       load[p] = allowed[p] && !running[p] && newest_valid;
-      stop[p] = !allowed[p] || !ref_valid || (swap_finish && reading[p] && !past_swap[p]);
+      halt[p] = !allowed[p] || (swap_finish && reading[p] && !past_swap[p]);
+      stop[p] = halt[p] || (lost_now[p] && !reading[p]);
       last_word[p] = word[p] == LAST_WORD;
       finish[p] = grant[p] && last_word[p];
       check_hit[p] = check2_valid && check2_slot == 4'(p) && check2_k == frame_k[p];
@@ -295,6 +305,8 @@ module reader
     if (rst) begin
       running <= '0;
       reading <= '0;
+      lost <= '0;
+      renumbered <= '0;
       frame_k <= '0;
       past_swap <= '0;
       skipped <= '0;
@@ -311,6 +323,16 @@ module reader
         end
 
         reading[p] <= reading_kept[p] && !finish[p];
+
+        // mark a frame read across a loss of the reference
+        if (stop[p]) begin
+          lost[p] <= 1'b0;
+          renumbered[p] <= 1'b0;
+        end else if (running[p] && !ref_valid) begin
+          lost[p] <= 1'b1;
+        end else if (lost[p] && ref_valid) begin
+          renumbered[p] <= 1'b1;
+        end
 
         if (load[p]) begin
           frame_k[p] <= newest_k;
@@ -496,7 +518,7 @@ module reader
   // cycle past its push until that count includes it.
   always_comb begin
     for (int p = 0; p < PATHS; p++) begin
-      reading_kept[p] = !stop[p] && (reading[p] || start[p]);
+      reading_kept[p] = !halt[p] && (reading[p] || start[p]);
       in_flight_kept[p] = in_flight[p] - 3'(pushed[p]);
       room[p] = fifo_free[p] > in_flight_kept[p];
       room_granted[p] = fifo_free[p] > in_flight_kept[p] + 3'd1;
@@ -544,6 +566,7 @@ module reader
 
   always_ff @(posedge clk) begin
     granted_last <= |finish;
+    granted_renumbered <= |(grant & renumbered);
   end
 
   // stage 1: granted word and frame
@@ -592,6 +615,7 @@ module reader
     s2_k <= s1_k;
     s2_word <= s1_word;
     s2_copy <= s1_copy;
+    s2_renumbered <= granted_renumbered;
 
     map_copy <= s2_copy;
     map_addr <= s2_map_addr;
@@ -600,19 +624,23 @@ module reader
     s3_group <= group_of(s2_k);
     s3_word <= s2_word[2:0];
     s3_first <= s2_word == 7'd0;
+    s3_renumbered <= s2_renumbered;
 
     s4_path <= s3_path;
     s4_k <= s3_k;
     s4_group <= s3_group;
     s4_word <= s3_word;
     s4_first <= s3_first;
+    s4_renumbered <= s3_renumbered;
   end
 
   // stage 4: map entry and source frame check
   // The entry is read from the map on the first word of a sub-slot and held
   // for the other three. The held copy is written from stage 5, which leaves
   // the map's output a single load, so a word right behind the first takes
-  // the entry from stage 5.
+  // the entry from stage 5. A word granted after the reference came back
+  // within its frame is not delivered, because a frame of the new numbering
+  // can carry the same count.
   always_comb begin
     s4_map_entry = s4_word[2] ? map_data[2*MAP_ENTRY_W-1:MAP_ENTRY_W] : map_data[MAP_ENTRY_W-1:0];
     if (s4_word[1:0] == 2'd0) begin
@@ -624,9 +652,9 @@ module reader
     end
     for (int c = 0; c < CONTEXTS; c++) begin
       case (s4_group)
-        2'd1: s4_source_ok[c] = frame_complete[c][1] && frame_tag[c][1] == s4_k;
-        2'd2: s4_source_ok[c] = frame_complete[c][2] && frame_tag[c][2] == s4_k;
-        default: s4_source_ok[c] = frame_complete[c][0] && frame_tag[c][0] == s4_k;
+        2'd1: s4_source_ok[c] = !s4_renumbered && frame_complete[c][1] && frame_tag[c][1] == s4_k;
+        2'd2: s4_source_ok[c] = !s4_renumbered && frame_complete[c][2] && frame_tag[c][2] == s4_k;
+        default: s4_source_ok[c] = !s4_renumbered && frame_complete[c][0] && frame_tag[c][0] == s4_k;
       endcase
     end
   end
