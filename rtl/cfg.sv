@@ -349,8 +349,8 @@ module cfg
 
   // write the egress slot table
   // The transmit side reads these registers straight, so a core reset clears
-  // them only once the transmit side is held in reset and its lookup masked.
-  // No command runs before then, because tx_rst_seen is still high.
+  // them only once the transmit side holds its lookup. No command runs
+  // before then, because tx_rst_seen is still high.
   always_ff @(posedge clk) begin
     if (table_clear) begin
       eslot_en <= '0;

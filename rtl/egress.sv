@@ -28,6 +28,7 @@ module egress
 
   // crossing to remap
   logic                          rst_cross;
+  logic                          table_hold;
   logic [PATHS-1:0]              head_valid;
   logic [PATHS-1:0][ENTRY_W-1:0] head_entry;
   logic [PATHS-1:0]              head_pop;
@@ -70,6 +71,7 @@ module egress
     .res_data     (res_data),
     .replies_sent (replies_sent),
     .rst_cross    (rst_cross),
+    .table_hold   (table_hold),
     .head_valid   (head_valid),
     .head_entry   (head_entry),
     .head_pop     (head_pop),
@@ -83,6 +85,7 @@ module egress
     .clk           (clk_tx),
     .rst           (rst_tx),
     .rst_cross     (rst_cross),
+    .table_hold    (table_hold),
     .eslot_en      (eslot_en),
     .eslot_path    (eslot_path),
     .tx_req_valid  (tx_req_valid),

@@ -5,6 +5,7 @@ module remap
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          rst_cross,
+  input  logic                          table_hold,
 
   input  logic [CAL_SLOTS-1:0]          eslot_en,
   input  logic [CAL_SLOTS-1:0][2:0]     eslot_path,
@@ -117,7 +118,7 @@ module remap
 
   // The slot table is read straight from the core registers without a
   // synchronizer. A command changes an entry only while its slot is not
-  // requested, and a core reset clears the table only while rst_cross is
+  // requested, and a core reset clears the table only while table_hold is
   // high, which holds the lookup's flops at constant inputs.
   assign slot_enable = {{(32 - CAL_SLOTS){1'b0}}, eslot_en};
   assign slot_path = {{(32 - CAL_SLOTS){3'b000}}, eslot_path};
@@ -125,9 +126,9 @@ module remap
   // look up both lanes
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      path_lookup[l] = rst_cross ? 3'd0 : slot_path[slot1[l]];
+      path_lookup[l] = table_hold ? 3'd0 : slot_path[slot1[l]];
       kind_lookup[l] = REQ_NONE;
-      if (valid1[l] && slot_enable[slot1[l]] && !rst_cross) begin
+      if (valid1[l] && slot_enable[slot1[l]] && !table_hold) begin
         kind_lookup[l] = REQ_PATH;
       end else if (valid1[l] && slot1[l] == 5'(CFG_SLOT)) begin
         kind_lookup[l] = REQ_REPLY;
@@ -380,7 +381,7 @@ module remap
   // two lanes share one check per slot, which keeps the simulation fast.
   for (genvar s = 0; s < CAL_SLOTS; s++) begin : g_lookup_check
     assert property (@(posedge clk) disable iff (rst)
-                     ((valid1[0] && slot1[0] == 5'(s)) || (valid1[1] && slot1[1] == 5'(s))) && !rst_cross
+                     ((valid1[0] && slot1[0] == 5'(s)) || (valid1[1] && slot1[1] == 5'(s))) && !table_hold
                      |-> $stable(eslot_en[s]) && $stable(eslot_path[s]))
       else $error("remap: egress slot %0d looked up while its table entry changed", s);
   end

@@ -20,6 +20,7 @@ module xcross
 
   // transmit side
   output logic                          rst_cross,
+  output logic                          table_hold,
   output logic [PATHS-1:0]              head_valid,
   output logic [PATHS-1:0][ENTRY_W-1:0] head_entry,
   input  logic [PATHS-1:0]              head_pop,
@@ -36,6 +37,13 @@ module xcross
   logic core_seen;
   logic echo_seen;
   logic write_hold;
+
+  // table clear exchange
+  logic clear_request;
+  logic clear_done;
+  logic clear_seen;
+  logic clear_taken;
+  logic taken_seen;
 
   // reply count
   logic [3:0] reply_count;
@@ -62,10 +70,11 @@ module xcross
     .q   (cross_seen)
   );
 
-  // Hold the core reset until the transmit side has taken it, so that a short
-  // core reset still empties the transmit side. The core-side pointers reset
-  // only on cross_seen, while the transmit side is known to be in reset.
-  assign core_hold_next = rst_core | (core_hold & ~cross_seen);
+  // Hold the core reset until the transmit side has taken it and the egress
+  // slot table is clear, so that a short core reset still empties the
+  // transmit side. The core-side pointers reset only on cross_seen, while the
+  // transmit side is known to be in reset.
+  assign core_hold_next = rst_core | (core_hold & ~(cross_seen & clear_done));
 
   // Report the transmit side as in reset from the core reset on, so that the
   // core logic waits until the FIFOs can be used again.
@@ -76,10 +85,27 @@ module xcross
 
   assign write_hold = rst_core | tx_rst_seen;
 
-  // Clear the egress slot table only once the transmit side has taken the
-  // core reset, because the transmit lookup reads the table without a
-  // synchronizer and is masked only while rst_cross is high.
-  assign table_clear = core_hold & cross_seen;
+  // Clear the egress slot table after the core reset, and only while the
+  // transmit side holds its lookup for this request, because the lookup reads
+  // the table without a synchronizer. A request starts only once the mask of
+  // the previous one is seen gone, so a late echo of it is never taken.
+  assign table_clear = clear_request & taken_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || table_clear) begin
+      clear_request <= 1'b0;
+    end else if (core_hold && !clear_done && !taken_seen) begin
+      clear_request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || !core_hold) begin
+      clear_done <= 1'b0;
+    end else if (table_clear) begin
+      clear_done <= 1'b1;
+    end
+  end
 
   // core reset and its echo in the transmit clock
   sync_2ff #(
@@ -96,6 +122,33 @@ module xcross
   always_ff @(posedge clk_tx) begin
     rst_cross <= rst_tx | core_seen | (rst_cross & ~echo_seen);
   end
+
+  // table clear request in the transmit clock
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_clear (
+    .clk (clk_tx),
+    .rst (1'b0),
+    .d   (clear_request),
+    .q   (clear_seen)
+  );
+
+  // Hold the slot lookup from the core reset until the clear request is
+  // withdrawn. A transmit reset leaves the lookup running.
+  always_ff @(posedge clk_tx) begin
+    table_hold <= core_seen | clear_seen;
+    clear_taken <= clear_seen;
+  end
+
+  // lookup hold in the core clock
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_taken (
+    .clk (clk_core),
+    .rst (1'b0),
+    .d   (clear_taken),
+    .q   (taken_seen)
+  );
 
   // path FIFOs
   for (genvar p = 0; p < PATHS; p++) begin : g_path
