@@ -70,8 +70,8 @@ reason = "transmit reset pin, asserted at any time and released through its two-
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_egress.u_xcross.core_hold", "u_egress.u_xcross.rst_cross", "u_egress.u_xcross.u_sync_cross.stable"]
-reason = "each domain's synchronized reset and its echo, taken into the other domain by two flops"
+from = ["u_egress.u_xcross.core_hold", "u_egress.u_xcross.rst_cross", "u_egress.u_xcross.u_sync_cross.stable", "u_egress.u_xcross.clear_request", "u_egress.u_xcross.clear_taken"]
+reason = "each domain's synchronized reset and its echo, and the core side's request to hold the slot lookup and its acknowledgement, each level taken into the other domain by two flops"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -88,7 +88,7 @@ reason = "FIFO words, loaded into the head register only after the synchronized 
 [[crossing]]
 scheme = "static"
 from = ["u_core_ctrl.u_cfg.eslot_en", "u_core_ctrl.u_cfg.eslot_path"]
-reason = "egress slot table, written by a command only while its slot is not requested, as the interface specification requires, and cleared by a core reset only once u_egress.u_xcross.rst_cross holds the transmit side in reset, which masks the lookup so that its flops see constant inputs"
+reason = "egress slot table, written by a command only while its slot is not requested, as the interface specification requires, and cleared after a core reset only while u_egress.u_xcross.table_hold holds the lookup, which the core side sees acknowledged through a two-flop synchronizer before it clears, so that the lookup's flops see constant inputs; a transmit reset does not clear the table"
 
 [[crossing]]
 scheme = "other"
