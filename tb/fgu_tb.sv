@@ -579,6 +579,9 @@ module fgu_tb;
     if (m_aligned[c] == 0 && m_declared[c] && n != 0)
       return 0;
     if (m_ref < 0) begin
+      // Clear every complete flag, as the aligner does for a fresh frame count
+      for (int other = 0; other < 8; other++)
+        clear_recent_frames(other);
       m_ref = c;
       k_origin = m_pending_seq - n;
       return 1;
@@ -1598,6 +1601,8 @@ module fgu_tb;
         v[1] = 1'b1;
         s[1] = s[0];
       end
+    end else if (egress_mode == 3) begin
+      v[0] = scripted_request(s[0]);
     end
 
     i = int'(tx_neg % 8);
@@ -2253,10 +2258,12 @@ module fgu_tb;
     check_all_status();
     check_clean_status();
     core_reset_requested();
+    core_resets_after_tx();
   endtask
 
   task automatic run_reset_tx();
     configure_port(0);
+    short_tx_resets();
     start_traffic(10, offsets_near);
     wait_egress(12);
     wait_replies(4000);
@@ -2669,6 +2676,7 @@ module fgu_tb;
 
     resume_stalled_path();
     restart_frame_count();
+    lone_reference_errors();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2744,8 +2752,8 @@ module fgu_tb;
   // Every slot goes silent past the limit, so the reference becomes invalid. Traffic comes back
   // with a frame number that puts the new frame count about RESTART_DISTANCE frames past the
   // paths' own, which neither the ready nor the old stale rule would reach for many frames.
-  // Every path must stop, then start the newest ready frame within a frame of the new
-  // reference, and send it as idle words because no context wrote it.
+  // Every path must finish the frame it reads and stop, then start the newest ready frame
+  // within a frame of the new reference, and send it as idle words because no context wrote it.
   task automatic restart_frame_count();
     int count, number, distance, deviation, best, best_deviation, restart_seq, top;
     longint silent_edge, resume_edge, restart_edge, waited;
@@ -2777,8 +2785,6 @@ module fgu_tb;
     note($sformatf("every slot silent for %0d cycles at frame count %0d", RESTART_SILENCE, count));
     for (int c = 0; c < 8; c++)
       gen_blocks_left[c] = 0;
-    for (int p = 0; p < 8; p++)
-      path_relaxed[p] = 1'b1;
     silent_edge = core_edges;
     while (core_edges - silent_edge < RESTART_SILENCE)
       @(negedge clk_core);
@@ -2826,6 +2832,284 @@ module fgu_tb;
       fail($sformatf("paths started frame count %0d %0.1f us after the restart, bound %0.1f us",
                      (best + 59) % 60, cycles_us(waited), cycles_us(FRAME_CYCLES)));
     wait_egress(restart_seq + 2);
+    check_all_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Frame errors of a lone reference context
+
+  localparam int LOST_BLOCK = 96;
+  localparam int DECLARE_SHIFT = 96;
+  localparam int RETAKE_LAG = 60;
+  localparam int RETAKE_MARGIN = 16;
+
+  // Context 0 is the only aligned context and sends a bad block in place of data block
+  // LOST_BLOCK - 1 of frame K + 1, so the reference becomes invalid while every path reads
+  // frame K, which is complete. Each path must send frame K whole with context 0's payload
+  // and then idle blocks. Context 0 takes the reference afresh at its overhead block of frame
+  // K + 3, and every path must then start frame K + 2, the newest ready one.
+  task automatic lose_lone_reference();
+    int frame;
+    longint lost_edge, back_edge, waited, delivered;
+    bit busy;
+
+    // Pick frame K so that no frame number from K + 1 to K + 3 is 0, where a declared
+    // context would be judged again while the reference is invalid
+    frame = gen_seq[0] + 1;
+    while ((frame + 1) % 20 == 0 || (frame + 2) % 20 == 0 || (frame + 3) % 20 == 0)
+      frame++;
+    if (m_ref != 0)
+      fail($sformatf("bench model: reference context %0d, expected 0", m_ref));
+    for (int c = 1; c < 8; c++)
+      if (m_aligned[c] != 0)
+        fail($sformatf("bench model: context %0d aligned %0d, expected context 0 alone", c, m_aligned[c]));
+    gen_break_seq[0] = frame + 1;
+    gen_break_pos[0] = LOST_BLOCK;
+    note($sformatf("context 0 sends a bad block in place of data block %0d of frame %0d", LOST_BLOCK - 1, frame + 1));
+
+    // Lose the reference while the paths read frame K
+    wait_gen(0, frame + 1, LOST_BLOCK + 1);
+    lost_edge = core_edges;
+    if (m_ref >= 0)
+      fail($sformatf("bench model: reference context %0d after context 0 left SYNC", m_ref));
+    for (int p = 0; p < 8; p++) begin
+      if (!path_watched[p])
+        continue;
+      if (!path_in_frame[p] || path_seq[p] != frame)
+        fail($sformatf("bench: path %0d after data block %0d of frame %0d when the reference was lost, expected inside frame %0d",
+                       p, path_pos[p], path_last_seq[p], frame));
+      path_first_low[p] = frame + 2;
+      path_first_high[p] = frame + 2;
+    end
+    note($sformatf("reference lost with path 0 after data block %0d of frame %0d", path_pos[0], frame));
+    delivered = words_delivered;
+
+    // Wait for the end of frame K on every path
+    do begin
+      @(negedge clk_tx);
+      busy = 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (path_watched[p] && path_in_frame[p] && path_seq[p] == frame)
+          busy = 1'b1;
+    end while (busy && core_edges - lost_edge < FRAME_CYCLES);
+    if (busy)
+      fail($sformatf("bench: frame %0d still in progress a frame after the reference was lost", frame));
+    note($sformatf("%0d payload words of frame %0d left after the reference was lost", words_delivered - delivered, frame));
+    if (words_delivered == delivered)
+      fail($sformatf("bench: no payload word of frame %0d left after the reference was lost", frame));
+
+    // Wait for context 0 to come back through HUNT and PRESYNC
+    while (m_ref < 0 && core_edges - lost_edge < 4 * FRAME_CYCLES)
+      @(negedge clk_core);
+    if (m_ref < 0) begin
+      fail("bench model: no context aligned after context 0 came back");
+      return;
+    end
+    back_edge = core_edges;
+    note($sformatf("context %0d took the reference afresh at frame %0d, %0.1f us after it was lost",
+                   m_ref, frame + 3, cycles_us(back_edge - lost_edge)));
+
+    // Wait for every path to start frame K + 2
+    do begin
+      @(negedge clk_core);
+      busy = 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (path_watched[p] && path_last_seq[p] < frame + 2)
+          busy = 1'b1;
+    end while (busy && core_edges - back_edge < FRAME_CYCLES);
+    waited = core_edges - back_edge;
+    for (int p = 0; p < 8; p++)
+      if (path_watched[p] && path_last_seq[p] < frame + 2)
+        fail($sformatf("path %0d sent no frame for %0.1f us after context 0 took the reference afresh, expected frame %0d",
+                       p, cycles_us(waited), frame + 2));
+    note($sformatf("every path started frame %0d %0.1f us after the reference came back", frame + 2, cycles_us(waited)));
+    wait_egress(frame + 4);
+    check_all_status();
+  endtask
+
+  // True when path p abandoned the frame, which the egress checker has reported already
+  function automatic bit abandoned(input int p, input int frame);
+    return path_last_seq[p] == frame && !path_in_frame[p] && !path_completed[p];
+  endfunction
+
+  // Context 1 enters SYNC while context 0, the only aligned context, is out of frame, so it
+  // takes the reference afresh while every path still reads frame K. The aligner clears every
+  // complete flag at that point, so once the words already queued have left, frame K must go
+  // on with idle words to its end. Every path then starts frame K + 1, the newest ready frame
+  // of the new numbering.
+  task automatic retake_reference_in_frame();
+    int frame, reading, left, copy;
+    int idle_from [8];
+    longint lost_edge;
+    bit busy;
+    logic [16:0] e;
+
+    // Hold every path. The paths then read frame K late enough that context 1 reaches SYNC
+    // before they finish it.
+    note($sformatf("every path held for %0d positions", RETAKE_LAG));
+    for (int p = 0; p < 8; p++)
+      egress_hold[p] = path_watched[p];
+    wait_tx(10 * RETAKE_LAG);
+    for (int p = 0; p < 8; p++)
+      egress_hold[p] = 1'b0;
+
+    // Enable context 1 in frame K, so that it reaches SYNC at its overhead block of frame K + 2
+    frame = gen_seq[0] + 1;
+    gen_break_seq[0] = frame + 1;
+    gen_break_pos[0] = LOST_BLOCK;
+    wait_gen(1, frame, 10);
+    write_islot_when_safe(1, 1'b1);
+    wait_replies(4000);
+    note($sformatf("context 1 enabled in frame %0d, context 0 sends a bad block in place of data block %0d of frame %0d",
+                   frame, LOST_BLOCK - 1, frame + 1));
+
+    // Lose the reference
+    wait_gen(0, frame + 1, LOST_BLOCK + 1);
+    lost_edge = core_edges;
+    if (m_ref >= 0)
+      fail($sformatf("bench model: reference context %0d after context 0 left SYNC", m_ref));
+    for (int p = 0; p < 8; p++)
+      if (path_watched[p] && (!path_in_frame[p] || path_seq[p] != frame))
+        fail($sformatf("bench: path %0d after data block %0d of frame %0d when the reference was lost, expected inside frame %0d",
+                       p, path_pos[p], path_last_seq[p], frame));
+    note($sformatf("reference lost with path 0 after data block %0d of frame %0d", path_pos[0], frame));
+
+    // Wait for context 1 to take the reference afresh
+    while (m_ref < 0 && core_edges - lost_edge < FRAME_CYCLES)
+      @(negedge clk_core);
+    if (m_ref != 1) begin
+      fail($sformatf("bench model: reference context %0d, expected context 1 to take it afresh", m_ref));
+      return;
+    end
+    for (int p = 0; p < 8; p++) begin
+      idle_from[p] = DATA_BLOCKS;
+      if (!path_watched[p])
+        continue;
+      path_first_low[p] = frame + 1;
+      path_first_high[p] = frame + 1;
+      if (path_in_frame[p] && path_seq[p] == frame && path_pos[p] <= DATA_BLOCKS - 2 * RETAKE_MARGIN)
+        idle_from[p] = path_pos[p] + RETAKE_MARGIN;
+      else if (!abandoned(p, frame))
+        fail($sformatf("bench: path %0d after data block %0d of frame %0d when context 1 took the reference, expected early in frame %0d",
+                       p, path_pos[p], path_last_seq[p], frame));
+    end
+    note($sformatf("context 1 took the reference afresh with path 0 after data block %0d of frame %0d", path_pos[0], frame));
+
+    // Let the words already queued leave. They take up to ten positions, and RETAKE_MARGIN
+    // leaves room for the crossing's delay on top.
+    do begin
+      @(negedge clk_tx);
+      busy = 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (path_watched[p] && path_in_frame[p] && path_seq[p] == frame && path_pos[p] < idle_from[p])
+          busy = 1'b1;
+    end while (busy && core_edges - lost_edge < 2 * FRAME_CYCLES);
+
+    // Expect idle words for the rest of frame K
+    reading = 0;
+    left = 0;
+    copy = copy_for(frame);
+    for (int p = 0; p < 8; p++)
+      if (path_watched[p] && path_in_frame[p] && path_seq[p] == frame) begin
+        reading++;
+        for (int x = path_pos[p] + 1; x <= DATA_BLOCKS; x++) begin
+          e = map_mem[copy][(p * 20 + path_number[p]) * 24 + (x - 1) / 8];
+          if (e[16] && e[15:13] == 3'd0 && client_on[e[7:0]])
+            left++;
+        end
+      end
+    frame_state[0][frame % 8192] = 2'd0;
+    if (reading > 0) begin
+      note($sformatf("%0d words of context 0 still to leave in frame %0d on %0d paths, all must be idle words",
+                     left, frame, reading));
+      if (left == 0)
+        fail($sformatf("bench: no word of context 0 left in frame %0d to check", frame));
+    end
+
+    // Wait for frame K + 1 on every path
+    wait_egress(frame + 1);
+    note($sformatf("every path started frame %0d", frame + 1));
+
+    // Wait for context 0 to align behind context 1
+    while (m_aligned[0] != 1 && core_edges - lost_edge < 4 * FRAME_CYCLES)
+      @(negedge clk_core);
+    if (m_aligned[0] != 1)
+      fail("bench model: context 0 not aligned again");
+    wait_egress(frame + 4);
+    check_all_status();
+
+    // Hand the reference back to context 0
+    note("slot of context 1 disabled, the reference moves back to context 0");
+    write_islot_when_safe(1, 1'b0);
+    wait_replies(4000);
+    if (m_ref != 0)
+      fail($sformatf("bench model: reference context %0d, expected 0", m_ref));
+  endtask
+
+  // A frame error of context 0 leaves no aligned context, first with contexts 1 to 7 disabled,
+  // then with context 1 entering SYNC before the paths finish their frame, and last with
+  // contexts 1 to 7 declared out of alignment
+  task automatic lone_reference_errors();
+    longint start_edge;
+    bit waiting;
+
+    note("slots of contexts 1 to 7 disabled, context 0 is the only aligned context");
+    for (int c = 1; c < 8; c++)
+      write_islot_when_safe(c, 1'b0);
+    wait_replies(4000);
+    lose_lone_reference();
+    retake_reference_in_frame();
+
+    // Delay contexts 1 to 7 by DECLARE_SHIFT blocks and enable them again
+    note($sformatf("contexts 1 to 7 fall %0d blocks behind context 0 and are enabled again", DECLARE_SHIFT));
+    for (int c = 1; c < 8; c++) begin
+      gen_extra_seq[c] = gen_seq[c] + 1;
+      gen_extra_count[c] = DECLARE_SHIFT;
+    end
+    for (int c = 1; c < 8; c++)
+      wait_gen(c, gen_extra_seq[c] + 1, 10);
+    for (int c = 1; c < 8; c++)
+      write_islot_when_safe(c, 1'b1);
+    wait_replies(4000);
+
+    // Wait for their decisions
+    start_edge = core_edges;
+    do begin
+      @(negedge clk_core);
+      waiting = 1'b0;
+      for (int c = 1; c < 8; c++)
+        if (m_state[c] != 2 || m_index[c] < 4)
+          waiting = 1'b1;
+    end while (waiting && core_edges - start_edge < 4 * FRAME_CYCLES);
+    for (int c = 1; c < 8; c++)
+      if (m_state[c] != 2 || m_aligned[c] != 0 || !m_declared[c])
+        fail($sformatf("bench model: context %0d in state %0d, aligned %0d, declared %0d, expected declared in SYNC",
+                       c, m_state[c], m_aligned[c], m_declared[c]));
+    note("contexts 1 to 7 declared out of alignment");
+    for (int c = 1; c < 8; c++)
+      read_status(c);
+    wait_replies(4000);
+    lose_lone_reference();
+
+    // Put context 0 back in line and take the others through HUNT
+    note($sformatf("context 0 pauses %0d blocks, contexts 1 to 7 return through HUNT", DECLARE_SHIFT));
+    gen_extra_seq[0] = gen_seq[0] + 1;
+    gen_extra_count[0] = DECLARE_SHIFT;
+    wait_gen(0, gen_extra_seq[0] + 1, 10);
+    for (int c = 1; c < 8; c++)
+      write_islot_when_safe(c, 1'b1);
+    wait_replies(4000);
+    start_edge = core_edges;
+    do begin
+      @(negedge clk_core);
+      waiting = 1'b0;
+      for (int c = 1; c < 8; c++)
+        if (m_state[c] != 2 || m_aligned[c] != 1)
+          waiting = 1'b1;
+    end while (waiting && core_edges - start_edge < 4 * FRAME_CYCLES);
+    if (waiting)
+      fail("bench model: contexts 1 to 7 not aligned again");
+    wait_egress(gen_seq[0] + 1);
     check_all_status();
   endtask
 
@@ -3590,6 +3874,210 @@ module fgu_tb;
 
     // Reconfigure with the egress slots paused
     note("reconfiguring after the core reset");
+    write_islots_safely();
+    for (int k = 0; k < 256; k++)
+      write_client(k, client_planned_on(k), 1'b0);
+    arm_swap();
+    wait_replies(4000);
+    for (int p = 0; p < 8; p++)
+      egress_pause[TX_SLOT[p]] = 1'b1;
+    wait_tx(20);
+    for (int p = 0; p < 8; p++)
+      write_eslot(TX_SLOT[p], 1'b1, p);
+    wait_replies(4000);
+    wait_tx(20);
+    for (int p = 0; p < 8; p++)
+      egress_pause[TX_SLOT[p]] = 1'b0;
+
+    // Send frames again on every path
+    wait_egress(gen_seq[0] + 3);
+    check_all_status();
+    check_clean_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short transmit resets and a core reset close behind a transmit reset
+
+  // Lane 0 paths at edges 1 to 8 after release
+  localparam int RELEASE_PATHS [8] = '{1, 2, 3, -1, -1, 1, 2, 3};
+  localparam int RELEASE_EDGES = 10;
+  localparam int RELEASE_TRIALS = 4;
+  localparam int CLOSE_RESET_STEPS = 21;
+
+  int release_requests [$];
+
+  // Next scripted request on lane 0
+  function automatic bit scripted_request(output int slot);
+    slot = 0;
+    if (release_requests.size() == 0)
+      return 1'b0;
+    slot = release_requests.pop_front();
+    if (slot >= 0)
+      return 1'b1;
+    slot = 0;
+    return 1'b0;
+  endfunction
+
+  // Edge 1 is the first rising edge of clk_tx after rst_tx_n rises, and the answer to the
+  // request of edge j is on the ports between edges j + 5 and j + 6. No path has a frame
+  // ready, so every answer from edge 3 on must be an idle block.
+  task automatic watch_release_answers(input int low_edges, input real lag_ns);
+    bit    asked [RELEASE_EDGES + 1][2];
+    int    asked_slot [RELEASE_EDGES + 1][2];
+    int    j;
+    logic  v;
+    logic [65:0] b;
+    string answered, reset_text;
+    answered = "";
+    reset_text = $sformatf("a transmit reset low at %0d clk_tx %0s", low_edges, low_edges == 1 ? "edge" : "edges");
+
+    // Check both lanes
+    for (int k = 1; k <= RELEASE_EDGES + 5; k++) begin
+      @(posedge clk_tx);
+      if (k <= RELEASE_EDGES)
+        for (int l = 0; l < 2; l++) begin
+          asked[k][l] = tx_req_valid[l];
+          asked_slot[k][l] = int'(tx_req_slot[5 * l +: 5]);
+        end
+      @(negedge clk_tx);
+      j = k - 5;
+      if (j < 1)
+        continue;
+      for (int l = 0; l < 2; l++) begin
+        v = tx_blk_valid[l];
+        b = tx_blk[66 * l +: 66];
+        if (l == 0 && v === 1'b1)
+          answered = {answered, $sformatf(" %0d", j)};
+        if (!asked[j][l]) begin
+          if (v !== 1'b0)
+            fail($sformatf("lane %0d: tx_blk_valid %b for clk_tx edge %0d after %0s, with no request",
+                           l, v, j, reset_text));
+        end else if (j <= 2) begin
+          if (v !== 1'b0)
+            fail($sformatf("lane %0d: FGU slot %0d asked at clk_tx edge %0d after %0s answered with %b %h, expected tx_blk_valid low",
+                           l, asked_slot[j][l], j, reset_text, v, b));
+        end else if (v !== 1'b1 || b !== IDLE_BLOCK) begin
+          fail($sformatf("lane %0d: FGU slot %0d asked at clk_tx edge %0d after %0s answered with %b %h, expected an idle block from edge 3",
+                         l, asked_slot[j][l], j, reset_text, v, b));
+        end
+      end
+    end
+    note($sformatf("%0s, the first %0.2f ns after a clk_core edge: lane 0 answered for edges%s, expected 3 6 7 8",
+                   reset_text, lag_ns, answered));
+  endtask
+
+  // Last rising edge of clk_core
+  real core_rise_ns = 0.0;
+
+  always @(posedge clk_core)
+    core_rise_ns = $realtime;
+
+  // rst_tx_n falls just after a rising edge of clk_tx, chosen so that the next rising edge comes
+  // phase core periods after a rising edge of clk_core, and rises at the falling edge of clk_tx
+  // after the low_edges-th rising edge. The pin is then seen low at exactly low_edges edges.
+  task automatic short_tx_reset(input int low_edges, input real phase);
+    real lag;
+
+    // Pick the edge before the first low one
+    do begin
+      @(posedge clk_tx);
+      lag = ($realtime + tx_period_ns - core_rise_ns) / period_ns;
+      lag = lag - $floor(lag);
+    end while (lag < phase - 0.1 || lag > phase + 0.1);
+    #(0.1 * period_ns);
+    want_tx_reset = 1'b1;
+    rst_tx_n = 1'b0;
+
+    // Release with the requests queued
+    repeat (low_edges)
+      @(posedge clk_tx);
+    want_tx_reset = 1'b0;
+    foreach (RELEASE_PATHS[e])
+      release_requests.push_back(RELEASE_PATHS[e] < 0 ? -1 : TX_SLOT[RELEASE_PATHS[e]]);
+    @(negedge clk_tx);
+    watch_release_answers(low_edges, lag * period_ns);
+  endtask
+
+  // Short transmit resets before any frame is ready. The egress checks of the bench pause
+  // meanwhile, because the watcher checks every answer of each trial.
+  task automatic short_tx_resets();
+    int low_edges [3] = '{1, 2, 4};
+    note("short transmit resets with the slots of paths 1 to 3 asked for from the first edge after release");
+    egress_mode = 3;
+    wait_tx(10);
+    tx_checks_on = 1'b0;
+
+    // Step the clk_core phase
+    for (int i = 0; i < RELEASE_TRIALS; i++)
+      foreach (low_edges[n]) begin
+        wait_tx(12);
+        short_tx_reset(low_edges[n], (real'(i) + 0.5) / real'(RELEASE_TRIALS));
+      end
+
+    egress_mode = 2;
+    tx_checks_on = 1'b1;
+  endtask
+
+  // rst_tx_n stays low for six edges of clk_tx or more, so every answer still in the pipeline
+  // falls inside the reset. rst_core_n then falls offset_ns after rst_tx_n rises.
+  task automatic core_reset_after_tx(input real offset_ns);
+    // Transmit reset
+    tx_reset_assert();
+    wait_tx(4);
+    tx_reset_release();
+    if (!rst_tx_n)
+      @(posedge rst_tx_n);
+
+    // Core reset
+    #(offset_ns);
+    note($sformatf("core reset %0.1f ns after rst_tx_n rose", offset_ns));
+    want_core_reset = 1'b1;
+    rst_core_n = 1'b0;
+    core_reset(40);
+
+    // The readers restart at the core reset, not at the frame predicted for the transmit reset
+    for (int p = 0; p < 8; p++)
+      path_first_low[p] = -1;
+
+    want_core_reset = 1'b0;
+    wait_core(4);
+    note("core reset released");
+
+    // Read back every path
+    for (int p = 0; p < 8; p++)
+      read_path(p);
+    wait_replies(4000);
+  endtask
+
+  // The every-five calendar asks for an enabled FGU slot at every edge, so the lookup check
+  // sees every table change that meets an unmasked lookup. FGU slots must answer with
+  // tx_blk_valid low from the core reset until the table is written again.
+  task automatic core_resets_after_tx();
+    note($sformatf("core resets 0 to %0.1f ns after a transmit reset, every FGU slot requested",
+                   real'(CLOSE_RESET_STEPS - 1) * 0.5 * period_ns));
+    wait_round_start();
+    egress_every_five = 1'b1;
+    for (int step = 0; step < CLOSE_RESET_STEPS; step++) begin
+      // Enable every path again
+      if (step > 0) begin
+        for (int p = 0; p < 8; p++)
+          egress_pause[TX_SLOT[p]] = 1'b1;
+        wait_tx(20);
+        for (int p = 0; p < 8; p++)
+          write_eslot(TX_SLOT[p], 1'b1, p);
+        wait_replies(4000);
+        wait_tx(20);
+        for (int p = 0; p < 8; p++)
+          egress_pause[TX_SLOT[p]] = 1'b0;
+        wait_tx(30);
+      end
+      core_reset_after_tx(real'(step) * 0.5 * period_ns);
+    end
+    wait_round_start();
+    egress_every_five = 1'b0;
+
+    // Reconfigure with the egress slots paused
+    note("reconfiguring after the core resets");
     write_islots_safely();
     for (int k = 0; k < 256; k++)
       write_client(k, client_planned_on(k), 1'b0);
