@@ -531,6 +531,8 @@ class Ingress:
         self.highest_absolute = max(self.highest_absolute, absolute)
         group = k_group(k)
         self.complete[context.number][group] = False
+        if outcome == 'reference':
+            self.renumber()
         previous = self.current.get((context.number, group))
         if previous is not None and previous.cleared is None:
             previous.cleared = self.now
@@ -545,6 +547,14 @@ class Ingress:
         live = self.reference
         if outcome == 'reference' or (live is not None and live.context == context.number):
             self.reference = Reference(context.number, frame, 0, k, absolute)
+
+    # Clear every flag, since the frame numbering starts again at a claim
+    def renumber(self):
+        for flags in self.complete:
+            flags[:] = [False] * GROUPS
+        for record in self.current.values():
+            if record.cleared is None:
+                record.cleared = self.now
 
     def to_hunt(self, context, error):
         if error:
@@ -695,6 +705,8 @@ class Reader:
         self.word = 0
         self.copy = 0
         self.started = None
+        self.lost = False
+        self.renumbered = False
 
 
 class EgressPath:
@@ -904,6 +916,14 @@ class FguBlock:
             return
         positions = ingress.positions()
         valid = ingress.reference is not None
+
+        # Finish the frame read across a loss of the reference, then stop
+        if reader.running and not valid:
+            reader.lost = True
+        elif reader.lost:
+            reader.renumbered = True
+        if reader.lost and not reader.in_frame:
+            reader.restart()
         if not reader.running:
             newest = newest_ready(positions) if valid else None
             if newest is None:
@@ -941,7 +961,9 @@ class FguBlock:
         k = reader.k
         index = entry_index(reader.path, k_frame(k), reader.subslot)
         entry = self.maps.entry(reader.copy, index) or MapEntry(False, 0, 0, 0)
-        deliver = (entry.valid and self.ingress.deliverable(entry.context, k)
+
+        # A new frame can carry the same count once the reference is back
+        deliver = (entry.valid and not reader.renumbered and self.ingress.deliverable(entry.context, k)
                    and self.client_enable[entry.client])
         payload = 0
         if deliver:

@@ -210,6 +210,29 @@ class AlignerTest(unittest.TestCase):
         ingress.to_hunt(ingress.contexts[3], error=False)
         self.assertIsNone(ingress.reference)
 
+    def test_claim_clears_every_flag(self):
+        ingress = model.Ingress(keep_frames=True)
+        ingress.write_slot(3, True, 0)
+        ingress.write_slot(4, True, 1)
+
+        # Context 1 takes the reference at frame 8, completes it and drops out in frame 9
+        cycle = feed(ingress, 0, 4, frame_blocks(7, 0, frame_payloads(7)))
+        cycle = feed(ingress, cycle, 4, [model.idle_block()] + frame_blocks(8, 0, frame_payloads(8)))
+        cycle = feed(ingress, cycle, 4, [model.idle_block(), model.oh_block(9, 0), model.idle_block()])
+        self.assertIsNone(ingress.reference)
+        self.assertTrue(ingress.deliverable(1, 8))
+
+        # Context 0 takes the reference afresh at frame 12
+        cycle = feed(ingress, cycle, 3, frame_blocks(11, 0, frame_payloads(11)))
+        claim = cycle + 1
+        feed(ingress, cycle, 3, [model.idle_block(), model.oh_block(12, 0)])
+        self.assertEqual((ingress.reference.context, ingress.reference.k), (0, 12))
+        flagged = [(context, group) for context in range(model.CONTEXTS) for group in range(model.GROUPS)
+                   if ingress.complete[context][group]]
+        self.assertEqual(flagged, [], 'complete flags left set by a claim')
+        self.assertFalse(ingress.deliverable(1, 8))
+        self.assertEqual(ingress.frames[(1, 8)].cleared, claim, 'frame 8 of context 1 not cleared at the claim')
+
 
 class ReaderTest(unittest.TestCase):
     def test_ready_and_stale(self):
@@ -233,6 +256,130 @@ class ReaderTest(unittest.TestCase):
         self.assertEqual(model.newest_ready([(10, True), (11, False)]), 10)
         self.assertEqual(model.newest_ready([(0, False), (59, True)]), 59)
         self.assertIsNone(model.newest_ready([]))
+
+
+class ReferenceLossTest(unittest.TestCase):
+    def setUp(self):
+        block = model.FguBlock()
+        block.ingress.write_slot(3, True, 0)
+        block.eslot_enable[5], block.eslot_path[5] = True, 0
+        block.client_enable[7] = True
+        for frame in range(model.FRAMES):
+            for subslot in range(0, model.SUBSLOTS, 2):
+                word, _ = model.entry_place(model.entry_index(0, frame, subslot))
+                block.maps.copies[0][word] = model.pack_map_word(model.entry_value(0, subslot, 7),
+                                                                 model.entry_value(0, subslot + 1, 7))
+        self.block = block
+        self.reader = block.readers[0]
+        self.cycle = 0
+        self.entries = []
+        self.draining = True
+
+    def step(self, item=None):
+        self.block.core_cycle(self.cycle, self.cycle * model.CORE_PERIOD, [item, None])
+        self.cycle += 1
+        if self.draining:
+            self.entries.extend(self.block.fifos[0])
+            self.block.fifos[0].clear()
+
+    def send(self, blocks):
+        for block in blocks:
+            self.step((3, block))
+
+    def wait(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+    # Claim the reference at the given frame after one frame in PRESYNC
+    def claim(self, frame, payloads):
+        self.send(frame_blocks(frame - 1, 0, frame_payloads(frame + 100)))
+        self.send([model.idle_block()] + frame_blocks(frame, 0, payloads))
+
+    # Lose the only aligned context with a frame error in the next frame
+    def lose(self, frame, blocks):
+        self.send([model.idle_block(), model.oh_block(frame, 0)] + [model.data_block(0)] * blocks)
+        self.send([model.idle_block()])
+        self.assertIsNone(self.block.ingress.reference)
+
+    def frame_entries(self, frame):
+        return [entry for entry in self.entries if entry.frame == frame]
+
+    def check_payload(self, entries, payloads):
+        for word, entry in enumerate(entries):
+            self.assertTrue(entry.deliver, 'word %d not delivered' % word)
+            self.assertEqual(entry.payload, payloads[2 * word + 1] << 64 | payloads[2 * word], 'word %d' % word)
+
+    def test_frame_finishes_across_a_loss(self):
+        payloads = frame_payloads(8)
+        self.claim(8, payloads)
+        self.lose(9, 20)
+        self.assertTrue(self.reader.in_frame)
+        self.wait(100)
+
+        # Frame 8 leaves whole with its payload, then the path stops
+        entries = self.frame_entries(8)
+        self.assertEqual(len(entries), 96)
+        self.assertTrue(entries[0].start)
+        self.check_payload(entries, payloads)
+        self.assertFalse(self.reader.running, 'path 0 still running after the frame it read across the loss')
+        self.assertEqual(self.entries[-1].frame, 8)
+        lost = len(self.entries)
+
+        # Restart at frame 12, the newest ready frame once frame 13 has begun, and skip nothing
+        later = frame_payloads(13)
+        self.claim(13, later)
+        self.wait(4)
+        starts = [entry.frame for entry in self.entries[lost:] if entry.start]
+        self.assertEqual((starts, self.reader.skipped), ([12, 13], 0))
+        self.assertFalse(any(entry.deliver for entry in self.frame_entries(12)))
+        self.check_payload(self.frame_entries(13), later)
+
+    def test_boundary_stops_at_once(self):
+        self.claim(8, frame_payloads(8))
+        self.send([model.idle_block(), model.oh_block(9, 0)] + [model.data_block(0)] * 120)
+        self.assertEqual((self.reader.running, self.reader.in_frame, self.reader.k), (True, False, 9))
+        self.assertEqual(len(self.frame_entries(8)), 96)
+
+        # An error block at index 120 ends the reference
+        self.reader.skipped = 3
+        self.send([model.idle_block()])
+        self.assertIsNone(self.block.ingress.reference)
+        self.assertFalse(self.reader.running, 'path 0 still running at a boundary with the reference invalid')
+        self.assertEqual(self.reader.skipped, 3)
+
+        # Nothing leaves until a context takes the reference again
+        lost = len(self.entries)
+        self.wait(50)
+        self.assertEqual(len(self.entries), lost)
+        self.claim(13, frame_payloads(13))
+        starts = [entry.frame for entry in self.entries[lost:] if entry.start]
+        self.assertEqual((starts, self.reader.skipped), ([12, 13], 3))
+
+    def test_rest_of_frame_idle_after_a_claim(self):
+        payloads = frame_payloads(8)
+        self.claim(8, payloads)
+        self.send([model.idle_block(), model.oh_block(9, 0)] + [model.data_block(0)] * 20)
+
+        # Stall path 0 with a full FIFO, then lose and retake the reference with frame 8 again
+        self.draining = False
+        self.wait(4)
+        self.assertEqual(len(self.block.fifos[0]), model.FIFO_DEPTH)
+        read = len(self.frame_entries(8)) + model.FIFO_DEPTH
+        self.send([model.idle_block()])
+        self.assertIsNone(self.block.ingress.reference)
+        later = frame_payloads(208)
+        self.claim(8, later)
+        self.assertTrue(self.block.ingress.deliverable(0, 8))
+
+        # Words queued before the loss keep the old payload, and the rest leave as idle words
+        self.draining = True
+        self.wait(100)
+        entries = self.frame_entries(8)
+        self.check_payload(entries[:read], payloads)
+        renumbered = [word for word, entry in enumerate(entries[read:96], read) if entry.deliver]
+        self.assertEqual(renumbered, [], 'words delivered after the reference came back')
+        self.assertTrue(entries[96].start)
+        self.check_payload(entries[96:], later)
 
 
 class SwapTest(unittest.TestCase):
