@@ -306,9 +306,10 @@ Resets
   into a two-flop synchronizer clocked by the domain's controller output. All
   other registers take the synchronized reset synchronously, so keep the
   domain's clock running while its reset pin is low.
-- Release needs no order. Each synchronized reset also passes through two
-  flops of the other domain to hold its side of every crossing FIFO empty, and
-  a reset of one domain leaves the other running.
+- The two resets need no order and no spacing, at assertion or at release.
+  Each synchronized reset also passes through two flops of the other domain
+  to hold its side of every crossing FIFO empty, and a reset of one domain
+  leaves the other running.
 - After release, the first two rising edges of the domain's clock are
   ignored; blocks and requests count from the third. Then write the slot
   tables and the map (commands on ingress slot 31); after a core reset FGU
@@ -316,8 +317,9 @@ Resets
 - During a core reset the transmit side answers as before until it takes
   the reset: FGU slots show ``tx_blk_valid`` low, and slot 31 idle blocks,
   from the tenth rising edge of ``clk_tx`` after ``rst_core_n`` falls. The
-  egress slot table is cleared only then, while the transmit side is held in
-  reset, because its lookup reads the table without a synchronizer.
+  egress slot table is cleared after ``rst_core_n`` rises, while the
+  transmit side holds its lookup, because the lookup reads the table without
+  a synchronizer. A transmit reset leaves the table and its lookup alone.
 - Send no command while either domain is in reset. Commands may follow from
   the first core cycle after ``rst_tx_n`` rises and from the third core edge
   after ``rst_core_n`` rises. Resend every command whose reply did not come
@@ -629,9 +631,3 @@ Open items and known weaknesses
        position in the next cycle, the reference is invalid for one cycle and
        every path restarts by rule 1, abandoning the frame it was sending. No
        bench run covers it.
-   * - A core reset just after a transmit reset
-     - A core reset within a few cycles of the end of a transmit reset can
-       clear the egress slot table before the transmit side holds the new
-       reset, since the reset exchange cannot tell the two apart. Let
-       ``rst_core_n`` fall no sooner than ten cycles of each clock after
-       ``rst_tx_n`` rises. No bench run covers it.

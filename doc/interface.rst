@@ -255,6 +255,12 @@ If at a data position the path has no word ready, or its next word starts a
 new frame, the request gets an idle block and the path abandons the frame. The
 next frame then starts with its overhead block as usual.
 
+A loss of the multiframe reference does not cut a frame. The path sends the
+frame in progress whole, then idle blocks until a context is aligned again,
+and then starts at the newest ready frame by rule 1 of the reader. Sub-slots
+of that frame carry the idle word if their context's frame is no longer
+complete in the buffer, or if the reference came back before they were read.
+
 A path that is disabled in mid-frame (its slot no longer requested) and then
 enabled again first sends the words already queued for it, up to ten
 positions. It abandons the frame at the next position and restarts by rule 1
@@ -601,7 +607,8 @@ Resets
 
 Each reset pin is asserted asynchronously and released through a two-flop
 synchroniser in its own domain. A reset of one domain leaves the other domain
-running.
+running. The two resets may be asserted and released in any order and at any
+spacing.
 
 .. list-table::
    :header-rows: 1
@@ -618,7 +625,7 @@ running.
        requests sampled at the fourth rising edge of ``clk_tx`` after
        ``rst_core_n`` falls (the third at some phases), FGU slots get
        ``tx_blk_valid`` low and slot 31 gets idle blocks. The egress slot
-       table is cleared once the transmit side holds the reset.
+       table is cleared after ``rst_core_n`` rises, before any command runs.
      - Not answered.
    * - ``tx_blk_valid``, ``tx_blk``
      - As the answers above, so FGU slots show ``tx_blk_valid`` low from the

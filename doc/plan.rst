@@ -236,8 +236,8 @@ rows like any other context. If no context is aligned, the reference becomes
 invalid. A decision in the cycle after the last aligned context leaves is still
 judged against that context's position, and the reference is invalid from the
 cycle after that. If that decision aligns a context, the reference is invalid
-for that one cycle only, and the paths stop and restart by rule 1 of the
-reader.
+for that one cycle only, and the reader treats it as any other loss of the
+reference.
 
 Each context keeps an aligned flag, a declared flag (declared out of
 alignment), the frame count ``K_c`` of the frame it is writing, and a done flag
@@ -405,19 +405,22 @@ not running) the reader applies these rules in order:
    the oldest ``K_c`` among the aligned contexts minus one, or that oldest
    ``K_c`` itself if every context at it is done. A path is not running after
    a reset of either domain, after it is enabled, after a swap makes it
-   abandon a frame, and while the reference is invalid.
+   abandon a frame, and after a loss of the reference.
 2. If ``K_p`` is stale, the frame is skipped. ``K_p`` counts up by one, the
    path's skipped-frame counter counts it, and the rules apply again.
 3. Otherwise, if ``K_p`` is ready, the path starts it and pushes its 96 words
    (24 sub-slots of four words). After the last word ``K_p`` counts up by one.
 4. Otherwise the path waits, and its egress sends idle blocks meanwhile.
 
-A path stops running whenever the reference is invalid, as it does when it is
-disabled, because the frame numbering starts again at ``K_c`` = *n* when a
-context next takes the reference. In that cycle the aligner also clears the
-frame-complete flags of every context, so no frame written under the old
-numbering is delivered under the new one. Once the reference is valid again,
-the path restarts by rule 1.
+A path stops running when the reference becomes invalid, because the frame
+numbering starts again at ``K_c`` = *n* when a context next takes the
+reference. A path at a boundary stops at once. A path that is reading a frame
+finishes it first, so a frame that is complete in the buffer still leaves
+whole with its payload, and the path stops after its last word even if the
+reference is valid again by then. When a context takes the reference, the
+aligner clears the frame-complete flags of every context, so no frame written
+under the old numbering is delivered under the new one. Once the reference is
+valid, a stopped path restarts by rule 1.
 
 The stale rule holds even for the latest start that it allows. The context
 that reaches frame *K* + 3 first still needs an overhead block, 192 blocks of
@@ -449,6 +452,11 @@ A word is delivered when all of these hold:
 - the complete flag of context *E*.ctx in group *K* mod 3 is set, with the tag
   equal to *K*
 - the client *E*.client is enabled
+- the reference has not come back since the path saw it lost in this frame
+
+The last condition matters only for a frame that a path finishes after a loss
+of the reference. A frame of the new numbering can carry the count *K*, so
+the words that the path reads after the reference comes back are idle.
 
 A delivered word is read from bank 3(*K* mod 3) + (*w* mod 3) at address
 32 *E*.ctx + *w*/3, with *w* = 4 *E*.subslot + *j*. A word that is not
@@ -483,9 +491,9 @@ Ingress frame *K* is sent as egress frame *K* on every path, with frame number
        unrequested skips every frame that the contexts have passed, one at
        each visit of the checker.
    * - The reference becomes invalid
-     - The rest of the frame in progress, which the egress abandons, and the
-       frames older than the newest ready frame once the reference is valid
-       again.
+     - The frames older than the newest ready frame once the reference is
+       valid again. The frame in progress is sent whole, and its sub-slots
+       read after the reference comes back carry idle words.
    * - A swap completes while the path reads a frame before the swap frame
      - The rest of that frame, which the egress abandons, and the frames
        older than the newest ready frame.
@@ -657,12 +665,17 @@ progress and FGU slots return no blocks until you write the table again. Slot
 31 returns idle blocks, because queued replies are lost.
 
 The transmit side reads the egress slot table without a synchroniser, so a
-core reset must not clear it under a lookup. The table keeps its entries until
-the reset exchange shows the transmit side in reset (``rst_cross`` seen in the
-core domain), and it is cleared then. The transmit side masks the lookup while
-``rst_cross`` is high, so the lookup flops see constant inputs while the table
-clears. No command runs before the clear, because the core side still reports
-the transmit side as in reset.
+core reset must not clear it under a lookup. The transmit side holds the
+lookup (``table_hold``) from the core reset seen in its own clock. After the
+core reset ends, the core side raises a clear request, which the transmit
+side keeps the lookup held for and acknowledges, each through a two-flop
+synchroniser. The table is cleared when the acknowledgement returns, and the
+request is then withdrawn, which releases the lookup. A request starts only
+once the previous acknowledgement is seen gone, so a late acknowledgement is
+never taken for a new request. A transmit reset neither holds the lookup nor
+clears the table, so the two resets may meet in any order. No command runs
+before the clear, because the core side still reports the transmit side as
+in reset until then.
 
 A transmit reset alone resets the paths' positions, CRC accumulators and
 partial counts, the reply queue and the request pipeline. The core side of the
@@ -722,7 +735,7 @@ Signals between the domains cross only through the crossing FIFOs and two-flop
 synchronisers, with one exception. The egress slot table is read by the
 transmit side straight from its core registers, because an entry changes only
 while no lookup can sample it: a command writes it only while its slot is not
-requested, and a core reset clears it only while the lookup is masked. The FIFO
+requested, and a core reset clears it only while the lookup is held. The FIFO
 pointers are Gray coded and the storage is read only
 after the write pointer has crossed. These paths are not cut. Each is held to a
 maximum delay of one core period, so that the bits of a pointer arrive within
@@ -1004,7 +1017,11 @@ scenario below, and each run ends with BENCH PASS or fails.
        deliver that frame. A second core reset falls with every FGU slot
        requested, and the FGU slots must go quiet from the third transmit
        edge after it; an assertion checks that no egress slot table entry
-       moves under an unmasked lookup.
+       moves under an unheld lookup. Core resets then fall 0 to 10 ns after a
+       transmit reset ends, in steps of 0.5 ns. Before the transmit traffic
+       starts, transmit resets seen low at one, two and four edges, at four
+       core clock phases, are followed by requests at the first eight edges,
+       and every request from the third edge on must get an idle block.
    * - ``align``
      - Slots with different idle spacing, a slot pushed out of the window and
        realigned at frame 0, a slot out of frame, CRC errors and late overhead
@@ -1035,7 +1052,12 @@ scenario below, and each run ends with BENCH PASS or fails.
        frames and must skip the stale frames, count them and resume within
        two frames. Every slot then goes silent for 1,600 cycles and returns
        with a frame count 30 or more frames past the paths', and every path
-       must start the newest ready frame within one frame.
+       must finish its frame and start the newest ready frame within one
+       frame. Context 0, then the only aligned context, has a frame error
+       while every path reads a complete frame, which each path must send
+       whole with its payload before it restarts by rule 1. The same is done
+       with context 1 taking the reference before the paths finish, when the
+       rest of the frame must be idle, and with contexts 1 to 7 declared.
    * - ``capture``
      - Both clock controllers in test mode, with one, two or no capture pulses
        counted through pipeline timing at the ports.
