@@ -1056,8 +1056,10 @@ scenario below, and each run ends with BENCH PASS or fails.
        frame. Context 0, then the only aligned context, has a frame error
        while every path reads a complete frame, which each path must send
        whole with its payload before it restarts by rule 1. The same is done
-       with context 1 taking the reference before the paths finish, when the
-       rest of the frame must be idle, and with contexts 1 to 7 declared.
+       with contexts 1 to 7 declared, and with context 1 taking the reference
+       before the paths finish, under a frame count about 45 frames from
+       theirs. The rest of the frame must then be idle, and every path must
+       start the newest ready frame right after it with no skip counted.
    * - ``capture``
      - Both clock controllers in test mode, with one, two or no capture pulses
        counted through pipeline timing at the ports.

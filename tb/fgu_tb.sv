@@ -1065,6 +1065,8 @@ module fgu_tb;
       fail($sformatf("reply %h (opcode %h): discard count %0d, expected %0d", b[63:0], r.op, b[43:36], r.discards));
     else if (r.op == OP_READ_PATH && r.mask[23:16] == 8'hFF && b[23:16] !== r.data[23:16])
       fail($sformatf("READ_PATH tag %h: buffer overflow counter %0d, expected %0d", r.tag, b[23:16], r.data[23:16]));
+    else if (r.op == OP_READ_PATH && r.mask[7:0] == 8'hFF && b[7:0] !== r.data[7:0])
+      fail($sformatf("READ_PATH tag %h: skipped-frame counter %0d, expected %0d", r.tag, b[7:0], r.data[7:0]));
     else if ((b[35:0] & r.mask) !== (r.data & r.mask))
       fail($sformatf("reply %h (opcode %h): data %h, expected %h under mask %h",
                      b[63:0], r.op, b[35:0], r.data, r.mask));
@@ -2749,28 +2751,35 @@ module fgu_tb;
     wait_replies(4000);
   endtask
 
+  // Frame number whose count lies closest to distance frames past count
+  function automatic int number_past(input int count, input int distance);
+    int best, best_deviation, ahead, deviation;
+    best = 0;
+    best_deviation = 60;
+    for (int number = 0; number < 20; number++) begin
+      ahead = ((number - count) % 60 + 60) % 60;
+      deviation = (ahead > distance) ? ahead - distance : distance - ahead;
+      if (deviation < best_deviation) begin
+        best = number;
+        best_deviation = deviation;
+      end
+    end
+    return best;
+  endfunction
+
   // Every slot goes silent past the limit, so the reference becomes invalid. Traffic comes back
   // with a frame number that puts the new frame count about RESTART_DISTANCE frames past the
   // paths' own, which neither the ready nor the old stale rule would reach for many frames.
   // Every path must finish the frame it reads and stop, then start the newest ready frame
   // within a frame of the new reference, and send it as idle words because no context wrote it.
   task automatic restart_frame_count();
-    int count, number, distance, deviation, best, best_deviation, restart_seq, top;
+    int count, best, restart_seq, top;
     longint silent_edge, resume_edge, restart_edge, waited;
     bit behind;
 
     // Pick the frame number
     count = ((m_seq[m_ref] - k_origin) % 60 + 60) % 60;
-    best = 0;
-    best_deviation = 60;
-    for (number = 0; number < 20; number++) begin
-      distance = ((number - count) % 60 + 60) % 60;
-      deviation = (distance > RESTART_DISTANCE) ? distance - RESTART_DISTANCE : RESTART_DISTANCE - distance;
-      if (deviation < best_deviation) begin
-        best = number;
-        best_deviation = deviation;
-      end
-    end
+    best = number_past(count, RESTART_DISTANCE);
     top = 0;
     for (int c = 0; c < 8; c++)
       if (gen_seq[c] > top)
@@ -2842,6 +2851,7 @@ module fgu_tb;
   localparam int DECLARE_SHIFT = 96;
   localparam int RETAKE_LAG = 60;
   localparam int RETAKE_MARGIN = 16;
+  localparam int RETAKE_GAP = 2;
 
   // Context 0 is the only aligned context and sends a bad block in place of data block
   // LOST_BLOCK - 1 of frame K + 1, so the reference becomes invalid while every path reads
@@ -2932,14 +2942,24 @@ module fgu_tb;
     return path_last_seq[p] == frame && !path_in_frame[p] && !path_completed[p];
   endfunction
 
+  // Restart generator c at its next overhead block, shift frames further on
+  function automatic void renumber_generator(input int c, input int shift);
+    int next;
+    next = (gen_wait[c] > 0 || gen_pos[c] == 0) ? gen_seq[c] : gen_seq[c] + 1;
+    gen_start(c, next + shift, blocks_to_overhead(c));
+  endfunction
+
   // Context 1 enters SYNC while context 0, the only aligned context, is out of frame, so it
-  // takes the reference afresh while every path still reads frame K. The aligner clears every
-  // complete flag at that point, so once the words already queued have left, frame K must go
-  // on with idle words to its end. Every path then starts frame K + 1, the newest ready frame
-  // of the new numbering.
+  // takes the reference afresh while every path still reads frame K. Its frame number puts the
+  // new frame count about RESTART_DISTANCE frames past the paths' count after K, so a path that
+  // went on from its own count would skip stale frames. The aligner clears every complete flag
+  // at that point, so once the words already queued have left, frame K must go on with idle
+  // words to its end. Every path must then start the newest ready frame of the new count right
+  // after K, with no skip counted.
   task automatic retake_reference_in_frame();
-    int frame, reading, left, copy;
+    int frame, reading, left, copy, next_count, number, restart_seq, shift, widest;
     int idle_from [8];
+    int gap [8];
     longint lost_edge;
     bit busy;
     logic [16:0] e;
@@ -2953,18 +2973,33 @@ module fgu_tb;
     for (int p = 0; p < 8; p++)
       egress_hold[p] = 1'b0;
 
-    // Enable context 1 in frame K, so that it reaches SYNC at its overhead block of frame K + 2
+    // Pick the frame number of the new reference
     frame = gen_seq[0] + 1;
+    next_count = ((frame + 1 - k_origin) % 60 + 60) % 60;
+    number = number_past(next_count, RESTART_DISTANCE);
+    restart_seq = frame + 2;
+    while ((restart_seq + 1) % 20 != number)
+      restart_seq++;
+    shift = restart_seq - frame - 1;
+
+    // Enable context 1 in frame K and move it on by the shift, so that it reaches SYNC with
+    // that number at its overhead block in place of frame K + 2
     gen_break_seq[0] = frame + 1;
     gen_break_pos[0] = LOST_BLOCK;
     wait_gen(1, frame, 10);
     write_islot_when_safe(1, 1'b1);
+    renumber_generator(1, shift);
     wait_replies(4000);
-    note($sformatf("context 1 enabled in frame %0d, context 0 sends a bad block in place of data block %0d of frame %0d",
-                   frame, LOST_BLOCK - 1, frame + 1));
+    note($sformatf("context 1 enabled in frame %0d and renumbered to frame %0d on, context 0 sends a bad block in place of data block %0d of frame %0d",
+                   frame, restart_seq, LOST_BLOCK - 1, frame + 1));
 
-    // Lose the reference
+    // Lose the reference and move the other contexts in line with context 1. Contexts 2 to 7
+    // are disabled, but the egress checks take their generators' newest frame as complete, so
+    // they are moved only once every path reads frame K.
     wait_gen(0, frame + 1, LOST_BLOCK + 1);
+    renumber_generator(0, shift);
+    for (int c = 2; c < 8; c++)
+      renumber_generator(c, shift);
     lost_edge = core_edges;
     if (m_ref >= 0)
       fail($sformatf("bench model: reference context %0d after context 0 left SYNC", m_ref));
@@ -2985,15 +3020,21 @@ module fgu_tb;
       idle_from[p] = DATA_BLOCKS;
       if (!path_watched[p])
         continue;
-      path_first_low[p] = frame + 1;
-      path_first_high[p] = frame + 1;
+      path_first_low[p] = restart_seq;
+      path_first_high[p] = restart_seq;
       if (path_in_frame[p] && path_seq[p] == frame && path_pos[p] <= DATA_BLOCKS - 2 * RETAKE_MARGIN)
         idle_from[p] = path_pos[p] + RETAKE_MARGIN;
       else if (!abandoned(p, frame))
         fail($sformatf("bench: path %0d after data block %0d of frame %0d when context 1 took the reference, expected early in frame %0d",
                        p, path_pos[p], path_last_seq[p], frame));
     end
-    note($sformatf("context 1 took the reference afresh with path 0 after data block %0d of frame %0d", path_pos[0], frame));
+
+    // Mark frame K of context 0 unsure by hand. The claim clears its flag, but context 0 has
+    // moved on to the new count, so the model no longer takes K for one of its recent frames.
+    if (frame_state[0][frame % 8192] == 2'd1)
+      frame_state[0][frame % 8192] = 2'd2;
+    note($sformatf("context 1 took the reference afresh at frame count %0d, %0d past the paths' count %0d after frame %0d, with path 0 after data block %0d",
+                   number, ((number - next_count) % 60 + 60) % 60, next_count, frame, path_pos[0]));
 
     // Let the words already queued leave. They take up to ten positions, and RETAKE_MARGIN
     // leaves room for the crossing's delay on top.
@@ -3026,16 +3067,47 @@ module fgu_tb;
         fail($sformatf("bench: no word of context 0 left in frame %0d to check", frame));
     end
 
-    // Wait for frame K + 1 on every path
-    wait_egress(frame + 1);
-    note($sformatf("every path started frame %0d", frame + 1));
+    // Wait for every path to start the newest ready frame after frame K. The reader restarts
+    // within a checker round of its last word of K, long before the four words in the crossing
+    // FIFO have left, so the new frame must follow K back to back.
+    for (int p = 0; p < 8; p++)
+      gap[p] = 0;
+    do begin
+      @(negedge clk_tx);
+      busy = 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (path_watched[p] && path_last_seq[p] < restart_seq) begin
+          busy = 1'b1;
+          gap[p] = path_in_frame[p] ? 0 : path_gap[p];
+        end
+    end while (busy && core_edges - lost_edge < 3 * FRAME_CYCLES);
+    widest = 0;
+    for (int p = 0; p < 8; p++) begin
+      if (!path_watched[p])
+        continue;
+      if (path_last_seq[p] < restart_seq)
+        fail($sformatf("path %0d sent no frame after frame %0d, expected frame count %0d right after it",
+                       p, frame, (number + 59) % 60));
+      else if (gap[p] > RETAKE_GAP)
+        fail($sformatf("path %0d started frame count %0d %0d idle blocks after frame %0d, bound %0d",
+                       p, (number + 59) % 60, gap[p], frame, RETAKE_GAP));
+      if (gap[p] > widest)
+        widest = gap[p];
+    end
+    note($sformatf("every path started frame count %0d at most %0d idle blocks after frame %0d",
+                   (number + 59) % 60, widest, frame));
+
+    // Read every path's skip count, which must not move
+    for (int p = 0; p < 8; p++)
+      read_path(p);
+    wait_replies(4000);
 
     // Wait for context 0 to align behind context 1
     while (m_aligned[0] != 1 && core_edges - lost_edge < 4 * FRAME_CYCLES)
       @(negedge clk_core);
     if (m_aligned[0] != 1)
       fail("bench model: context 0 not aligned again");
-    wait_egress(frame + 4);
+    wait_egress(restart_seq + 3);
     check_all_status();
 
     // Hand the reference back to context 0
