@@ -37,6 +37,17 @@ and in the table below.
    * - ``a51d299``
      - Simulation assertion in ``remap`` on the slot table crossing, no
        change to the logic (run 40)
+   * - ``63adc5a``
+     - A path that sees the reference invalid finishes the frame it reads,
+       then restarts by rule 1: a frame complete in the buffer was cut when
+       the only aligned context had a frame error (bench ``handover``,
+       run 42)
+   * - ``72a39ba``
+     - Slot lookup held only while a core reset clears the table, with a
+       clear request and acknowledgement of its own: FGU slots went
+       unanswered at the third edge after a short transmit reset, and a
+       core reset just after a transmit reset cleared the table unmasked
+       (bench ``reset_tx`` and ``reset_core``, run 42)
 
 Table
 -----
@@ -421,6 +432,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,779
      - 0 sampled
+   * - 42
+     - b618ca1
+     - the reader and reset exchange mended; new layout with run 40's flow; whole sign-off, 29 pass (SIGNOFF PASS)
+     - +75.7 (worst of all modes and corners)
+     - 0
+     - +18.3
+     - none
+     - 9,846
+     - 0 sampled
 
 Records
 -------
@@ -466,3 +486,4 @@ Records
 - `Release run of the layout with two core trees <39_release.rst>`_
 - `Five design faults mended, and the layout of the mended RTL <40_design_faults.rst>`_
 - `Release run of the layout of the mended RTL <41_release.rst>`_
+- `Two faults of the earlier mends, and the layout of the mended RTL <42_reference_loss_and_reset_exchange.rst>`_
