@@ -22,10 +22,10 @@ Block
      - ``fgu``, ``CLASS BLOCK``, origin at the lower left
    * - Size
      - 333.7 x 167.2 um (55,795 um2, 1.996:1), about the smallest 2:1 die that holds the
-       map macros upright. Its core is 53.06% used against the specification's 54% (an
+       map macros upright. Its core is 53.14% used against the specification's 54% (an
        open item). Take the size from ``handoff/fgu.lef``.
    * - Contents
-     - 64,130 placed cells (run 40), 12 SRAMs (``fakeram``), 40 scan chains
+     - 64,703 placed cells (run 42), 12 SRAMs (``fakeram``), 40 scan chains
    * - Layers
      - signals on M2 to M7 (M1 rails), supply straps on M8 and M9. The LEF blocks M1 to M7
        over the whole block and leaves M8 and M9 free apart from the straps.
@@ -39,8 +39,8 @@ Pins
 ----
 
 All signal pins sit on the die edge. Buses run low bit first, bottom to top on
-west and east, and left to right on south. Positions are run 40's, the same
-as run 38's (pin
+west and east, and left to right on south. Positions are run 42's, the same
+as runs 38 and 40 (pin
 centres, um); ``build/handoff/reports/pins.txt`` has every pin of the layout
 that was built.
 
@@ -112,7 +112,7 @@ copy whose lower left corner is at (X, Y), where its origin must lie modulo
    :width: 100%
 
 The picture shows the four-block trial (``make integration-trial``, drawn
-from its final DEF) on the views of run 40's layout, built from the
+from its final DEF) on the views of run 42's layout, built from the
 committed views alone: the west
 column mirrored so that every west edge faces the receive shims in the middle
 channel, routed with no violation and every block pin reached.
@@ -166,7 +166,7 @@ Balance the top's clock to the block's insertion, not to its
 synchronizers on the raw clock (about 26 ps at SS), not the tree.
 
 Measured insertion, port to register clock pin, mean of early and late arrival
-with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 40,
+with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 42,
 ``make handoff``):
 
 .. list-table::
@@ -182,68 +182,68 @@ with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 40
      - Max, ideal port edge
    * - core
      - SS
-     - 280.0
-     - 291.0
-     - 297.6
-     - 17.6
-     - 248.8
+     - 286.1
+     - 294.6
+     - 301.6
+     - 15.6
+     - 252.8
    * - core
      - TT
-     - 206.5
-     - 219.3
+     - 211.7
+     - 222.9
      - 230.1
-     - 23.6
+     - 18.4
      - 200.2
    * - core
      - FF
-     - 166.8
-     - 180.9
-     - 194.3
-     - 27.5
-     - 174.8
+     - 171.5
+     - 184.5
+     - 193.6
+     - 22.1
+     - 174.1
    * - transmit
      - SS
-     - 237.4
-     - 241.8
-     - 245.4
-     - 8.0
-     - 196.5
+     - 218.2
+     - 222.2
+     - 225.2
+     - 6.9
+     - 177.1
    * - transmit
      - TT
-     - 166.9
-     - 170.8
-     - 174.0
-     - 7.1
-     - 144.1
+     - 153.7
+     - 157.2
+     - 159.8
+     - 6.0
+     - 130.3
    * - transmit
      - FF
-     - 128.8
-     - 132.7
-     - 135.8
-     - 7.0
-     - 116.2
+     - 118.7
+     - 121.9
+     - 124.7
+     - 6.0
+     - 105.6
 
 The last column has no driver at the port, as the Liberty models are written.
 The models' ``max_clock_tree_path`` is the late arrival at the latest register,
-with the 5% late derate, so it lies above that column: 256.7 ps (core) and
-201.4 ps (transmit) at SS, 205.8 and 147.7 at TT, 179.3 and 119.0 at FF, at
+with the 5% late derate, so it lies above that column: 268.9 ps (core) and
+182.2 ps (transmit) at SS, 209.8 and 133.9 at TT, 178.8 and 108.1 at FF, at
 the smallest clock slew. In capture the fast clock passes the controller's
 pulse gate and scan multiplexer as well: with the BUFx2 driver the latest
-register sees it at 343.2 ps (core) and 290.3 ps (transmit) at SS, the core
-6.8 ps inside the 350 ps target (run 40), and the capture models give 305.9
-and 250.1 ps. The top's own driver and slew come on top through the
-models' tables. The core SRAM clock pins arrive at 286.4 to 299.6 ps (SS, run
-40). Rebuilt figures are in ``build/handoff/reports/clock_CORNER.rpt``.
+register sees it at 346.8 ps (core) and 270.1 ps (transmit) at SS, the core
+3.2 ps inside the 350 ps target (run 42), and the capture models give 317.7
+and 230.8 ps. The top's own driver and slew come on top through the
+models' tables. The core SRAM clock pins arrive at 289.0 to 311.2 ps (SS, run
+42). Rebuilt figures are in ``build/handoff/reports/clock_CORNER.rpt``.
 
 The core clock is built as two trees from the controller, one for the
 registers west of the map macros and one for those east of them, and the
 shorter west tree is delayed by one buffer, so that the skew over the
-domain stays at 17.6 ps at SS (runs record 38). The east tree's split buffer
+domain stays at 15.6 ps at SS (runs records 38 and 42). The east tree's split buffer
 and the root of its trunk are SLVT cells (runs record 40).
 
-The block's own insertion at SS (about 298 ps in functional mode and 343 ps
-in capture with a BUFx2 driver) leaves about 52 ps of the 350 ps target for
-the top's tree to the clock pin in functional mode, and about 7 ps in
+The block's own insertion at SS (about 302 ps in functional mode and 347 ps
+in capture with a BUFx2 driver) leaves about 48 ps of the 350 ps target for
+the top's tree to the clock pin in functional mode, and about 3 ps in
 capture. A top
 whose tree takes longer balances its shims against the block's registers
 instead: in the four-block trial of run 29 the tree builder read the models'
@@ -359,7 +359,8 @@ Test
   fast clocks keep running: the controllers' synchronizers use them. Drive
   ``scan_in`` and sample ``scan_out`` at the falling edge of ``scan_clk``, as
   the scan flush does. ``scan_clk`` reaches the registers 312 to 392 ps
-  after the block's pin at SS (``fgu_shift_SS.lib``, run 40), so a ``scan_in`` that
+  after the block's pin at SS (``fgu_shift_SS.lib``, run 40, not measured
+  again on run 42's layout), so a ``scan_in`` that
   changes at the rising edge misses hold unless the top delays it.
 - **Capture**: set ``test_occ_en[1:0]`` (bit 0 core, bit 1 transmit) and
   ``test_occ_double`` before the window and hold them through it. Drop
@@ -375,34 +376,34 @@ Test
   one fast pulse in one domain per pattern, to
   ``build/atpg/run/patterns_a.txt`` (functional inputs driven, outputs
   observed) and ``patterns_b.txt`` (inputs held, outputs not observed), with
-  every chain's load and expected unload. In run 40 the 2,460 patterns of the
-  first set detect 87.11% of the 441,690 modelled pin faults, a test coverage
-  of 92.95% (99.86% with the faults that only the SRAMs reach or that the
-  held inputs block left out); the second set gives 86.17% with 2,426
+  every chain's load and expected unload. In run 42 the 2,399 patterns of the
+  first set detect 87.04% of the 446,846 modelled pin faults, a test coverage
+  of 92.93% (99.87% with the faults that only the SRAMs reach or that the
+  held inputs block left out); the second set gives 86.11% with 2,371
   patterns. The block has no memory BIST. Every pattern of the first set
   passed a zero-delay simulation of the gate netlist through this protocol
-  (run 40). ``make
+  (run 42). ``make
   atpg-transition`` writes launch-on-capture transition patterns with
   ``test_occ_double`` set (``build/atpg_transition/run/patterns_t.txt``,
-  inputs held over both pulses, outputs not observed): 7,943 patterns detect
-  76.23% of the transition faults (run 40), and all passed a zero-delay
+  inputs held over both pulses, outputs not observed): 7,991 patterns detect
+  76.12% of the transition faults (run 42), and all passed a zero-delay
   simulation with two pulses. No pattern was simulated with delays.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
-  330 to 331 flops and 9 transmit chains of 331 to 332 (run 40, 13,233 scan
-  flops). Shift at least 332 cycles. The scan flops have only an inverted
+  331 to 332 flops and 9 transmit chains of 332 to 333 (run 42, 13,261 scan
+  flops). Shift at least 333 cycles. The scan flops have only an inverted
   output, so 21 chains give out the complement of what went in (parity 1 in
   ``build/handoff/reports/scan_chains.txt``, traced from the netlist as
-  ``make scan-flush`` does, whose flush passed every chain in run 40).
+  ``make scan-flush`` does, whose flush passed every chain in run 42).
 
 
 Power and supply
 ----------------
 
-- **Power** (sign-off, run 40): 96.4 mW in functional mode at TT on the
+- **Power** (sign-off, run 42): 96.4 mW in functional mode at TT on the
   testbench's workload (1 GHz and 781.25 MHz). Leakage at SS is about seven
   times that at TT. Sign-off prices the functional mode only.
-- **Shift power** (``make shift-power``, run 40): 10.5 mW at TT with
+- **Shift power** (``make shift-power``, run 42): 10.6 mW at TT with
   ``scan_clk`` at 100 MHz and both fast clocks running, from the flush's
   pseudo-random bits, of which 4.8 mW is the SRAMs' (their clocks run in
   shift). Capture power and the IR drop in shift were not analysed.
@@ -410,10 +411,10 @@ Power and supply
   power from the workload plus the specification's figure (3 mW for each
   256 x 128 and 2048 x 39, 1 mW for the 256 x 32).
 - **Static IR drop** (limit 3% a rail, with ideal sources on the block's M9
-  pins, run 40): 1.65% on VDD (11.6 mV) and 2.14% on VSS (15.0 mV).
+  pins, run 42): 1.34% on VDD (9.4 mV) and 1.92% on VSS (13.5 mV).
 - **Connection**: VDD and VSS are pins on M9 (vertical straps 1.6 um wide,
   20 um pitch; VSS at x = 4.216 + 20k, VDD at x = 14.216 + 20k, from
-  y 0.261 to 167.139 in run 40) and on M8 (horizontal, 1.6 um, 20 um pitch;
+  y 0.261 to 167.139 in run 42) and on M8 (horizontal, 1.6 um, 20 um pitch;
   VSS at y = 4.27 + 20k, VDD at y = 14.27 + 20k). Feed every M9 strap: the
   drop above assumes it. Line the top's M8 and M9 grid up with these straps;
   ``build/handoff/reports/straps.txt`` lists them.
@@ -580,7 +581,7 @@ Limits of the views:
   netlist and the SPEF; the SDC's reference pins name registers inside the
   block.
 - Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
-  in the block alone. The block keeps 17.8 ps of hold slack at FF (run 40),
+  in the block alone. The block keeps 18.3 ps of hold slack at FF (run 42),
   and its ECO stage repairs to a margin of 15 ps.
 
 
@@ -602,8 +603,8 @@ Open items and known weaknesses
        sign-off of this layout passed (runs 40 and 41, SIGNOFF PASS).
    * - Metal outside the die
      - Sign-off does not look for it. ``make check-die-bounds`` holds every
-       layer of the final GDS inside the die, and all 44 layers of run 40's
-       layout are inside (run 40). In release 1.1 (run 19), built before the
+       layer of the final GDS inside the die, and all 44 layers of run 42's
+       layout are inside (run 42). In release 1.1 (run 19), built before the
        check, the VSS rails on M1 and M2 along the south edge and the ends of
        the M9 straps reach 9 nm below the die.
    * - SRAM views
@@ -614,8 +615,8 @@ Open items and known weaknesses
      - ASAP7 has no LVS deck. Sign-off traces the GDS metal to the cells' pins
        and extracts no device.
    * - DRC
-     - The deck runs on a sample of 116 of the die's 578 windows. On run 40's
-       layout three draws passed (runs record 40); run 38's layout had
+     - The deck runs on a sample of 116 of the die's 578 windows. On run 42's
+       layout three draws passed (runs record 42); run 38's layout had
        thirteen, over about 337 windows.
    * - Reset test
      - No test-mode bypass on the reset synchronizers (its path could not meet
@@ -628,6 +629,7 @@ Open items and known weaknesses
        cycles and the cycle after them.
    * - Loss of the reference for one cycle
      - When the last aligned context leaves and another aligns against its
-       position in the next cycle, the reference is invalid for one cycle and
-       every path restarts by rule 1, abandoning the frame it was sending. No
-       bench run covers it.
+       position in the next cycle, the reference is invalid for one cycle.
+       Every path finishes the frame it is sending and restarts by rule 1,
+       as after any loss of the reference. No bench run covers the one-cycle
+       case itself.

@@ -11,7 +11,7 @@ shift and at-speed capture modes.
 
 ![Routed layout](doc/images/fgu_layout.png)
 
-The picture shows the routed layout of run 40 on the die of 333.7 x 167.2 um,
+The picture shows the routed layout of run 42 on the die of 333.7 x 167.2 um,
 with fill cells and wires hidden and the registers of each unit coloured:
 ingress (green, with the nine buffer banks standing single high, alternately
 at the south and the north edge), core control and reader (yellow, with the
@@ -24,27 +24,24 @@ cell areas. `make picture` draws it from the routed DEF.
 
 ## Status
 
-Verification found five faults in the frozen RTL, and the RTL of commits
-`6ab5d28`, `c404af2`, `252e6fa`, `64305c0` and `12510c4` mends them: a
-lane-1 buffer write queue four words deep for eight slots in one frame
-phase, eight reader words in flight for eight paths asked every 5 transmit
-cycles, a stale window of 2 to 58 frames with path restarts when the
-reference is lost, a same-cycle alignment of two contexts with no reference,
-and an egress slot table that a core reset clears only while the transmit
-lookup is masked. Each has a bench case that fails on the design before the
-mend (commit `a51d299`, runs record 40). The layout was built again from the
-mended RTL by the flow of commit `57b4fd3`, which gives M6 all its tracks in
-global routing and starts the east core tree with SLVT cells, so that the
-core clock's capture insertion (343.2 ps at SS) stays under the 350 ps
-target. The whole sign-off run 40 at commit `7dd631c` on that layout ended in
-**SIGNOFF PASS** (29 checks passed, the die area goal included), and the
-release run 41 at commit `b9223dc` ended in SIGNOFF PASS under the release bars:
-release 1.6. The project's checks on that layout passed too: floorplan,
-SLVT, metal inside the die, scan flush, stuck-at and transition ATPG with
-every pattern simulated, shift power, equivalence and the four-block
-integration trial (run 40). The scripts and patches of earlier ECOs or metal
-changes that this layout no longer needs: none; the flow's own ECO stage
-runs as before. What stays open is the project's own utilization target, in
+The RTL of commits `63adc5a` and `72a39ba` mends two faults of the earlier
+mends: a path that reads a frame when the reference becomes invalid now
+sends that frame whole and then restarts by rule 1, and the transmit lookup
+of the egress slot table is held only while a core reset clears the table,
+through a clear request and acknowledgement of its own, so FGU slots are
+answered from the third edge after any transmit reset and the two resets
+may meet at any spacing. Each has bench cases that fail on the design before
+the mend (commits `5211dfd` and `dd238da`, runs record 42). The layout was
+built again from the mended RTL by the unchanged flow, and the whole
+sign-off run 42 at commit `b618ca1` on that layout ended in **SIGNOFF PASS**
+(29 checks passed, the die area goal included, every mutant caught). The
+project's checks on that layout passed too: floorplan, SLVT, metal inside
+the die, scan flush, stuck-at and transition ATPG with every pattern
+simulated, shift power, equivalence and the four-block integration trial
+(run 42). No release run was made on this layout, so no release carries
+these mends. The scripts and patches of earlier ECOs or metal changes that
+this layout no longer needs: none; the flow's own ECO stage runs as before.
+What stays open is the project's own utilization target, in
 [signoff/pending](signoff/pending):
 
 - **Utilization.** The specification's 2:1 outline at 54% utilization is
@@ -53,10 +50,10 @@ runs as before. What stays open is the project's own utilization target, in
   abstract covers their M4 pins with an obstruction, and even with it opened
   23 pins of each macro sit in line with wide supply bars (three arrangements
   tried, run 07). A die of about 334 x 167 um is the smallest 2:1 die that
-  holds the maps upright, and the core of the 333.7 x 167.2 um die is 53.06%
+  holds the maps upright, and the core of the 333.7 x 167.2 um die is 53.14%
   used at placement with the mended RTL against 54% +- 0.5. Even at the 1%
   tolerance on the ratio, a die of 331.1 x 167.2 um (1.98:1) would give only
-  about 53.46%.
+  about 53.54%.
 
 Known weaknesses, each with its reason:
 
@@ -67,19 +64,19 @@ Known weaknesses, each with its reason:
 - Equivalence: the equivalence check compares functional mode only
   (`scan_en` = `test_mode` = 0); shift and capture are covered by the scan
   flush, the capture bench run and the stuck-at patterns. Sign-off's `rtl`
-  check settles 149 of its 41,245 compare points (reader map and queue
-  addresses) by 20,000 random cycles, not by proof (runs 25, 26 and 40); the
+  check settles 137 of its 41,329 compare points (reader map and queue
+  addresses) by 20,000 random cycles, not by proof (runs 25, 26 and 42); the
   project's own equivalence check proves the placed netlist equal to the
   RTL.
-- Stuck-at test (`make atpg`, run 40): the project's own ATPG detects 87.11%
-  of the 441,690 modelled pin faults. 28,663 faults lie where only the SRAMs'
+- Stuck-at test (`make atpg`, run 42): the project's own ATPG detects 87.04%
+  of the 446,846 modelled pin faults. 29,112 faults lie where only the SRAMs'
   unknown outputs, held inputs or unobserved pins reach them, and the block
-  has no memory BIST or pattern through the SRAMs to test them; 25,646 are
-  redundant, most on cells whose two inputs synthesis tied to one net; 523
-  stay aborted. All 2,460 patterns passed a zero-delay simulation of the
+  has no memory BIST or pattern through the SRAMs to test them; 26,114 are
+  redundant, most on cells whose two inputs synthesis tied to one net; 497
+  stay aborted. All 2,399 patterns passed a zero-delay simulation of the
   gate netlist. The transition patterns (launch on capture with the double
-  pulse) detect 76.23% of the transition faults: with the inputs held over
-  both pulses and the outputs not observed at speed, 55,503 are blocked,
+  pulse) detect 76.12% of the transition faults: with the inputs held over
+  both pulses and the outputs not observed at speed, 56,148 are blocked,
   and no pattern was simulated with delays. The scan path, the clock
   network, the SRAM pins and the reset synchronizers' inputs are counted but
   not modelled; the flush covers the scan path.
@@ -112,7 +109,7 @@ Known weaknesses, each with its reason:
   bench model calls every frame of that context still in the buffer unsure
   at the write, so no run checks which of its words leave as payload and
   which as idle.
-- Global routing ends with no gcell edge over capacity (run 40), with a
+- Global routing ends with no gcell edge over capacity (runs 40 and 42), with a
   full route after the repairs, the south pins off the SRAMs, 2 um
   channels under the south banks and over the north ones, and every M6
   track over the banks given to the router. The margin is thin: with a
@@ -120,8 +117,8 @@ Known weaknesses, each with its reason:
   track over, over bank 6 (run 40); on run 38's placement, the two core
   trees without the west tree's delay buffer left one edge over; layouts
   tried before on this die left one to five edges over.
-- The core clock's insertion in capture is 343.2 ps at SS, 6.8 ps inside
-  the 350 ps target (run 38's layout had 9.8 ps). With the crossing FIFOs'
+- The core clock's insertion in capture is 346.8 ps at SS, 3.2 ps inside
+  the 350 ps target (run 42; run 40's layout had 6.8 ps, run 38's 9.8 ps). With the crossing FIFOs'
   storage east of the maps, one core tree rooted at the centroid of all
   core registers missed the target by 1.9 ps (runs 35 and 37); the flow
   builds a west and an east tree instead, from two buffers beside the
@@ -133,24 +130,31 @@ Known weaknesses, each with its reason:
   capture and added 16 ps in functional mode in a trial, and was not made,
   since the RTL meets the target.
 - After the last aligned context leaves, a context that aligns against its
-  position in the next cycle leaves the reference invalid for one cycle,
-  and every path then stops and restarts by rule 1, abandoning the frame it
-  was sending, although the frame count runs on. The specification states
-  this; no bench run covers it.
-- A core reset that arrives within a few cycles of the end of a transmit
-  reset can find `cross_seen` still high from that reset, and clear the
-  egress slot table before the transmit side holds the new one, since the
-  reset exchange cannot tell the two apart. The design relies on resets not
-  meeting so; no bench run covers it.
-- Mutant 109 of the control draw survives every bench run (run 40): the
-  reader's round-robin pointer moved also in cycles without a grant, so that
-  after an idle cycle the lowest-numbered requesting path goes first. Trials
-  in work folders with the contexts spread, paths held until the leading
-  contexts began frame K+3, every path asked every 5 cycles and one path
-  through two slots reached the in-flight limit with reads retried, and the
-  egress of the design and of the mutant stayed identical; the one
-  difference seen, two frame starts a request later after every slot
-  paused, is a timing that the specification leaves open. No case was added.
+  position in the next cycle leaves the reference invalid for one cycle.
+  The paths treat it as any loss of the reference: each finishes its frame
+  and restarts by rule 1. No bench run covers that one-cycle loss itself.
+- A path that finishes its frame after the reference came back delivers no
+  word read after that, because a frame of the new numbering can carry the
+  same count. The bench cannot show this guard: the claim clears every flag,
+  so those words are idle anyway unless a new frame with that count
+  completes before the path finishes. Only the reference model's self-test
+  covers it, and a mutant of the guard would survive the bench.
+- The short transmit reset case fails on the earlier exchange only for a
+  reset pin seen low at one edge, at three of its four core phases, and it
+  runs with the bench's egress checker off, since the bench model does not
+  follow a transmit reset shorter than about six edges. The core resets
+  that follow a transmit reset by 0 to 10 ns are caught on the earlier
+  exchange only by the slot table assertion (4 of the 21 offsets), which
+  gate-level runs do not have.
+- In the case where a context takes the reference while the paths read a
+  frame, the 16 positions after the claim accept payload or idle words,
+  since the words already queued take up to ten positions to leave.
+- Run 40's draw left mutant 109 alive, the reader's round-robin pointer
+  moved also in cycles without a grant, and no bench case tells it apart:
+  trials in work folders found the egress of the design and of the mutant
+  identical, apart from two frame starts a request later after every slot
+  paused, a timing that the specification leaves open. Run 42's draws did
+  not include it and caught every mutant.
 - The bench cases of the five faults (run 40) use all eight slots where the
   failing cases used two or three; the restart case does not show the
   clearing of the frame-complete flags, since its frame number keeps old
@@ -159,7 +163,7 @@ Known weaknesses, each with its reason:
   remap assertion flags a slot table entry that changes within one clk_tx
   cycle of its lookup, not at other moments while the slot is requested.
 - Metal outside the die is checked only on the GDS of the final layout
-  (`make check-die-bounds`, runs 27, 38 and 40), not by sign-off. Release 1.1 (run 19),
+  (`make check-die-bounds`, runs 27, 38, 40 and 42), not by sign-off. Release 1.1 (run 19),
   built before the check, has VSS rails and M9 strap ends 9 nm below its
   die, found in its hand-off reports.
 - The SRAMs are `fakeram` models with a typical-corner Liberty only (derated
@@ -167,7 +171,7 @@ Known weaknesses, each with its reason:
   see them as black boxes. ASAP7 has no LVS deck: sign-off traces the GDS
   metal to the cells' pins.
 - Sign-off's DRC deck runs on a sample of 116 of the die's 578 windows.
-  Three draws on the layout of run 40 (the default and seeds 1 and 2)
+  Three draws on the layout of run 42 (the default and seeds 1 and 2)
   passed; the windows they cover together were not counted, so most of the
   die has not been through the deck on this layout. Run 38's layout had
   thirteen draws over about 337 windows, and run 21's twenty-one over about
@@ -175,41 +179,40 @@ Known weaknesses, each with its reason:
 
 ## Targets
 
-Figures come from the whole sign-off run 40 at commit `7dd631c` (with
+Figures come from the whole sign-off run 42 at commit `b618ca1` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout built by
-the flow of commit `57b4fd3` from the mended RTL, and from the project's
-checks on that layout (run 40), unless the row says otherwise. The release
-run 41 at commit `b9223dc` found every recorded figure within 2% of them.
+the flow at commit `9428e8d` from the mended RTL, and from the project's
+checks on that layout (run 42), unless the row says otherwise.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained FGU throughput | at least 625 blocks per 1000 core cycles | 625 (31,040 blocks in one multiframe of 49,664 cycles) | bench `workload` |
 | Egress request to data | at most 7 clk_tx cycles | 6 | bench `workload` |
-| Setup, all modes, SS, TT and FF | slack at least 0 | +74.3 ps worst (func and capture at SS, the reader's in-flight count) | sign-off `slack` |
-| Hold, all modes, SS, TT and FF | slack at least 0 | +17.8 ps worst (FF) | sign-off `slack` |
-| Clock skew per domain | at most 80 ps | core 17.6, transmit 8.0 ps at SS (TT 23.6 and 7.1, FF 27.5 and 7.0) | `make clock-report`, `make handoff` |
-| Insertion delay including the controller | at most 350 ps | core 297.6, transmit 245.4 ps at SS (latest register); in capture, through the pulse gate, 343.2 and 290.3 ps | `make clock-report`, `CLOCK_MODE=capture` |
+| Setup, all modes, SS, TT and FF | slack at least 0 | +75.7 ps worst (func and capture at SS, an ingress CRC term) | sign-off `slack` |
+| Hold, all modes, SS, TT and FF | slack at least 0 | +18.3 ps worst (FF) | sign-off `slack` |
+| Clock skew per domain | at most 80 ps | core 15.6, transmit 6.9 ps at SS (FF 22.1 and 6.0) | `make clock-report` |
+| Insertion delay including the controller | at most 350 ps | core 301.6, transmit 225.2 ps at SS (latest register); in capture, through the pulse gate, 346.8 and 270.1 ps | `make clock-report`, `CLOCK_MODE=capture` |
 | West input delay | 400 ps | constrained and met | sign-off `sdc`, `slack` |
 | East input and output delay | 576 ps | constrained and met | sign-off `sdc`, `slack` |
 | Test pins | half the scan_clk period | constrained and met | sign-off `sdc`, `slack` |
-| SLVT share | at most 32% of cells | 0.51% (329 of 64,130 cells, clock tree buffers only) | `make check-slvt-final` |
-| Static IR drop | at most 3% per rail | 1.65% VDD (11.6 mV), 2.14% VSS (15.0 mV) | sign-off `ir` |
-| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in two more draws (seeds 1 and 2) on this layout | sign-off `drc`, run 40 |
-| Scan chains | at most 400 flops, one domain each | 40 chains of 330 to 332, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
+| SLVT share | at most 32% of cells | 0.56% (361 of 64,703 cells) | `make check-slvt-final` |
+| Static IR drop | at most 3% per rail | 1.34% VDD (9.4 mV), 1.92% VSS (13.5 mV) | sign-off `ir` |
+| DRC | no marker beyond a stock block's | none in the 116 sampled windows, nor in two more draws (seeds 1 and 2) on this layout | sign-off `drc`, run 42 |
+| Scan chains | at most 400 flops, one domain each | 40 chains of 331 to 333, 31 core and 9 transmit, all flushed | `make check-floorplan`, `make scan-flush` |
 | Controller pulses | exact count, no pulse under half a period | pass at every 1 ps phase of both clocks | `make occ-sim` |
-| Outline | 2:1 at 54% utilization | 1.996:1, 53.06% at placement (open) | `make check-floorplan` |
+| Outline | 2:1 at 54% utilization | 1.996:1, 53.14% at placement (open) | `make check-floorplan` |
 | Die area | at most 55,800 um2 | 55,795 um2, 333.7 x 167.2 um | sign-off `goals` |
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 | Layout inside the die | (project) | all 44 GDS layers inside the 333.7 x 167.2 um die | `make check-die-bounds` |
-| Unit placement | west to east: ingress, banks, reader and maps, crossing, remap, client table and egress | 99.9% of the crossing FIFOs' and the remap's area and all of the reply queue and client table east of the maps; 438 nets across the maps | `make unit-spread`, run 40 |
-| Coverage | at least 90% of lines and branches | 99.4% lines, 97.5% branches | sign-off `coverage` |
-| Mutants | each caught | 30 of 30 in the general draw, 19 of 20 control; the survivor (mutant 109, the reader's round-robin pointer moved in cycles without a grant) is listed under the known weaknesses | sign-off `mutants` |
+| Unit placement | west to east: ingress, banks, reader and maps, crossing, remap, client table and egress | 99.9% of the crossing FIFOs' and the remap's area and all of the reply queue and client table east of the maps; 438 nets across the maps | `make unit-spread`, run 40 (not run on run 42's layout) |
+| Coverage | at least 90% of lines and branches | 99.4% lines, 97.8% branches | sign-off `coverage` |
+| Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
 | Power | (recorded) | 96.4 mW, functional, TT, workload | sign-off `power` |
-| Shift power | (recorded) | 10.5 mW, scan shift at 100 MHz, TT | `make shift-power` |
-| Transition faults | (recorded) | 76.23% of 441,690 modelled pin faults detected (launch on capture); test coverage 85.62%, or 99.69% with the blocked faults left out; 7,943 patterns, all simulated | `make atpg-transition` |
-| Stuck-at faults | (recorded) | 87.11% of 441,690 modelled pin faults detected; test coverage 92.95%, or 99.86% with the SRAM-blocked faults left out; 2,460 patterns, all simulated | `make atpg` |
-| Four blocks at a top from the views | (project) | 1,520 of 1,520 block pins reached, no router violation, every M9 supply strap of the four blocks covered by the top's grid, worst slack +30.3 ps (hold, func, FF) in every mode and corner | `make integration-trial`, `make integration-timing` |
-| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 40 |
+| Shift power | (recorded) | 10.6 mW, scan shift at 100 MHz, TT | `make shift-power` |
+| Transition faults | (recorded) | 76.12% of 446,846 modelled pin faults detected (launch on capture); test coverage 85.63%, or 99.73% with the blocked faults left out; 7,991 patterns, all simulated | `make atpg-transition` |
+| Stuck-at faults | (recorded) | 87.04% of 446,846 modelled pin faults detected; test coverage 92.93%, or 99.87% with the SRAM-blocked faults left out; 2,399 patterns, all simulated | `make atpg` |
+| Four blocks at a top from the views | (project) | 1,520 of 1,520 block pins reached, no router violation, every M9 supply strap of the four blocks covered by the top's grid, worst slack +27.3 ps (hold, func, FF) in every mode and corner | `make integration-trial`, `make integration-timing` |
+| Global-route overflow | none (project) | none before detailed routing; the flow stops if any edge stays over | flow, run 42 |
 
 ## Hand-off views
 
@@ -233,9 +236,11 @@ die, built from the mended RTL, with the record of its release run 41
 ([runs/41_release.rst](runs/41_release.rst)), which ends in **SIGNOFF
 PASS** under the release bars. Its RTL mends the five design faults of run
 40, so every hand-off file differs from release 1.5's; the pins keep their
-places and order (the integration notes list the checksums). Chip
-integration should take this release: release 1.5 and every earlier one
-carry the five faults.
+places and order (the integration notes list the checksums). Release
+1.6 and every earlier one carry the two faults that runs record 42
+describes (a path cuts its frame when the reference is lost, and FGU slots
+go unanswered after a short transmit reset); no release carries their mends
+yet, and a release run of run 42's layout is still to be made.
 
 Release 1.5 is the design, layout scripts, hand-off views and integration
 notes of commit `7c5c51e`, with the layout of run 38 on the 333.7 x 167.2 um
