@@ -19,6 +19,7 @@ module aligner
   output logic [7:0]            ctx_done,
   output logic [7:0][5:0]       ctx_k,
   output logic                  ref_valid,
+  output logic                  ref_restarted,
   output logic [7:0][2:0]       frame_complete,
   output logic [7:0][2:0][5:0]  frame_tag,
   output logic [1:0]            write_valid,
@@ -220,6 +221,15 @@ module aligner
   // A context that takes the reference afresh restarts the frame numbering,
   // so every flag is cleared and no frame of the old numbering is read as new.
   assign restart = claim[0] || claim[1];
+
+  // tell the reader that the numbering restarted at the last edge
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ref_restarted <= 1'b0;
+    end else begin
+      ref_restarted <= restart;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

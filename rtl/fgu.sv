@@ -45,6 +45,7 @@ module fgu
   logic [7:0]           lane1_drops;
   logic [7:0]           buf_overflows;
   logic                 ref_valid;
+  logic                 ref_restarted;
   logic [7:0][2:0]      frame_complete;
   logic [7:0][2:0][5:0] frame_tag;
   logic                 rd_valid;
@@ -123,6 +124,7 @@ module fgu
     .lane1_drops    (lane1_drops),
     .buf_overflows  (buf_overflows),
     .ref_valid      (ref_valid),
+    .ref_restarted  (ref_restarted),
     .frame_complete (frame_complete),
     .frame_tag      (frame_tag),
     .rd_valid       (rd_valid),
@@ -152,6 +154,7 @@ module fgu
     .lane1_drops    (lane1_drops),
     .buf_overflows  (buf_overflows),
     .ref_valid      (ref_valid),
+    .ref_restarted  (ref_restarted),
     .frame_complete (frame_complete),
     .frame_tag      (frame_tag),
     .rd_valid       (rd_valid),

@@ -14,6 +14,7 @@ module reader
   output logic                          swap_done,
 
   input  logic                          ref_valid,
+  input  logic                          ref_restarted,
   input  logic [CONTEXTS-1:0]           ctx_aligned,
   input  logic [CONTEXTS-1:0]           ctx_done,
   input  logic [CONTEXTS-1:0][5:0]      ctx_k,
@@ -324,13 +325,14 @@ module reader
 
         reading[p] <= reading_kept[p] && !finish[p];
 
-        // mark a frame read across a loss of the reference
+        // mark a frame read across a loss of the reference, and one read
+        // across a restart of the frame numbering
         if (stop[p]) begin
           lost[p] <= 1'b0;
           renumbered[p] <= 1'b0;
         end else if (running[p] && !ref_valid) begin
           lost[p] <= 1'b1;
-        end else if (lost[p] && ref_valid) begin
+        end else if (lost[p] && ref_restarted) begin
           renumbered[p] <= 1'b1;
         end
 
@@ -638,9 +640,11 @@ module reader
   // The entry is read from the map on the first word of a sub-slot and held
   // for the other three. The held copy is written from stage 5, which leaves
   // the map's output a single load, so a word right behind the first takes
-  // the entry from stage 5. A word granted after the reference came back
-  // within its frame is not delivered, because a frame of the new numbering
-  // can carry the same count.
+  // the entry from stage 5. A word granted after a context took the reference
+  // afresh within its frame is not delivered, because the frame numbering
+  // restarted and a frame of the new numbering can carry the same count. A
+  // reference that comes back without a restart keeps the numbering, and the
+  // frame's words are delivered.
   always_comb begin
     s4_map_entry = s4_word[2] ? map_data[2*MAP_ENTRY_W-1:MAP_ENTRY_W] : map_data[MAP_ENTRY_W-1:0];
     if (s4_word[1:0] == 2'd0) begin
