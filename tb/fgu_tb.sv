@@ -578,6 +578,16 @@ module fgu_tb;
     int result, live, frozen;
     if (m_aligned[c] == 0 && m_declared[c] && n != 0)
       return 0;
+
+    // In the cycle after the last aligned context leaves by its own framing, the reference is
+    // still valid and holds that context's position, so the decision is judged against it. A
+    // context aligned there keeps the frame count, and the reference is invalid for one cycle.
+    if (m_ref < 0 && handover_exact && core_edges - handover_edge == 1) begin
+      result = int'(in_window(n, frozen_number, frozen_index));
+      if (result == 1)
+        m_ref = c;
+      return result;
+    end
     if (m_ref < 0) begin
       // Clear every complete flag, as the aligner does for a fresh frame count
       for (int other = 0; other < 8; other++)
@@ -2679,6 +2689,7 @@ module fgu_tb;
     resume_stalled_path();
     restart_frame_count();
     lone_reference_errors();
+    lose_reference_one_cycle();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3182,6 +3193,128 @@ module fgu_tb;
     if (waiting)
       fail("bench model: contexts 1 to 7 not aligned again");
     wait_egress(gen_seq[0] + 1);
+    check_all_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Loss of the reference for one cycle
+
+  localparam int BLINK_FIRST_POS = 40;
+  localparam int BLINK_LAST_POS = 48;
+
+  // Context 0 is the only aligned context, and context 1 is in PRESYNC 40 to 48 blocks behind
+  // it with the same frame numbers. Context 0 sends a bad block early in frame
+  // K + 1, and context 1's overhead block of frame K + 1 comes one core cycle later. That
+  // decision is judged against context 0's frozen position and aligns context 1 with the frame
+  // count K + 1, so the reference is invalid for one cycle and the numbering runs on. Every path
+  // reads frame K, which is complete in the buffer, and must send it whole with context 0's
+  // payload, then restart by rule 1 at frame K or K + 1. Context 0 comes back through HUNT and
+  // PRESYNC two frames on, so a frame after the restart may turn stale: the run allows one
+  // skip on each path from there and leaves the skipped-frame counters unchecked.
+  task automatic lose_reference_one_cycle();
+    int frame, pos, wait_blocks, ahead0, ahead1, lag;
+    int frames_before [8];
+    longint lost_edge, delivered;
+    bit found, busy;
+
+    note("slots of contexts 1 to 7 disabled, context 1's slot enabled with its stream stopped");
+    for (int c = 1; c < 8; c++)
+      write_islot_when_safe(c, 1'b0);
+    wait_replies(4000);
+    gen_on[1] = 1'b0;
+    wait_core(16);
+    write_islot(RX_SLOT[1], 1'b1, 1);
+    wait_replies(4000);
+
+    // Frame K, with no frame number 0 from K + 1 to K + 3
+    frame = gen_seq[0] + 2;
+    while ((frame + 1) % 20 == 0 || (frame + 2) % 20 == 0 || (frame + 3) % 20 == 0)
+      frame++;
+    wait_gen(0, frame - 1, 100);
+    if (gen_seq[0] != frame - 1 || gen_pos[0] != 100)
+      fail($sformatf("bench: context 0 at block %0d of frame %0d, expected block 100 of frame %0d",
+                     gen_pos[0], gen_seq[0], frame - 1));
+    if (m_ref != 0)
+      fail($sformatf("bench model: reference context %0d, expected 0", m_ref));
+    for (int c = 1; c < 8; c++)
+      if (m_aligned[c] != 0 || m_state[c] != 0)
+        fail($sformatf("bench model: context %0d in state %0d, aligned %0d, expected HUNT", c, m_state[c], m_aligned[c]));
+
+    // Place context 1's stream so that its overhead block of frame K + 1 comes one core cycle
+    // after context 0's data block pos - 1 of that frame
+    for (int c = 0; c < 2; c++) begin
+      gen_extra_seq[c] = -1;
+      gen_late_seq[c] = -1;
+    end
+    gen_break_seq[1] = -1;
+    found = 1'b0;
+    for (pos = BLINK_FIRST_POS; pos <= BLINK_LAST_POS && !found; pos++) begin
+      ahead0 = calendar_cycles_ahead(RX_SLOT[0], blocks_to_overhead(0) + idles_after(0, frame) + DATA_BLOCKS + 2 + pos);
+      for (wait_blocks = 0; wait_blocks < blocks_to_overhead(0) + pos + 8 && !found; wait_blocks++) begin
+        ahead1 = calendar_cycles_ahead(RX_SLOT[1], wait_blocks + idles_after(1, frame) + DATA_BLOCKS + 2);
+        if (ahead1 - ahead0 == 1)
+          found = 1'b1;
+      end
+    end
+    pos--;
+    wait_blocks--;
+    if (!found) begin
+      fail("bench: no placement puts context 1's overhead block one cycle after context 0's bad block");
+      return;
+    end
+    gen_start(1, frame, wait_blocks);
+    gen_break_seq[0] = frame + 1;
+    gen_break_pos[0] = pos;
+    note($sformatf("context 0 sends a bad block in place of data block %0d of frame %0d, context 1's overhead block of frame %0d comes one cycle later",
+                   pos - 1, frame + 1, frame + 1));
+
+    // Lose the reference while every path reads frame K, and wait for context 0's next block
+    wait_gen(0, frame + 1, pos + 2);
+    lost_edge = core_edges;
+    lag = int'(m_overhead_edge[1] - handover_edge);
+    if (m_seq[1] != frame + 1 || lag != 1)
+      fail($sformatf("bench: context 1's overhead block of frame %0d came %0d cycles after context 0 left SYNC, planned 1",
+                     m_seq[1], lag));
+    if (m_ref != 1 || m_aligned[1] != 1)
+      fail($sformatf("bench model: reference context %0d, context 1 aligned %0d, expected context 1 aligned as the reference",
+                     m_ref, m_aligned[1]));
+    if (frame_state[0][frame % 8192] != 2'd1)
+      fail($sformatf("bench model: frame %0d of context 0 in state %0d, expected complete", frame, frame_state[0][frame % 8192]));
+    for (int p = 0; p < 8; p++) begin
+      if (!path_watched[p])
+        continue;
+      if (!path_in_frame[p] || path_seq[p] != frame)
+        fail($sformatf("bench: path %0d after data block %0d of frame %0d when the reference blinked, expected inside frame %0d",
+                       p, path_pos[p], path_last_seq[p], frame));
+      path_first_low[p] = frame;
+      path_first_high[p] = frame + 1;
+      path_skip_once[p] = 1'b1;
+      path_skips[p] = -1;
+      frames_before[p] = path_frames[p];
+    end
+    note($sformatf("reference invalid for one cycle with path 0 after data block %0d of frame %0d, context 1 aligned with its frame count",
+                   path_pos[0], frame));
+    delivered = words_delivered;
+
+    // Frame K leaves whole with context 0's payload, which the egress checker holds to
+    do begin
+      @(negedge clk_tx);
+      busy = 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (path_watched[p] && path_in_frame[p] && path_frames[p] == frames_before[p])
+          busy = 1'b1;
+    end while (busy && core_edges - lost_edge < FRAME_CYCLES);
+    if (busy)
+      fail($sformatf("bench: frame %0d still in progress a frame after the reference blinked", frame));
+    note($sformatf("%0d payload words of frame %0d left after the reference blinked", words_delivered - delivered, frame));
+
+    // Every path restarts, and context 0 aligns again against context 1
+    wait_egress(frame + 2);
+    while (m_aligned[0] != 1 && core_edges - lost_edge < 4 * FRAME_CYCLES)
+      @(negedge clk_core);
+    if (m_aligned[0] != 1)
+      fail("bench model: context 0 not aligned again");
+    wait_egress(frame + 4);
     check_all_status();
   endtask
 
