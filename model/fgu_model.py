@@ -393,6 +393,8 @@ class Ingress:
         self.reference = None
         self.registered = None
         self.older = None
+        self.vanished = None
+        self.restarted = False
         self.complete = [[False] * GROUPS for _ in range(CONTEXTS)]
         self.tag = [[0] * GROUPS for _ in range(CONTEXTS)]
         self.lane1_drops = 0
@@ -405,8 +407,11 @@ class Ingress:
     # Cycle of both lanes
     def cycle(self, cycle, lanes):
         self.older = self.registered if cycle == self.now + 1 else self.reference
+        if self.vanished is not None and self.vanished[0] + 1 != cycle:
+            self.vanished = None
         self.now = cycle
         self.registered = self.reference
+        self.restarted = False
         commands = []
         lane0_context = None
         for lane, item in enumerate(lanes):
@@ -497,8 +502,11 @@ class Ingress:
         if context.declared and frame != 0:
             return
 
-        # Decide against the registered reference; lane 0 may have set one this cycle
+        # Decide against the registered reference; lane 0 may have set one this cycle. In the
+        # cycle after the last aligned context left, the reference still holds its position.
         reference = self.registered if self.registered is not None else self.reference
+        if reference is None and self.vanished is not None:
+            reference = self.vanished[1]
         outcome, k = window_decision(frame, reference, context.number)
 
         # Note decisions that a reference one cycle older would change
@@ -545,11 +553,12 @@ class Ingress:
             while len(kept) > 2 * FRAMES:
                 self.frames.pop((context.number, kept.popleft()), None)
         live = self.reference
-        if outcome == 'reference' or (live is not None and live.context == context.number):
+        if outcome == 'reference' or live is None or live.context == context.number:
             self.reference = Reference(context.number, frame, 0, k, absolute)
 
     # Clear every flag, since the frame numbering starts again at a claim
     def renumber(self):
+        self.restarted = True
         for flags in self.complete:
             flags[:] = [False] * GROUPS
         for record in self.current.values():
@@ -579,6 +588,7 @@ class Ingress:
                 self.reference = Reference(other.number, k_frame(other.k), other.index,
                                            other.k, other.absolute)
                 return
+        self.vanished = (self.now, self.reference)
         self.reference = None
 
     def write_slot(self, slot, enable, context):
@@ -917,10 +927,11 @@ class FguBlock:
         positions = ingress.positions()
         valid = ingress.reference is not None
 
-        # Finish the frame read across a loss of the reference, then stop
+        # Finish the frame read across a loss of the reference, then stop; a claim of the
+        # reference restarts the frame numbering, and the rest of the frame is not delivered
         if reader.running and not valid:
             reader.lost = True
-        elif reader.lost:
+        elif reader.lost and ingress.restarted:
             reader.renumbered = True
         if reader.lost and not reader.in_frame:
             reader.restart()
@@ -962,7 +973,7 @@ class FguBlock:
         index = entry_index(reader.path, k_frame(k), reader.subslot)
         entry = self.maps.entry(reader.copy, index) or MapEntry(False, 0, 0, 0)
 
-        # A new frame can carry the same count once the reference is back
+        # A new frame can carry the same count once a context has claimed the reference
         deliver = (entry.valid and not reader.renumbered and self.ingress.deliverable(entry.context, k)
                    and self.client_enable[entry.client])
         payload = 0

@@ -381,6 +381,44 @@ class ReferenceLossTest(unittest.TestCase):
         self.assertTrue(entries[96].start)
         self.check_payload(entries[96:], later)
 
+    def test_frame_delivered_after_one_cycle_loss(self):
+        # Context 1 on slot 4 enters PRESYNC at frame 8, and its overhead block of frame 9 comes
+        # one cycle after context 0's frame error at block 20 of frame 9
+        self.block.ingress.write_slot(4, True, 1)
+        payloads = frame_payloads(8)
+        lane0 = frame_blocks(7, 0, frame_payloads(108)) + [model.idle_block()] + frame_blocks(8, 0, payloads)
+        lane0 += [model.idle_block(), model.oh_block(9, 0)] + [model.data_block(0)] * 20 + [model.idle_block()]
+        error = len(lane0) - 1
+        lane1 = [None] * (error - model.FRAME_BLOCKS) + frame_blocks(8, 0, frame_payloads(308))
+        lane1 += frame_blocks(9, 0, frame_payloads(309))
+        self.assertEqual(lane1[error + 1], model.oh_block(9, 0))
+        for cycle in range(len(lane1)):
+            if cycle == error - 24:
+                self.draining = False
+            if cycle == error + 4:
+                self.draining = True
+            first = (3, lane0[cycle]) if cycle < len(lane0) else None
+            second = (4, lane1[cycle]) if lane1[cycle] is not None else None
+            self.block.core_cycle(self.cycle, self.cycle * model.CORE_PERIOD, [first, second])
+            self.cycle += 1
+            if self.draining:
+                self.entries.extend(self.block.fifos[0])
+                self.block.fifos[0].clear()
+            if cycle == error:
+                self.assertIsNone(self.block.ingress.reference)
+                self.assertTrue(self.reader.in_frame and self.reader.k == 8)
+
+        # Context 1 aligned against the frozen position, and the numbering ran on
+        reference = self.block.ingress.reference
+        self.assertEqual((reference.context, reference.k), (1, 9))
+        self.assertTrue(self.block.ingress.deliverable(0, 8))
+
+        # Frame 8 leaves whole with its payload, and the path restarts by rule 1 at frame 8
+        entries = self.frame_entries(8)
+        self.assertGreater(len(entries), 96)
+        self.check_payload(entries[:96], payloads)
+        self.assertTrue(entries[96].start, 'path 0 did not restart at frame 8')
+
 
 class SwapTest(unittest.TestCase):
     def test_armed_between_two_frame_starts(self):
