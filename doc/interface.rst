@@ -258,8 +258,13 @@ next frame then starts with its overhead block as usual.
 A loss of the multiframe reference does not cut a frame. The path sends the
 frame in progress whole, then idle blocks until a context is aligned again,
 and then starts at the newest ready frame by rule 1 of the reader. Sub-slots
-of that frame carry the idle word if their context's frame is no longer
-complete in the buffer, or if the reference came back before they were read.
+of the frame in progress carry the idle word if their context's frame is no
+longer complete in the buffer, or if a context took the reference afresh
+before they were read, since that restarts the frame numbering. A reference
+that is invalid for one cycle only, when a context aligns against the
+position of the last one that left, keeps the numbering: the frame in
+progress leaves with its payload, and the newest ready frame after it can be
+that same frame, which then leaves again.
 
 A path that is disabled in mid-frame (its slot no longer requested) and then
 enabled again first sends the words already queued for it, up to ten

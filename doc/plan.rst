@@ -236,8 +236,10 @@ rows like any other context. If no context is aligned, the reference becomes
 invalid. A decision in the cycle after the last aligned context leaves is still
 judged against that context's position, and the reference is invalid from the
 cycle after that. If that decision aligns a context, the reference is invalid
-for that one cycle only, and the reader treats it as any other loss of the
-reference.
+for that one cycle only. That context takes its frame count from the old
+position, so the frame numbering runs on and no frame-complete flag is
+cleared; the reader treats the cycle as a loss of the reference (see Words
+and delivery).
 
 Each context keeps an aligned flag, a declared flag (declared out of
 alignment), the frame count ``K_c`` of the frame it is writing, and a done flag
@@ -420,7 +422,9 @@ whole with its payload, and the path stops after its last word even if the
 reference is valid again by then. When a context takes the reference, the
 aligner clears the frame-complete flags of every context, so no frame written
 under the old numbering is delivered under the new one. Once the reference is
-valid, a stopped path restarts by rule 1.
+valid, a stopped path restarts by rule 1. After a loss of one cycle the
+numbering runs on, so the newest ready frame can be the frame that the path
+has just sent, which then leaves a second time.
 
 The stale rule holds even for the latest start that it allows. The context
 that reaches frame *K* + 3 first still needs an overhead block, 192 blocks of
@@ -452,11 +456,15 @@ A word is delivered when all of these hold:
 - the complete flag of context *E*.ctx in group *K* mod 3 is set, with the tag
   equal to *K*
 - the client *E*.client is enabled
-- the reference has not come back since the path saw it lost in this frame
+- no context has taken the reference afresh since the path saw it lost in
+  this frame
 
 The last condition matters only for a frame that a path finishes after a loss
-of the reference. A frame of the new numbering can carry the count *K*, so
-the words that the path reads after the reference comes back are idle.
+of the reference. A context that takes the reference afresh restarts the
+frame numbering, and a frame of the new numbering can carry the count *K*, so
+the words that the path reads after that claim are idle. A reference that
+comes back without a claim, as after a loss of one cycle, keeps the
+numbering, and the frame's words are delivered.
 
 A delivered word is read from bank 3(*K* mod 3) + (*w* mod 3) at address
 32 *E*.ctx + *w*/3, with *w* = 4 *E*.subslot + *j*. A word that is not
@@ -493,7 +501,7 @@ Ingress frame *K* is sent as egress frame *K* on every path, with frame number
    * - The reference becomes invalid
      - The frames older than the newest ready frame once the reference is
        valid again. The frame in progress is sent whole, and its sub-slots
-       read after the reference comes back carry idle words.
+       read after a context takes the reference afresh carry idle words.
    * - A swap completes while the path reads a frame before the swap frame
      - The rest of that frame, which the egress abandons, and the frames
        older than the newest ready frame.
@@ -1060,6 +1068,13 @@ scenario below, and each run ends with BENCH PASS or fails.
        before the paths finish, under a frame count about 45 frames from
        theirs. The rest of the frame must then be idle, and every path must
        start the newest ready frame right after it with no skip counted.
+       Last, context 1, in PRESYNC 40 to 48 blocks behind context 0, sends
+       its overhead block one cycle after context 0's frame error, aligns
+       against the frozen position with the frame count running on, and the
+       reference is invalid for that one cycle. Every path must send the
+       frame it reads whole with context 0's payload and restart at that
+       frame or the next; one stale skip per path is allowed after that, and
+       the skipped-frame counters are not checked.
    * - ``capture``
      - Both clock controllers in test mode, with one, two or no capture pulses
        counted through pipeline timing at the ports.
