@@ -48,6 +48,11 @@ and in the table below.
        unanswered at the third edge after a short transmit reset, and a
        core reset just after a transmit reset cleared the table unmasked
        (bench ``reset_tx`` and ``reset_core``, run 42)
+   * - ``bf9f9fc``
+     - A path marks its frame renumbered only when a context takes the
+       reference afresh: after a loss of the reference for one cycle, the
+       rest of a frame complete in the buffer left as idle words (bench
+       ``handover``, run 43)
 
 Table
 -----
@@ -441,6 +446,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,846
      - 0 sampled
+   * - 43
+     - 90033d1
+     - the one-cycle reference loss mended; new layout with run 40's flow; whole sign-off, 29 pass (SIGNOFF PASS)
+     - +37.7 (worst of all modes and corners)
+     - 0
+     - +17.9
+     - none
+     - 9,973
+     - 0 sampled
 
 Records
 -------
@@ -487,3 +501,4 @@ Records
 - `Five design faults mended, and the layout of the mended RTL <40_design_faults.rst>`_
 - `Release run of the layout of the mended RTL <41_release.rst>`_
 - `Two faults of the earlier mends, and the layout of the mended RTL <42_reference_loss_and_reset_exchange.rst>`_
+- `One-cycle loss of the reference, and the layout of the mended reader <43_one_cycle_reference_loss.rst>`_
