@@ -22,10 +22,10 @@ Block
      - ``fgu``, ``CLASS BLOCK``, origin at the lower left
    * - Size
      - 333.7 x 167.2 um (55,795 um2, 1.996:1), about the smallest 2:1 die that holds the
-       map macros upright. Its core is 53.14% used against the specification's 54% (an
+       map macros upright. Its core is 53.12% used against the specification's 54% (an
        open item). Take the size from ``handoff/fgu.lef``.
    * - Contents
-     - 64,703 placed cells (run 42), 12 SRAMs (``fakeram``), 40 scan chains
+     - 64,876 placed cells (run 43), 12 SRAMs (``fakeram``), 40 scan chains
    * - Layers
      - signals on M2 to M7 (M1 rails), supply straps on M8 and M9. The LEF blocks M1 to M7
        over the whole block and leaves M8 and M9 free apart from the straps.
@@ -39,9 +39,8 @@ Pins
 ----
 
 All signal pins sit on the die edge. Buses run low bit first, bottom to top on
-west and east, and left to right on south. Positions are run 42's, the same
-as runs 38 and 40 (pin
-centres, um); ``build/handoff/reports/pins.txt`` has every pin of the layout
+west and east, and left to right on south. Positions are run 43's, the same
+as runs 38 to 42 (pin centres, um); ``build/handoff/reports/pins.txt`` has every pin of the layout
 that was built.
 
 .. list-table::
@@ -51,7 +50,7 @@ that was built.
    * - Edge
      - Layer
      - Order (first to last)
-     - Run 40 position
+     - Position
    * - West
      - M4
      - ``rx_valid[0]``, ``rx_slot[4:0]``, ``rx_block[65:0]`` (lane 0); ``rst_core_n``;
@@ -112,7 +111,7 @@ copy whose lower left corner is at (X, Y), where its origin must lie modulo
    :width: 100%
 
 The picture shows the four-block trial (``make integration-trial``, drawn
-from its final DEF) on the views of run 42's layout, built from the
+from its final DEF) on the views of run 43's layout, built from the
 committed views alone: the west
 column mirrored so that every west edge faces the receive shims in the middle
 channel, routed with no violation and every block pin reached.
@@ -166,7 +165,7 @@ Balance the top's clock to the block's insertion, not to its
 synchronizers on the raw clock (about 26 ps at SS), not the tree.
 
 Measured insertion, port to register clock pin, mean of early and late arrival
-with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 42,
+with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 43,
 ``make handoff``):
 
 .. list-table::
@@ -184,66 +183,66 @@ with the SDC's derates and its BUFx2 driver at the port, SRAMs apart (ps, run 42
      - SS
      - 286.1
      - 294.6
-     - 301.6
-     - 15.6
-     - 252.8
+     - 301.1
+     - 14.9
+     - 252.5
    * - core
      - TT
-     - 211.7
-     - 222.9
-     - 230.1
-     - 18.4
-     - 200.2
+     - 211.0
+     - 220.3
+     - 225.2
+     - 14.1
+     - 195.5
    * - core
      - FF
-     - 171.5
-     - 184.5
-     - 193.6
-     - 22.1
-     - 174.1
+     - 169.7
+     - 180.2
+     - 186.7
+     - 17.0
+     - 167.4
    * - transmit
      - SS
-     - 218.2
-     - 222.2
-     - 225.2
-     - 6.9
-     - 177.1
+     - 232.5
+     - 238.3
+     - 242.0
+     - 9.5
+     - 192.9
    * - transmit
      - TT
-     - 153.7
-     - 157.2
-     - 159.8
-     - 6.0
-     - 130.3
+     - 165.3
+     - 169.5
+     - 173.1
+     - 7.8
+     - 143.1
    * - transmit
      - FF
-     - 118.7
-     - 121.9
-     - 124.7
-     - 6.0
-     - 105.6
+     - 127.9
+     - 132.1
+     - 136.0
+     - 8.1
+     - 116.4
 
 The last column has no driver at the port, as the Liberty models are written.
 The models' ``max_clock_tree_path`` is the late arrival at the latest register,
-with the 5% late derate, so it lies above that column: 268.9 ps (core) and
-182.2 ps (transmit) at SS, 209.8 and 133.9 at TT, 178.8 and 108.1 at FF, at
+with the 5% late derate, so it lies above that column: 263.5 ps (core) and
+198.0 ps (transmit) at SS, 201.4 and 146.8 at TT, 171.6 and 119.3 at FF, at
 the smallest clock slew. In capture the fast clock passes the controller's
 pulse gate and scan multiplexer as well: with the BUFx2 driver the latest
-register sees it at 346.8 ps (core) and 270.1 ps (transmit) at SS, the core
-3.2 ps inside the 350 ps target (run 42), and the capture models give 317.7
-and 230.8 ps. The top's own driver and slew come on top through the
-models' tables. The core SRAM clock pins arrive at 289.0 to 311.2 ps (SS, run
-42). Rebuilt figures are in ``build/handoff/reports/clock_CORNER.rpt``.
+register sees it at 346.1 ps (core) and 289.4 ps (transmit) at SS, the core
+3.9 ps inside the 350 ps target (run 43), and the capture models give 312.3
+and 249.1 ps. The top's own driver and slew come on top through the
+models' tables. The core SRAM clock pins arrive at 293.7 to 305.9 ps (SS, run
+43). Rebuilt figures are in ``build/handoff/reports/clock_CORNER.rpt``.
 
 The core clock is built as two trees from the controller, one for the
 registers west of the map macros and one for those east of them, and the
 shorter west tree is delayed by one buffer, so that the skew over the
-domain stays at 15.6 ps at SS (runs records 38 and 42). The east tree's split buffer
+domain stays at 14.9 ps at SS (runs records 38 and 43). The east tree's split buffer
 and the root of its trunk are SLVT cells (runs record 40).
 
-The block's own insertion at SS (about 302 ps in functional mode and 347 ps
-in capture with a BUFx2 driver) leaves about 48 ps of the 350 ps target for
-the top's tree to the clock pin in functional mode, and about 3 ps in
+The block's own insertion at SS (about 301 ps in functional mode and 346 ps
+in capture with a BUFx2 driver) leaves about 49 ps of the 350 ps target for
+the top's tree to the clock pin in functional mode, and about 4 ps in
 capture. A top
 whose tree takes longer balances its shims against the block's registers
 instead: in the four-block trial of run 29 the tree builder read the models'
@@ -358,9 +357,9 @@ Test
 - **Shift**: ``test_mode`` = 1, ``scan_en`` = 1, ``scan_clk`` at 100 MHz. The
   fast clocks keep running: the controllers' synchronizers use them. Drive
   ``scan_in`` and sample ``scan_out`` at the falling edge of ``scan_clk``, as
-  the scan flush does. ``scan_clk`` reaches the registers 312 to 392 ps
-  after the block's pin at SS (``fgu_shift_SS.lib``, run 40, not measured
-  again on run 42's layout), so a ``scan_in`` that
+  the scan flush does. ``scan_clk`` reaches the registers 307 to 402 ps
+  after the block's pin at SS (the clock tree paths of ``fgu_shift_SS.lib``,
+  run 43), so a ``scan_in`` that
   changes at the rising edge misses hold unless the top delays it.
 - **Capture**: set ``test_occ_en[1:0]`` (bit 0 core, bit 1 transmit) and
   ``test_occ_double`` before the window and hold them through it. Drop
@@ -376,34 +375,34 @@ Test
   one fast pulse in one domain per pattern, to
   ``build/atpg/run/patterns_a.txt`` (functional inputs driven, outputs
   observed) and ``patterns_b.txt`` (inputs held, outputs not observed), with
-  every chain's load and expected unload. In run 42 the 2,399 patterns of the
-  first set detect 87.04% of the 446,846 modelled pin faults, a test coverage
-  of 92.93% (99.87% with the faults that only the SRAMs reach or that the
-  held inputs block left out); the second set gives 86.11% with 2,371
+  every chain's load and expected unload. In run 43 the 2,338 patterns of the
+  first set detect 87.22% of the 445,470 modelled pin faults, a test coverage
+  of 92.96% (99.88% with the faults that only the SRAMs reach or that the
+  held inputs block left out); the second set gives 86.28% with 2,366
   patterns. The block has no memory BIST. Every pattern of the first set
   passed a zero-delay simulation of the gate netlist through this protocol
-  (run 42). ``make
+  (run 43). ``make
   atpg-transition`` writes launch-on-capture transition patterns with
   ``test_occ_double`` set (``build/atpg_transition/run/patterns_t.txt``,
-  inputs held over both pulses, outputs not observed): 7,991 patterns detect
-  76.12% of the transition faults (run 42), and all passed a zero-delay
+  inputs held over both pulses, outputs not observed): 7,751 patterns detect
+  76.26% of the transition faults (run 43), and all passed a zero-delay
   simulation with two pulses. No pattern was simulated with delays.
 - **Chains**: 40 chains on ``scan_in``/``scan_out[39:0]`` (``SCAN_CHAINS`` in
   ``flow/config.mk``), at most 400 flops and one domain each: 31 core chains of
-  331 to 332 flops and 9 transmit chains of 332 to 333 (run 42, 13,261 scan
+  331 to 332 flops and 9 transmit chains of 332 to 333 (run 43, 13,262 scan
   flops). Shift at least 333 cycles. The scan flops have only an inverted
-  output, so 21 chains give out the complement of what went in (parity 1 in
+  output, so 20 chains give out the complement of what went in (parity 1 in
   ``build/handoff/reports/scan_chains.txt``, traced from the netlist as
-  ``make scan-flush`` does, whose flush passed every chain in run 42).
+  ``make scan-flush`` does, whose flush passed every chain in run 43).
 
 
 Power and supply
 ----------------
 
-- **Power** (sign-off, run 42): 96.4 mW in functional mode at TT on the
+- **Power** (sign-off, run 43): 96.8 mW in functional mode at TT on the
   testbench's workload (1 GHz and 781.25 MHz). Leakage at SS is about seven
   times that at TT. Sign-off prices the functional mode only.
-- **Shift power** (``make shift-power``, run 42): 10.6 mW at TT with
+- **Shift power** (``make shift-power``, run 43): 10.7 mW at TT with
   ``scan_clk`` at 100 MHz and both fast clocks running, from the flush's
   pseudo-random bits, of which 4.8 mW is the SRAMs' (their clocks run in
   shift). Capture power and the IR drop in shift were not analysed.
@@ -411,10 +410,10 @@ Power and supply
   power from the workload plus the specification's figure (3 mW for each
   256 x 128 and 2048 x 39, 1 mW for the 256 x 32).
 - **Static IR drop** (limit 3% a rail, with ideal sources on the block's M9
-  pins, run 42): 1.34% on VDD (9.4 mV) and 1.92% on VSS (13.5 mV).
+  pins, run 43): 1.68% on VDD (11.8 mV) and 2.18% on VSS (15.3 mV).
 - **Connection**: VDD and VSS are pins on M9 (vertical straps 1.6 um wide,
   20 um pitch; VSS at x = 4.216 + 20k, VDD at x = 14.216 + 20k, from
-  y 0.261 to 167.139 in run 42) and on M8 (horizontal, 1.6 um, 20 um pitch;
+  y 0.261 to 167.139 in run 43) and on M8 (horizontal, 1.6 um, 20 um pitch;
   VSS at y = 4.27 + 20k, VDD at y = 14.27 + 20k). Feed every M9 strap: the
   drop above assumes it. Line the top's M8 and M9 grid up with these straps;
   ``build/handoff/reports/straps.txt`` lists them.
@@ -491,18 +490,19 @@ as its area (55,794.6 um2).
 - The models carry no power, so a top's IR analysis sees no current in the
   block. Use the block's own figures below.
 
-Hand-off build of release 1.6
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off build of the present layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make handoff`` on the layout of run 40 (flow of commit ``57b4fd3``,
-database checksum ``67354524e57f301a``), with the sign-off reports of the
-release run 41 (commit ``b9223dc``), wrote these files, which are those of
-release 1.6. Every file differs from release 1.5's, since the RTL and the
-layout are new. The GDS is the same from one build to the next (its header
-dates are zero). The small views are the ones committed in ``handoff/``, and
-the full list, with the reports, is ``build/handoff/MANIFEST``. Releases 1.0
-to 1.5 have their files and checksums in this section of these notes at
-their release commits.
+``make handoff`` on the layout of run 43 (database checksum
+``d856bbbd48313bd6``), with the sign-off reports of the whole run 43
+(commit ``90033d1``), wrote these files. No release carries them yet. The
+small views (LEF, Liberty, SDC) are the ones committed in ``handoff/``, and
+the full list, with the reports, is ``build/handoff/MANIFEST``. The GDS
+header dates are zero, so a build of the same database gives the same GDS
+(two builds of run 38's layout did). The pins
+keep the places and order of releases 1.5 and 1.6. Releases 1.0 to 1.6 have
+their files and checksums in this section of these notes at their release
+commits (release 1.6 at ``b9223dc``).
 
 .. list-table::
    :header-rows: 1
@@ -512,65 +512,65 @@ their release commits.
      - Bytes
      - SHA-256
    * - ``layout/fgu.def``
-     - 87,676,504
-     - ``69dba9939d97d3df25a89ebbe4335820a73896449ab2d63d4f68c77cba538508``
+     - 89,379,563
+     - ``323672f4e3f4ffc1736d46dd483aebc899262a66ecd1f6b1f61acba370f01d26``
    * - ``layout/fgu.gds``
-     - 94,872,236
-     - ``1435824a771ce1dabf1438788d367866ef0505bce21c936df87b6e547015e4c3``
+     - 97,130,272
+     - ``6f7b58741f4da10a41bc24a824e350d25c03d38c5eac4c8c8169e16beb82d359``
    * - ``lef/fgu.lef``
      - 61,201
-     - ``9d5b0d936619efcbd36ec6401d5b7083d41f5cd9bc52dacc0df3d279e6188d99``
+     - ``ebe1f6d930d70ad91a55a4113a315242c13f037d5e8e1f0feef404839423fe17``
    * - ``lib/fgu_FF.lib``
-     - 981,154
-     - ``18099bed298be643e0ff2e9161e968faaee239d66e6eacb5c0e957b7dc3014ce``
+     - 974,966
+     - ``ec66dee869e36f6cde9d5c208a002e450fabb8c803bdf91b747ba0ab7ac6218b``
    * - ``lib/fgu_SS.lib``
-     - 958,581
-     - ``6729a2b3adb688d6380eaa7cadfe62b14a532257cbb4afd5b24dec4566c9016c``
+     - 954,079
+     - ``365ff51f6a73a06a30b6ded3c2c0dee700344f8759f13387a3864919ca5b800f``
    * - ``lib/fgu_TT.lib``
-     - 972,448
-     - ``e4ce3c4f020e39aa2cb028503219a2f94a1f7853c2ac6524d4fdb24a7a6072af``
+     - 989,092
+     - ``3ee623cfdaab4d18019c795c39d77e93894563cf4302de517e6d98881af99e17``
    * - ``lib/fgu_capture_FF.lib``
-     - 824,114
-     - ``820a72ec64298937626fb7a42de1e972c5b194bd230714018d6cfc3b275d08d7``
+     - 821,735
+     - ``1b61d67dedc330a175ac398d99152715fa1ec317d73da3bc79e1b7933a3e1dc4``
    * - ``lib/fgu_capture_SS.lib``
-     - 810,427
-     - ``e7f065efa946bb15e008d1802c12b147be4691eb457586a8e8cc9fb463e25e9d``
+     - 808,787
+     - ``8f411c58ed71a40367ac7021d3480ff191208a2ee85fa6f253361b43429151ef``
    * - ``lib/fgu_capture_TT.lib``
-     - 824,045
-     - ``e6e5744e9eab60d073750f262a2944d0b5241f9883fa7ac95ced182f4124a577``
+     - 820,797
+     - ``6d7df2bb8591f9985e0dad36fafbda8f5984450f704b340a45e80f285b0b1a57``
    * - ``lib/fgu_shift_FF.lib``
-     - 847,550
-     - ``a5eb7dcb469863214e217e9751078db62302c7b79ed0276fa0b4fa3e7f05d16a``
+     - 844,196
+     - ``1c1a1b37db1f20eb4173ae64c6638de6ab05331d9a0531421d56326986ad74b1``
    * - ``lib/fgu_shift_SS.lib``
-     - 828,850
-     - ``e00d9c61a90af8a9cc80f24ec703e9b426592e9a4c0e49635e71376a53e38fae``
+     - 827,959
+     - ``1b37ad39468ab1f026e2d75d6b80ac5411ad1a3f10bd414e2572138c517ed3a4``
    * - ``lib/fgu_shift_TT.lib``
-     - 842,378
-     - ``0afdc65a93783a3e26908e11dfc05ba0120b8f26d31273e05423532dd3132e99``
+     - 840,303
+     - ``98af442335844d3e2946a75ce3349a6ae65d8c99fe7736bf025a460bfbac559c``
    * - ``netlist/fgu_lvs.v``
-     - 19,435,378
-     - ``2e01a9c216c80c27bfee4a080aa26a6cfeb80326d83865d86a563e803427325e``
+     - 19,452,009
+     - ``76fbeaed37d132c7671cedd4d1e6a76a0a823f0d3c92fdc8bb95f384ed84f52c``
    * - ``netlist/fgu_sim.v``
-     - 8,676,509
-     - ``8e81f1a478a37ec8cd1a9d0d650dd1caa899a81523e18e066aa1f23baaab8892``
+     - 8,721,784
+     - ``54d96f97a34ae9e52eb61ebb7bc5dae0d3147a8dcfe882c1e1d7091615bcf674``
    * - ``sdc/fgu_capture.sdc``
-     - 145,294
-     - ``fcd4e088b893144c9da83c62ff1043dc10d46c991a8a27aed7e24cf0bb2007c7``
+     - 147,301
+     - ``a6ce74dfc06828fdfe865ef5d9be9913de68d35441ecbe208d4fc55e044eab05``
    * - ``sdc/fgu_func.sdc``
-     - 175,562
-     - ``fd01e414d61e2341b597a9e743b5bf63767863901cfa3097f28deb0da8cae133``
+     - 184,540
+     - ``e712bba68fd35aa7d211d75684490d4c8e83c03e12a4780286d485db05fef97c``
    * - ``sdc/fgu_shift.sdc``
-     - 189,836
-     - ``6e9f2e27c6c84a64e9e97800ecd424e1bba99193037c1fbf3a7acfda3801b76f``
+     - 192,689
+     - ``0beb28218da3d73929411165b568e98efaa9fc48e8de3b2be9b4a9bc89a9a58d``
    * - ``spef/fgu_FF.spef``
-     - 98,475,464
-     - ``bb4177479ec7b48c45c6e1b9cba307b673e6bd995ea8bb64fa8f8dbb6e437286``
+     - 100,386,772
+     - ``f8134ed449669c9b99f05e91bd158159e498c38a3f014b60b315a6cefcd8de31``
    * - ``spef/fgu_SS.spef``
-     - 98,475,465
-     - ``b436532f45fd3096bfedde82cd25be6f264d6845b8404618a84e615631c71aa3``
+     - 100,386,721
+     - ``da3c60d389e609d0edf2b5b8be3c69f7a8aa0ca90730af3d6732728296f69d2e``
    * - ``spef/fgu_TT.spef``
-     - 98,475,463
-     - ``e7c17854215e6ad236c04e04b8106fda843a21263c4ba9f5171d2e69d86bf153``
+     - 100,386,722
+     - ``f537a8c264dec3b7eee939726a0cad61519a6e591dabc12fa12fd301ec80ff3e``
 
 Limits of the views:
 
@@ -581,7 +581,7 @@ Limits of the views:
   netlist and the SPEF; the SDC's reference pins name registers inside the
   block.
 - Hold inside a block can read 4 to 6 ps worse in flat timing at the top than
-  in the block alone. The block keeps 18.3 ps of hold slack at FF (run 42),
+  in the block alone. The block keeps 17.9 ps of hold slack at FF (run 43),
   and its ECO stage repairs to a margin of 15 ps.
 
 
@@ -595,16 +595,16 @@ Open items and known weaknesses
    * - Item
      - Reason
    * - Utilization
-     - The core of the 333.7 x 167.2 um die is 53.06% used at placement
-       against the specification's 54%. The 2:1 outline at 54% is lower than
-       the map macros, and turned on their side they cannot be connected (runs
-       record 07), so a die of about 334 x 167 um is the smallest that holds
-       them upright. The whole
-       sign-off of this layout passed (runs 40 and 41, SIGNOFF PASS).
+     - The core of the 333.7 x 167.2 um die is 53.12% used at placement
+       against the specification's 54% (run 43). The 2:1 outline at 54% is
+       lower than the map macros, and turned on their side they cannot be
+       connected (runs record 07), so a die of about 334 x 167 um is the
+       smallest that holds them upright. The whole sign-off of this layout
+       passed (run 43, SIGNOFF PASS).
    * - Metal outside the die
      - Sign-off does not look for it. ``make check-die-bounds`` holds every
-       layer of the final GDS inside the die, and all 44 layers of run 42's
-       layout are inside (run 42). In release 1.1 (run 19), built before the
+       layer of the final GDS inside the die, and all 44 layers of run 43's
+       layout are inside (run 43). In release 1.1 (run 19), built before the
        check, the VSS rails on M1 and M2 along the south edge and the ends of
        the M9 straps reach 9 nm below the die.
    * - SRAM views
@@ -615,8 +615,8 @@ Open items and known weaknesses
      - ASAP7 has no LVS deck. Sign-off traces the GDS metal to the cells' pins
        and extracts no device.
    * - DRC
-     - The deck runs on a sample of 116 of the die's 578 windows. On run 42's
-       layout three draws passed (runs record 42); run 38's layout had
+     - The deck runs on a sample of 116 of the die's 578 windows. On run 43's
+       layout three draws passed (runs record 43); run 38's layout had
        thirteen, over about 337 windows.
    * - Reset test
      - No test-mode bypass on the reset synchronizers (its path could not meet
@@ -629,7 +629,9 @@ Open items and known weaknesses
        cycles and the cycle after them.
    * - Loss of the reference for one cycle
      - When the last aligned context leaves and another aligns against its
-       position in the next cycle, the reference is invalid for one cycle.
-       Every path finishes the frame it is sending and restarts by rule 1,
-       as after any loss of the reference. No bench run covers the one-cycle
-       case itself.
+       position in the next cycle, the reference is invalid for one cycle and
+       the frame numbering runs on. Every path sends the frame it reads whole
+       with its payload and restarts by rule 1, which usually starts that
+       same frame again, so it leaves twice. The ``handover`` bench run
+       covers the case; after the restart it allows one stale skip per path
+       and does not check the skipped-frame counters.
