@@ -2208,6 +2208,49 @@ module fgu_tb;
     wait_egress(pause_seq + 2);
     check_all_status();
     check_clean_status();
+    swap_in_one_multiframe();
+  endtask
+
+  // A swap armed while every running path reads a frame of the first multiframe (frames
+  // 60 to 79 here). Each path votes for the multiframe after its own, so the swap takes
+  // effect at frame 80, and frames 80 on read the other copy.
+  task automatic swap_in_one_multiframe();
+    int low, top;
+    note("writing word 5 of the standby copy back to its planned entries");
+    write_map(5, map_entry(0, 0, 0, 11), map_entry(0, 0, 0, 10));
+    wait_replies(4000);
+    do begin
+      @(negedge clk_tx);
+      low = 1 << 30;
+      top = -1;
+      for (int p = 0; p < 8; p++)
+        if (path_enabled(p) && path_running_known[p]) begin
+          low = (path_last_seq[p] < low) ? path_last_seq[p] : low;
+          top = (path_last_seq[p] > top) ? path_last_seq[p] : top;
+        end
+    end while (low < 61);
+    if (top > 77)
+      fail($sformatf("paths spread over frames %0d to %0d when arming within one multiframe", low, top));
+    note($sformatf("arming a swap while the paths read frames %0d to %0d", low, top));
+    arm_swap();
+    read_status(0);
+    wait_replies(4000);
+    if (swap_frame != 80)
+      fail($sformatf("bench expected the second swap at frame 80, got %0d", swap_frame));
+
+    wait_egress(82);
+    while (newest_done < swap_frame + 2)
+      @(negedge clk_core);
+    wait_core(200);
+    swap_pending = 1'b0;
+    map_active = copy_after;
+    note("second swap complete");
+    read_map(5, 1'b0);
+    read_map(5, 1'b1);
+    read_status(0);
+    wait_replies(4000);
+    check_all_status();
+    check_clean_status();
   endtask
 
   task automatic run_reset_core();
@@ -2276,6 +2319,7 @@ module fgu_tb;
   task automatic run_reset_tx();
     configure_port(0);
     short_tx_resets();
+    tx_resets_meet_map_read();
     start_traffic(10, offsets_near);
     wait_egress(12);
     wait_replies(4000);
@@ -4221,6 +4265,50 @@ module fgu_tb;
 
     egress_mode = 2;
     tx_checks_on = 1'b1;
+  endtask
+
+  // A reply owed when a reset began and not sent by the time it ends is lost (Resets,
+  // after a reset ends), so no reply may come for it afterwards.
+  function automatic void forget_lost_replies();
+    reply_t kept [$];
+    foreach (reply_queue[i])
+      if (!reply_queue[i].optional)
+        kept.push_back(reply_queue[i]);
+    reply_queue = kept;
+  endfunction
+
+  // Transmit resets that meet a READ_MAP of the standby copy in the command unit. The
+  // command's block is driven at a falling edge of clk_core, and rst_tx_n falls 1.55 to 4.59
+  // core periods later, after the edge that samples the block, one eighth of a clk_tx period
+  // later at each trial. The reset then reaches the command unit in the cycle of the read's
+  // map access, in the cycle its reply is ready, and in the cycles after. The reply is lost
+  // with the reset (Resets, after a reset ends), and a command sent after the last reset
+  // gets its own reply and no other.
+  localparam int MEET_TRIALS = 20;
+
+  task automatic tx_resets_meet_map_read();
+    command_t c;
+    real delay_ns;
+    note($sformatf("%0d transmit resets that meet a READ_MAP", MEET_TRIALS));
+    for (int j = 0; j < MEET_TRIALS; j++) begin
+      wait_replies(4000);
+      wait_tx(12);
+      c = make_command(OP_READ_MAP, (48'd1 << 45) | (48'(j) << 34), KIND_READ_MAP, 4'd0, 36'd0);
+      c.forced = 1'b1;
+      delay_ns = 1.55 * period_ns + real'(j) * tx_period_ns / 8.0;
+      @(negedge clk_core);
+      #(0.01 * period_ns);
+      probe_queue.push_back(c);
+      #(delay_ns - 0.01 * period_ns);
+      rst_tx_n = 1'b0;
+      tx_reset_assert();
+      wait_tx(8);
+      tx_reset_release();
+      wait_tx(12);
+      forget_lost_replies();
+    end
+    read_status(0);
+    wait_replies(4000);
   endtask
 
   // rst_tx_n stays low for six edges of clk_tx or more, so every answer still in the pipeline
