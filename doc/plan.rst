@@ -1010,7 +1010,10 @@ scenario below, and each run ends with BENCH PASS or fails.
        swap window, a swap armed between two paths' frame starts and an
        enabled path that is never requested. Another path is held in mid-frame
        until the swap abandons that frame, and a pause of every slot then makes
-       each path wait for its next frame with an empty crossing FIFO.
+       each path wait for its next frame with an empty crossing FIFO. A second
+       swap is then armed while every path reads a frame of the first
+       multiframe, and frames from the first frame of the second multiframe
+       on must read the other copy.
    * - ``reset_core``, ``reset_tx``
      - Each reset alone in mid-traffic, with a command and a request in the
        first cycles after it ends. After the transmit reset, every path is
@@ -1029,7 +1032,11 @@ scenario below, and each run ends with BENCH PASS or fails.
        transmit reset ends, in steps of 0.5 ns. Before the transmit traffic
        starts, transmit resets seen low at one, two and four edges, at four
        core clock phases, are followed by requests at the first eight edges,
-       and every request from the third edge on must get an idle block.
+       and every request from the third edge on must get an idle block. Then
+       twenty transmit resets each meet a READ_MAP: ``rst_tx_n`` falls 1.55 to
+       4.59 core periods after the command's block is driven, in steps of one
+       eighth of a ``clk_tx`` period, and no reply for a read sent before a
+       reset may come after it ends.
    * - ``align``
      - Slots with different idle spacing, a slot pushed out of the window and
        realigned at frame 0, a slot out of frame, CRC errors and late overhead
