@@ -455,6 +455,15 @@ taps, without the SRAMs (19,765 um2).
      - none
      - 9,973
      - 0 sampled
+   * - 44
+     - c1177fe
+     - run 43's layout; the bench's reset and swap runs extended; whole sign-off, 29 pass (SIGNOFF PASS)
+     - +37.7 (worst of all modes and corners)
+     - 0
+     - +17.9
+     - none
+     - 9,973
+     - 0 sampled
 
 Records
 -------
@@ -502,3 +511,4 @@ Records
 - `Release run of the layout of the mended RTL <41_release.rst>`_
 - `Two faults of the earlier mends, and the layout of the mended RTL <42_reference_loss_and_reset_exchange.rst>`_
 - `One-cycle loss of the reference, and the layout of the mended reader <43_one_cycle_reference_loss.rst>`_
+- `Two faults the bench missed, and a whole sign-off of the stronger bench <44_missed_faults.rst>`_
