@@ -494,8 +494,8 @@ Hand-off build of the present layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff`` on the layout of run 43 (database checksum
-``d856bbbd48313bd6``), with the sign-off reports of the whole run 43
-(commit ``90033d1``), wrote these files. No release carries them yet. The
+``d856bbbd48313bd6``), with the sign-off reports of the whole run 44
+(commit ``c1177fe``) on that layout, wrote these files. No release carries them yet. The
 small views (LEF, Liberty, SDC) are the ones committed in ``handoff/``, and
 the full list, with the reports, is ``build/handoff/MANIFEST``. The GDS
 header dates are zero, so a build of the same database gives the same GDS

@@ -25,9 +25,11 @@ cell areas. `make picture` draws it from the routed DEF.
 ## Status
 
 The layout of run 43 is built by the flow from the RTL of commit `bf9f9fc`,
-and the whole sign-off run 43 at commit `90033d1` on that layout ended in
+and the whole sign-off run 44 at commit `c1177fe` on that layout ended in
 **SIGNOFF PASS** (29 checks passed, the die area goal included, every mutant
-caught). In this RTL a path that reads a frame when the reference becomes
+caught). The bench of that commit also catches a map-read flag of the
+command unit left out of the reset and a swap vote that takes the first
+multiframe for the second (runs record 44). In this RTL a path that reads a frame when the reference becomes
 invalid sends that frame whole and then restarts by rule 1. The words that it
 reads after a context takes the reference afresh, which restarts the frame
 numbering, leave as idle words; a reference that is invalid for one cycle
@@ -60,8 +62,8 @@ Known weaknesses, each with its reason:
 - Equivalence: the equivalence check compares functional mode only
   (`scan_en` = `test_mode` = 0); shift and capture are covered by the scan
   flush, the capture bench run and the stuck-at patterns. Sign-off's `rtl`
-  check settles 153 of its 41,332 compare points (reader map and queue addresses)
-  by 20,000 random cycles, not by proof (run 43); the project's own
+  check settles 119 of its 41,332 compare points (among them ingress CRC
+  registers) by 20,000 random cycles, not by proof (run 44); the project's own
   equivalence check proves the placed netlist equal to the RTL.
 - Stuck-at test (`make atpg`, run 43): the project's own ATPG detects 87.22%
   of the 445,470 modelled pin faults. 28,940 faults lie where only the SRAMs'
@@ -168,7 +170,7 @@ Known weaknesses, each with its reason:
 
 ## Targets
 
-Figures come from the whole sign-off run 43 at commit `90033d1` (with
+Figures come from the whole sign-off run 44 at commit `c1177fe` (with
 `--record`, [runs/signoff.csv](runs/signoff.csv)) on the layout built by
 the flow from the RTL of commit `bf9f9fc`, and from the project's checks on
 that layout (run 43), unless the row says otherwise.
@@ -194,7 +196,7 @@ that layout (run 43), unless the row says otherwise.
 | Signal and supply layers | M1 to M7 signals, M8 and M9 supply | M2 to M7 signals, straps on M8 and M9 | `make check-floorplan` |
 | Layout inside the die | (project) | all 44 GDS layers inside the 333.7 x 167.2 um die | `make check-die-bounds` |
 | Unit placement | west to east: ingress, banks, reader and maps, crossing, remap, client table and egress | 99.9% of the crossing FIFOs' and the remap's area and all of the reply queue and client table east of the maps; 430 nets across the maps | `make unit-spread` |
-| Coverage | at least 90% of lines and branches | 99.4% lines, 97.9% branches | sign-off `coverage` |
+| Coverage | at least 90% of lines and branches | 99.5% lines, 98.1% branches | sign-off `coverage` |
 | Mutants | each caught | 30 of 30 in the general draw, 20 of 20 control | sign-off `mutants` |
 | Power | (recorded) | 96.8 mW, functional, TT, workload | sign-off `power` |
 | Shift power | (recorded) | 10.7 mW, scan shift at 100 MHz, TT | `make shift-power` |
@@ -229,8 +231,8 @@ places and order (the integration notes at that commit list the
 checksums). Release 1.6 and every earlier one carry the two faults that runs
 record 42 describes (a path cuts its frame when the reference is lost, and
 FGU slots go unanswered after a short transmit reset). No release carries
-their mends or that of runs record 43, and no release run has been made of
-the layouts of runs 42 and 43.
+their mends or that of runs record 43, nor the bench cases of runs record
+44, and no release run has been made of the layouts of runs 42 and 43.
 
 Release 1.5 is the design, layout scripts, hand-off views and integration
 notes of commit `7c5c51e`, with the layout of run 38 on the 333.7 x 167.2 um
